@@ -1,0 +1,149 @@
+Mandola-HJP design review
+=========================
+
+Rows 1 to 10 are the findings of the review of the architecture plan, and rows
+S1 to S6 the cases found when the fixed plan was reviewed again. Each fix is
+part of the plan and the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Slot 5 finishes after slots 6 to 8, and the commit pointer jumps from 5
+       to 9, changing two Gray bits at once. The NoC side can sample 10 and
+       release slot 9 before it is written.
+     - high
+     - Both pointers step by at most one slot per cycle of their clock.
+     - RTL assertion on Gray steps, ``test=banks_order``, ``test=workload``
+   * - 2
+     - Two contexts ask bank 0 in one cycle. The loser, also waiting on bank 0,
+       compares the winner's entry, follows its next pointer and, under NOT IN,
+       passes a row that should be suppressed.
+     - high
+     - Each bank registers the granted context with the address. A context
+       captures only when that grant names it, and a loser keeps its request.
+     - RTL assertion on capture on own grant, ``test=banks_order``
+   * - 3
+     - "Build empty" is cleared at reset and build start, so a null probe
+       against an empty build is suppressed. In left outer join a null probe
+       whose key bits equal a build key matches it.
+     - high
+     - Reset and build start set "build empty" and clear "build held a null
+       key". A null probe key matches nothing and does not walk.
+     - ``test=nulls_modes``
+   * - 4
+     - A key built 40 times gives 40 rows, more than a context can hold. Two
+       multi-row probes in adjacent slots can interleave their rows, and
+       waiting on the release pointer costs a round trip per probe.
+     - high
+     - The right to push passes in slot order in the core domain. A context
+       holds one row and pauses its walk while it may not push. Commands wait
+       until all contexts are free.
+     - ``test=duplicates_overflow``, ``test=backpressure_commands``
+   * - 5
+     - A core reset alone during back-pressure clears the egress skid. It
+       drops ``m_axis_tvalid`` without a handshake, and the open packet never
+       gets ``m_axis_tlast``.
+     - high
+     - The carried core reset leaves the egress skid alone. After the
+       presented beat is taken, an abort trailer closes the open phase.
+     - ``test=reset_core``
+   * - 6
+     - A core reset shortly after an edge leaves a registered
+       ``s_axis_tready`` high, and the sender counts a beat that the reset
+       clears. After a staggered release the core takes probes that the NoC
+       clear then discards.
+     - high
+     - ``s_axis_tready`` is gated by the asynchronously asserted core reset,
+       and the registered ready stays low during the NoC clear. The reset
+       synchronizers are off the chains and bypassed by ``test_mode``.
+     - ``test=reset_core``, ``test=reset_both``, four-state reset simulation
+   * - 7
+     - Fed at the north and south edges with M7 straps of 0.544 um every
+       10.8 um, the SRAMs alone drop 31.5 mV (5.0%) against 18.9 mV.
+     - high
+     - The grid is fed at micro-bumps over the block, 50 um per rail, and the
+       M7 straps are sized for the SRAM and logic load (the plan, section
+       Power grid).
+     - sign-off IR-drop check at SS and the grid report, at the first full
+       layout run
+   * - 8
+     - At one probe per cycle about 13 of 16 contexts are busy, half of them
+       queued on the single row-store write port, because every probe writes
+       its slot.
+     - medium
+     - A probe without a result sets an empty flag instead of writing.
+       Finished contexts pass rows to a four-entry write queue and are freed.
+     - ``test=workload``
+   * - 9
+     - A row written at the eighth edge is seen by the NoC side only when the
+       commit pointer covers it. A flop before the head-table address would
+       use up the margin.
+     - low
+     - The limit counts to the commit pointer covering the row, 8 cycles as
+       planned. The SRAM input register is the stage-3 register.
+     - ``test=latency``
+   * - 10
+     - A 120 um radius round both channels holds about 2,400 um2, less than
+       the 4,100 um2 that the contexts and crossbar need.
+     - low
+     - No radius is set. Stage 6 is budgeted with a 180 um wire, about 680 ps
+       of 1,212.5 ps.
+     - placed timing at SS on the bank-to-context paths
+   * - S1
+     - A NoC reset alone drops ``s_axis_tready`` asynchronously in mid-cycle,
+       and a build row that the sender saw taken can be lost.
+     - high
+     - The carried NoC reset is synchronized on both edges into
+       ``clk_core``. The registered ready falls first, and beats are taken by
+       that same ready. Only probe state is cleared, and build rows and
+       commands already taken complete.
+     - ``test=reset_noc``
+   * - S2
+     - The first probe after the last build row reads the old chain head.
+     - high
+     - A probe behind a build row waits until the last head write can be
+       read and the flag copies are updated.
+     - ``test=backpressure_commands``
+   * - S3
+     - A core reset alone clears an empty flag while the NoC side is still
+       reading, and a stale row leaves as a false survivor.
+     - high
+     - The carried core reset stops slot reads. Reorder pointers and done
+       bits are cleared only by the NoC clear carried back into the core.
+       Empty flags and row store have no reset.
+     - ``test=reset_core``
+   * - S4
+     - A NoC reset in mid-phase drops rows, yet the phase ends with a normal
+       trailer.
+     - high
+     - The core records a NoC reset that meets an open phase (its trailer
+       gets the abort flag) or an unsent trailer (an abort trailer follows the
+       reset).
+     - ``test=reset_noc``
+   * - S5
+     - The NoC side cannot know that a phase was open when a core reset hits
+       its first probes.
+     - low
+     - The egress side counts a phase open from the first slot it reads after
+       a trailer until the next trailer. A core reset before that sends no
+       abort trailer (the interface specification, section Resets).
+     - ``test=reset_core``
+   * - S6
+     - Overflow counts build rows, but a null-key row takes no entry, so the
+       1,025th row can be flagged wrongly.
+     - medium
+     - Overflow is a non-null build row that arrives when all 1,024 entries
+       are used. A null-key row sets the null flag and never overflows.
+     - ``test=duplicates_overflow``
+
+The ``test=`` runs belong to the testbench, and ``test=random +seed=1`` mixes
+the same features in random traffic. The RTL assertions are checked in all
+runs. Rows 7 and 10 rest on layout runs that have not been run yet, and the
+placement run for row 10 will be recorded in the runs record.

@@ -1,0 +1,474 @@
+Mandola-HJP interface specification
+====================================
+
+Mandola-HJP is the null-aware hash-join probe engine of the analytics
+accelerator. It takes probe rows, build rows and commands on a 128-bit
+AXI4-Stream in the core clock domain and returns result rows and phase
+trailers on a 128-bit AXI4-Stream in the NoC clock domain. The rows leave in
+probe order. This document gives what is seen at the ports, fully enough to
+verify the block from. The plan (Mandola-HJP plan, sections Data path and
+Floorplan) gives how it is built.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 6 10 56
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     -
+     - Core clock, 800 MHz (1.25 ns)
+   * - ``clk_noc``
+     - in
+     -
+     - NoC clock, 1.0 GHz (1.0 ns), asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - async
+     - Core reset, active low
+   * - ``rst_noc_n``
+     - in
+     - async
+     - NoC reset, active low
+   * - ``s_axis_tdata[127:0]``
+     - in
+     - clk_core
+     - Ingress beat: a command, build row or probe row
+   * - ``s_axis_tvalid``
+     - in
+     - clk_core
+     - Ingress beat valid
+   * - ``s_axis_tlast``
+     - in
+     - clk_core
+     - Accepted and ignored. Each beat is complete on its own.
+   * - ``s_axis_tready``
+     - out
+     - clk_core
+     - Ingress ready
+   * - ``m_axis_tdata[127:0]``
+     - out
+     - clk_noc
+     - Result row or trailer
+   * - ``m_axis_tvalid``
+     - out
+     - clk_noc
+     - Egress beat valid
+   * - ``m_axis_tlast``
+     - out
+     - clk_noc
+     - High on a trailer beat, low on a result row
+   * - ``m_axis_tready``
+     - in
+     - clk_noc
+     - Egress ready
+   * - ``scan_en``
+     - in
+     -
+     - Scan shift enable. Held low in functional operation.
+   * - ``test_mode``
+     - in
+     -
+     - Test mode. Bypasses the reset synchronizers. Held low in functional
+       operation.
+   * - ``scan_in[7:0]``
+     - in
+     -
+     - Scan chain inputs. Chains 0 to 6 hold ``clk_core`` flops, chain 7
+       holds ``clk_noc`` flops.
+   * - ``scan_out[7:0]``
+     - out
+     -
+     - Scan chain outputs. Low until the chains are stitched in the layout.
+
+Both streams follow AXI4-Stream: a beat moves on a rising edge of its clock
+when ``tvalid`` and ``tready`` are both high. Once the block raises
+``m_axis_tvalid`` it holds the beat unchanged until it is taken. While
+``m_axis_tvalid`` is low, ``m_axis_tdata`` and ``m_axis_tlast`` are zero.
+The block never depends on ``s_axis_tvalid`` staying high, and a sender may
+drop it at any time.
+
+Ingress beats
+-------------
+
+Every beat carries one item. The opcode sits in the top four bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode ``[127:124]``
+     - Name
+     - Fields used
+   * - 1
+     - ``BUILD_START``
+     - ``[0]`` join mode: 0 anti-join (NOT IN), 1 left outer join
+   * - 2
+     - ``BUILD_ROW``
+     - key, row ID, null flag
+   * - 3
+     - ``PROBE_ROW``
+     - key, row ID, null flag
+   * - 4
+     - ``PROBE_END``
+     - none
+   * - any other
+     - ignored
+     - none. The beat is accepted and has no effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - key
+     - ``[63:0]``
+   * - row ID
+     - ``[103:64]``
+   * - null flag (the key is SQL NULL)
+     - ``[104]``
+
+Bits not listed are ignored. A row whose null flag is set has no key value,
+and its key bits are ignored.
+
+Egress beats
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind ``[127:124]``
+     - Name
+     - Produced by
+   * - 1
+     - survivor
+     - an anti-join probe row that passes
+   * - 2
+     - match
+     - a left outer join probe row, one per matching build entry
+   * - 3
+     - null-padded
+     - a left outer join probe row with no match
+   * - 15
+     - trailer
+     - ``PROBE_END``, or an abort after a reset (below)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Fields
+   * - survivor
+     - ``[39:0]`` probe row ID, ``[103:40]`` probe key, ``[104]`` probe null
+       flag
+   * - match
+     - ``[39:0]`` probe row ID, ``[79:40]`` build row ID
+   * - null-padded
+     - ``[39:0]`` probe row ID
+   * - trailer
+     - ``[23:0]`` probe rows in the phase, ``[47:24]`` result rows sent in
+       the phase, ``[48]`` overflow, ``[49]`` build held a null key,
+       ``[50]`` build empty, ``[51]`` join mode, ``[52]`` abort
+
+Bits not listed are zero. The key of a survivor is the probe's key bits as
+they arrived, also when its null flag is set. ``m_axis_tlast`` is high on
+trailers only.
+
+The trailer's probe count is the number of ``PROBE_ROW`` beats taken since
+the previous trailer was issued (or since the last core reset), modulo
+2\ :sup:`24`. Its result count is the number of result rows sent on
+``m_axis`` since the previous trailer was sent (or since the last reset of
+either domain), modulo 2\ :sup:`24`. The three flags are the state of the
+build table when ``PROBE_END`` is executed.
+
+Build table
+-----------
+
+The build table holds up to 1,024 entries in four banks of 256. Entries are
+allocated in arrival order from index 0. Entry ``e`` lives in bank
+``e mod 4`` at word ``e / 4``.
+
+Each key hashes to one of 1,024 buckets. Bucket bit ``i`` is the parity of
+the key bits selected by mask ``i``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Mask
+     - Bit
+     - Mask
+   * - 0
+     - ``9E37_79B9_7F4A_7C15``
+     - 5
+     - ``E703_7ED1_A0B4_28DB``
+   * - 1
+     - ``BF58_476D_1CE4_E5B9``
+     - 6
+     - ``8EBC_6AF0_9C88_C6E3``
+   * - 2
+     - ``94D0_49BB_1331_11EB``
+     - 7
+     - ``5899_65CC_7537_4CC3``
+   * - 3
+     - ``D6E8_FEB8_6659_FD93``
+     - 8
+     - ``1D8E_4E27_C47D_124F``
+   * - 4
+     - ``A076_1D64_78BD_642F``
+     - 9
+     - ``C2B2_AE3D_27D4_EB4F``
+
+A bucket's entries form a chain. A new entry is put at the head of its
+bucket's chain, so a chain lists its entries from the most recent to the
+oldest.
+
+The table's state is held in the registers below. None of them can be read
+or written from outside the block except through the commands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - After core reset
+     - ``BUILD_START``
+     - ``BUILD_ROW``
+   * - join mode
+     - anti-join
+     - set from ``[0]``
+     - unchanged
+   * - build empty
+     - 1
+     - 1
+     - cleared by every build row, null or not
+   * - build held a null key
+     - 0
+     - 0
+     - set by a row with its null flag set
+   * - overflow (sticky)
+     - 0
+     - 0
+     - set by a dropped row
+   * - entries used
+     - 0
+     - 0
+     - incremented by each inserted row
+   * - chains
+     - all empty
+     - all empty
+     - the row is put at the head of its chain
+
+A build row with its null flag set is never inserted and never overflows.
+A build row without a null flag that arrives when all 1,024 entries are used
+is dropped and sets the overflow flag. ``BUILD_ROW`` beats without a
+preceding ``BUILD_START`` add to the table that is there.
+
+Null-aware evaluation
+---------------------
+
+Each probe row produces rows by the join mode that is set when it is
+executed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Build empty
+     - Build held null
+     - Probe null
+     - Matching entries
+     - Result
+   * - anti-join
+     - 1
+     - any
+     - any
+     - none possible
+     - one survivor
+   * - anti-join
+     - 0
+     - 1
+     - any
+     - any
+     - nothing
+   * - anti-join
+     - 0
+     - 0
+     - 1
+     - any
+     - nothing
+   * - anti-join
+     - 0
+     - 0
+     - 0
+     - none
+     - one survivor
+   * - anti-join
+     - 0
+     - 0
+     - 0
+     - one or more
+     - nothing
+   * - left outer
+     - any
+     - any
+     - 0
+     - one or more
+     - one match row per matching entry, in chain order
+   * - left outer
+     - any
+     - any
+     - 0
+     - none
+     - one null-padded row
+   * - left outer
+     - any
+     - any
+     - 1
+     - never (a null key matches nothing)
+     - one null-padded row
+
+A probe matches an entry when both keys are not null and all 64 key bits are
+equal. A probe with a null key never walks its chain.
+
+Order of results
+----------------
+
+Result rows leave in the order in which their probe rows were taken. The
+rows of one left outer join probe leave together in chain order, that is,
+from the most recently built matching entry to the oldest. A trailer leaves
+after every row of every probe taken before its ``PROBE_END``. A probe phase
+is open from the first ``PROBE_ROW`` taken after the previous trailer was
+issued (or after a core reset) until its ``PROBE_END`` is executed.
+
+Command ordering
+----------------
+
+Probes overlap each other. Every other beat (``BUILD_START``, ``BUILD_ROW``,
+``PROBE_END`` and ignored opcodes) is executed only when no probe taken
+before it is still being evaluated, so a command never changes the table or
+the mode under a probe. A probe taken after a ``BUILD_START`` or a
+``BUILD_ROW`` is executed only once that command's updates of the head table
+and of the flags are complete, so it sees the table with that row inserted.
+
+``BUILD_START`` clears all 1,024 chains in a sweep of 256 core cycles, during
+which ``s_axis_tready`` is low. A core reset starts the same sweep when it
+ends. A build row takes two core cycles. The sustained rate of probe rows is
+given under Throughput and latency.
+
+Where requests meet
+-------------------
+
+The engine resolves the cases below internally. None of them is visible at
+the ports except as timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two probes in flight request the same entry bank in one cycle
+     - A round-robin arbiter per bank grants one. The other keeps its
+       request and is granted later. Each probe sees only the entry that it
+       requested. The order of grants is free and does not change the
+       results.
+   * - Two build rows in a row hash to the same head-table word, or to the
+       same bucket
+     - The second sees the head that the first wrote. The chain is as if the
+       rows were inserted one at a time in arrival order.
+   * - Several probes finish in one cycle
+     - They write their result rows through the one row-store write port in
+       any order. Rows still leave in probe order.
+   * - Several left outer join probes have more than one row
+     - Their extra rows pass through one continuation queue strictly in probe
+       order, one probe's rows after the other's.
+   * - A command arrives behind probes in flight
+     - It waits until they are finished (Command ordering).
+   * - A probe arrives behind a build row
+     - It waits until the row is in the table (Command ordering).
+   * - 128 result slots are outstanding
+     - No further probe is started until the oldest slot has been sent.
+       ``s_axis_tready`` falls once the ingress buffer is full.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously inside the
+block. A reset must be held low for at least 10 ns with both clocks
+running, which covers eight core cycles and ten NoC cycles. Both resets may
+be asserted and released in any order and at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - 
+     - Core reset alone (``rst_core_n``)
+     - NoC reset alone (``rst_noc_n``)
+   * - Ingress
+     - ``s_axis_tready`` falls at once, without waiting for a clock edge.
+       Beats held in the ingress buffer are lost.
+     - ``s_axis_tready`` falls at a core clock edge a few cycles after the
+       reset, and rises again a few cycles after the reset ends. Every beat
+       taken is kept.
+   * - Build table, mode, flags
+     - Cleared as in the build table's state. After the reset ends the
+       256-cycle sweep runs with ``s_axis_tready`` low.
+     - Kept. Build rows and commands that were taken complete.
+   * - Probes in flight and unsent rows
+     - Discarded.
+     - Discarded. A probe still in the ingress buffer is kept and executed
+       after the reset.
+   * - Egress
+     - A beat already presented on ``m_axis`` stays until it is taken. If a
+       probe phase was open on the egress side, an abort trailer follows.
+     - ``m_axis_tvalid`` falls at once. No beat is sent during the reset.
+   * - Trailers
+     - The egress side counts a phase as open from the first result slot
+       that it reads after a trailer (or after a reset) until it reads the
+       next trailer. A core reset before that gives no abort trailer.
+     - If a probe phase was open, its trailer will carry the abort flag. If
+       no phase was open but a trailer had not yet been sent, an abort
+       trailer is sent once the reset ends. This can repeat a trailer that
+       left in the last few cycles before the reset.
+
+An abort trailer sent by the egress side after a core reset has zero probe
+count and zero flags except abort. An abort trailer sent after a NoC reset
+has zero probe count and the build table's flags. The abort flag tells the
+receiver that rows of that phase were lost.
+
+When both resets are asserted together, the block behaves as after power-up:
+everything is cleared, no trailer is sent, and the sweep runs when the core
+reset ends. ``s_axis_tready`` stays low until both domains have left reset
+and the sweep has finished. No beat is taken or sent while the logic behind
+its port is in reset.
+
+Throughput and latency
+----------------------
+
+With 16 chain-walk contexts the engine sustains one probe row per core
+cycle on an anti-join whose probes read 1.5 entries each on average, with
+``s_axis_tvalid`` and ``m_axis_tready`` held high. With 8 contexts the rate
+falls to about one row every two cycles.
+
+Latency is measured on a probe whose chain holds one entry, with no other
+traffic. It is at most 10 core cycles from the edge at which the probe beat
+is taken to the core edge at which its result is in the row store and
+covered by the commit pointer. At the ports this is seen as the number of
+core edges from that beat's handshake to the first core edge at which its
+row is presented on ``m_axis``, with ``clk_noc`` run fast enough that the
+egress side adds less than one core cycle.
+
+Scan and test
+-------------
+
+In functional operation ``scan_en`` and ``test_mode`` are low. In scan shift
+both clocks run at 100 MHz with ``scan_en`` high and ``test_mode`` high.
+Every flop except the reset synchronizers and the first stages of the clock
+domain synchronizers is on a chain. A chain holds flops of one clock domain
+only, and scan data enters on ``scan_in`` and leaves on ``scan_out`` at the
+same index. Clock gates pass the clock while ``scan_en`` is high.

@@ -1,0 +1,472 @@
+Mandola-HJP plan
+================
+
+Mandola-HJP is built as one flat level, ``mandola``, on ASAP7 with the metal
+stack cut to M1 through M7. Probe rows, build rows and commands arrive on the
+ingress stream in the core clock domain (``clk_core``, 800 MHz). A probe row is
+hashed, its chain head is read from the head table, and a chain-walk context
+follows the chain through four entry banks. The context decides what the row
+produces, and the reorder buffer releases the results in probe order on the
+egress stream in the NoC clock domain (``clk_noc``, 1.0 GHz). What is seen at
+the ports is given in the interface specification. This plan gives how the
+block is built and where its sizes and margins come from.
+
+We keep the block flat because the crossbar between the banks and the contexts
+is the part most at risk, and any partition line would cut through it. With no
+hardened partitions the level carries every target, and the IR-drop limit is
+not shared out.
+
+Data path
+---------
+
+::
+
+   s_axis -> ingress skid -> dispatch -> hash -> head table -> context array
+                                |                              |         ^
+                              loader -> head table, banks   request  read data
+                                                               v         |
+                                                          entry banks 0 to 3
+
+   context array -> completion -> reorder core side -> row store -----+
+                              \-> continuation FIFO ------------------+
+                                                                      v
+                                     reorder NoC side -> egress skid -> m_axis
+
+Each unit in the diagram is a module named after it (``mandola_ingress``,
+``mandola_reorder_core`` and so on), and the global flags sit in
+``mandola_flags``. The front end, from the ingress to the banks, is gathered in
+``mandola_probe_engine``, and the contexts, bank arbiters and completion in
+``mandola_context_array``. The reorder core side holds the write queue and the
+commit pointer. SRAMs, clock gates and synchronizers are used only through
+their wrappers (``mandola_sync``, ``mandola_reset_sync``,
+``mandola_clock_gate`` and the memory wrappers).
+
+Pipeline
+~~~~~~~~
+
+Edges are numbered from the ingress handshake at edge 1. A probe whose chain
+holds one entry and meets no contention takes the path below.
+
+====  ========================================================================
+Edge  Registered at this edge
+====  ========================================================================
+1     Beat taken into the ingress skid. Decode and dispatch work from the skid
+      head in the next cycle.
+2     Context and reorder slot taken, in probe order. Key, row ID, null flag,
+      context, slot and the first half of the hash (40 partial parities).
+3     Second half of the hash on the head-table address pins. The SRAM input
+      register is the stage register, and no other flop is placed before it.
+4     Head word read, head picked by ``bucket[1:0]`` and loaded into the
+      context. An invalid head, a null key or flags that decide the row send
+      the context straight to done.
+5     Bank request, round-robin grant and bank address in one cycle. Each
+      arbiter registers the index of the context that it granted.
+6     Entry word broadcast, bank select and 64-bit key compare. The context
+      captures only when the registered grant names it, and decides its next
+      state. A further entry goes back to edge 5, two cycles per entry.
+7     Finished context taken onto the row port or an empty-mark port, and
+      freed.
+8     Write queue writes the row store and sets the done bit.
+9     Commit pointer covers the slot.
+====  ========================================================================
+
+The commit pointer covers the row at edge 9, which is 8 core cycles after the
+handshake, against the specification's limit of 10. The two spare cycles are
+left to placement.
+
+Build rows use stages 2 to 4 in the same way. The loader then writes the entry,
+with the old head as its next pointer, into bank ``e mod 4`` and writes the
+head word back, two cycles per row. It forwards a head word that the previous
+row has just written. Commands wait until all contexts are idle and stages 2
+to 4 are empty. A probe behind a build row is held in the dispatcher until the
+last head write can be read and the flag copies hold the new values.
+
+The flags "build empty" and "build held a null key" and the join mode are
+registered once in ``mandola_flags`` and copied into one register per group of
+four contexts. The copies carry a keep attribute to stop synthesis from
+merging them into one net across the array.
+
+Throughput
+----------
+
+One probe row per core cycle is the ceiling, because the head table is read
+once per probe. At 16-byte rows and 800 MHz that is 12.8 GB/s, a quarter of one
+HBM3 channel.
+
+A context is held from edge 2 until its result is taken. From the pipeline
+table a probe that reads *n* entries holds it for 3 + 2\ *n* cycles, which is 6
+cycles at the mean chain length of 1.5. At one probe per cycle about 6 contexts
+are therefore busy. Each bank sees 1.5 / 4 = 0.375 reads per cycle. With the
+banks taken at random, a read waits on average about 0.375 / (2 x 0.625) = 0.3
+cycles for its bank, which adds about half a cycle per probe. The mean need is
+about 6.5 contexts. The planned 16 leave room for the spread of chain lengths
+(a chain of eight entries holds its context for 19 cycles) and for bursts of
+conflicts. With 8 contexts the mean need is close to the count and the rate
+falls, as the interface specification states under Throughput and latency.
+
+The row store has one write port, one row per core cycle. In anti-join a probe
+writes at most one row, and a probe without a result only sets its empty flag
+through one of two empty-mark ports. The write port therefore does not hold
+the rate below one probe per cycle. In left outer join each probe writes its
+first row through the port and its further rows through the continuation FIFO.
+The egress side reads one row per NoC cycle, 1.25 rows per core cycle, which
+limits a left outer phase with more rows than that per probe. Its rate is
+printed beside the anti-join rate and has no bound.
+
+Memories
+--------
+
+========================================  ======================  ============
+Instance                                  Macro                   Size (um)
+========================================  ======================  ============
+``u_head_table/u_ram``                    ``fakeram_256x64``      16.72 x 42.0
+``u_bank_0/u_ram`` to ``u_bank_3``        ``fakeram_256x128``     16.72 x 84.0
+``u_row_store/u_ram_lo``, ``u_ram_hi``    ``fakeregfile_128x64``  8.36 x 33.6
+========================================  ======================  ============
+
+The head table holds 1,024 chain heads, four 16-bit heads per word. A bank word
+holds one entry (key, build row ID, next pointer and its valid bit), and entry
+``e`` lives in bank ``e mod 4``. The row-store halves hold the low and high 64
+bits of 128 result rows. The seven macros cover 6,882 um2. Their pins are on
+the left edge in M4. The obstruction covers M1 to M4 only, and signals and the
+grid may cross the macros on M5 to M7.
+
+The kit has only a typical view of each macro (access 218 ps). Sign-off
+therefore derates them by 10%, to 240 ps. Figures that rest on these models are
+estimates. The simulation models in the repository are written by hand with
+the pins of the kit's LEF.
+
+Reorder buffer
+--------------
+
+A probe reserves the next of 128 slots at edge 2, and contexts finish out of
+order. A context with a row passes it through a four-entry write queue into its
+slot of the row store, and a context without one sets the empty flag of the
+slot. Both set the done bit of the slot. The core moves the commit pointer over
+done slots by at most one slot per core cycle, which keeps its Gray count to
+one changed bit per cycle, and sends it to the NoC side. The NoC side reads
+slots up to the synchronized commit pointer, one per NoC cycle, skips empty
+slots and passes rows to the egress skid. Its release pointer returns to the
+core as a Gray count, and no slot is reserved while 128 are outstanding. A
+trailer takes a slot like a probe, and the egress fills in its result count and
+raises ``m_axis_tlast``.
+
+=============================  ==============  ===============================
+State                          Size            Domain
+=============================  ==============  ===============================
+reserve and commit pointers    2 x 8 bits      core, with a lap bit
+release pointer                8 bits          NoC, one step per NoC cycle
+done bits                      128             core
+empty and more-follows flags   2 x 128         written by core, read by NoC
+write queue                    4 rows          core
+continuation FIFO              4 x 129 bits    core flops, read by NoC
+continuation owner queue       NUM_CONTEXTS    core
+=============================  ==============  ===============================
+
+A slot's round trip, from reservation through commit, the synchronizer, the
+read and the returning release pointer, is about 15 core cycles. The 128 slots
+hold back the dispatcher only after the oldest probe has stalled for roughly
+110 cycles. The window, not the context count, absorbs long chains and bank
+conflicts.
+
+Continuation order
+~~~~~~~~~~~~~~~~~~
+
+A left outer probe holds its first match until it knows whether another one
+follows. It writes that row into its slot, marked "more follows" if another
+match was found. When the commit pointer steps over a slot so marked, the
+context that holds the slot joins the owner queue. Only the head of the owner
+queue may push into the continuation FIFO, and it leaves the queue when it
+pushes its row marked last. A context holds one row at a time and pauses its
+walk while it may not push. The NoC side follows a "more follows" slot with
+continuation rows up to the one marked last, and then reads the next slot. The
+order is thus settled in the core domain, and no context waits for a round
+trip between the clocks.
+
+Clocks and resets
+-----------------
+
+``clk_core`` (1.25 ns) runs everything up to the row-store write port, and
+``clk_noc`` (1.0 ns) runs the row-store read port, the reorder NoC side and the
+egress. Both run at 10 ns in shift. The two clocks are asynchronous. Each path
+between them is listed below and gets
+``set_max_delay 1.0 ns -ignore_clock_latency`` with ``set_false_path -hold``.
+
+================================================  =====  ==============================
+Crossing                                          To     Scheme
+================================================  =====  ==============================
+commit pointer (8 bits)                           NoC    Gray pointer, two-stage sync
+release pointer (8 bits)                          core   Gray pointer, two-stage sync
+continuation write pointer (3 bits)               NoC    Gray pointer, two-stage sync
+continuation read pointer (3 bits)                core   Gray pointer, two-stage sync
+row store, empty and more-follows flags           NoC    data behind the commit pointer
+continuation FIFO entries                         NoC    data behind its write pointer
+``core_rst_n`` by ``u_core_reset_to_noc``         NoC    carried reset, both edges
+``noc_side_clear_q`` by ``u_noc_clear_to_core``   core   carried reset, both edges
+================================================  =====  ==============================
+
+Reset network
+~~~~~~~~~~~~~
+
+Each reset pin goes to a reset synchronizer on its clock
+(``u_core_reset_sync``, ``u_noc_reset_sync``) made of two
+``DFFASRHQNx1_ASAP7_75t_L`` cells. Its output is asserted asynchronously,
+released after two edges and bypassed while ``test_mode`` is high. The logic
+uses synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
+The NoC register ``noc_side_clear_q`` is high while the NoC domain is in reset
+or sees the carried core reset (``core_clear_noc``), and it is carried back
+into the core as ``noc_clear_core``.
+
+======================  =======================================================
+Signal                  Clears
+======================  =======================================================
+``core_rst_n``          all core registers except those below. The head-table
+                        sweep starts when it is released. It also gates
+                        ``s_axis_tready`` directly, and ready falls at once.
+``noc_clear_core``      probes in flight (stages past the ingress skid,
+                        contexts, completion, owner queue) and, alone, the
+                        reorder pointers, done bits and the core side of the
+                        continuation FIFO. It holds the registered ready low.
+``noc_rst_n``           all NoC registers, the egress skid and the phase
+                        state included
+``noc_side_clear_q``    NoC pointers, synchronized pointers and read state,
+                        but not the egress skid or the phase state
+none                    empty flags, more-follows flags and row store, which
+                        are written for a slot before the commit pointer
+                        covers it
+======================  =======================================================
+
+The reorder pointers wait for ``noc_clear_core`` because a core reset alone
+must not change what the NoC side may still be reading. The commit pointer
+does not step while ``core_rst_n`` is low.
+
+A NoC reset alone lowers the registered ready on the core edge after
+``noc_clear_core`` rises. A beat taken on that edge stays in the ingress skid.
+Only probe state is cleared, and build rows and commands already taken
+complete.
+
+If ``noc_clear_core`` rises while a phase is open, the core marks that phase's
+trailer with the abort flag. If it rises with no phase open but with rows not
+yet released, the core sends an abort trailer once the clear ends. The egress
+side counts a phase as open from the first slot that it reads after a trailer
+until it reads the next trailer. A carried core reset in an open phase makes it
+send an abort trailer after the beat in its skid is taken.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset must last until its clear has gone round both synchronizers and acted,
+so that the block leaves reset in one defined state whatever the order of
+release. We allow a two-stage synchronizer three edges of its clock, one of
+them for a metastable first stage.
+
+================================================  ================
+Step after a core reset is asserted               Worst case
+================================================  ================
+``core_rst_n`` carried into ``clk_noc``           3 x 1.0 ns
+``noc_side_clear_q`` set                          1 x 1.0 ns
+carried back into ``clk_core``                    3 x 1.25 ns
+reorder pointers and probes in flight cleared     1 x 1.25 ns
+total                                             9.0 ns
+================================================  ================
+
+A NoC reset alone needs the last three steps, 6.0 ns. The specification's
+minimum of 10 ns (eight core cycles, ten NoC cycles) covers both with one NoC
+cycle to spare.
+
+Timing budgets
+--------------
+
+Each data and handshake port is driven from or captured by a register next to
+its edge. The budgets count from the mean clock arrival at the registers, and
+insertion delay does not come out of them. ``s_axis_tready`` is held to the
+same 680 ps as the ingress inputs, because its wire crosses the same distance,
+and ``m_axis_tready`` gets the 400 ps of the egress outputs.
+
+============  ===========  ============  ==================  ===========
+Ports         Period (ps)  Outside (ps)  Uncertainty (ps)    Inside (ps)
+============  ===========  ============  ==================  ===========
+``s_axis_*``  1250         680           37.5                532.5
+``m_axis_*``  1000         400           30                  570
+============  ===========  ============  ==================  ===========
+
+Stage 6 is the longest path. It runs from the bank clock through the read,
+across the crossbar and into the capturing context.
+
+=============================================  ==============
+Step                                           Delay (ps)
+=============================================  ==============
+SRAM access, 218 ps derated by 10%             240
+buffered broadcast over about 180 um           about 130
+bank select in the context                     55
+64-bit key compare                             about 150
+next state and setup                           about 100
+total, against 1250 - 37.5 = 1212.5            about 680
+=============================================  ==============
+
+We set no context radius round the banks. The worst bank-to-context wire is
+about 180 um, and the path still closes with more than 500 ps to spare.
+
+Floorplan
+---------
+
+The core is a 1.4:1 rectangle at 46% utilization of cells and macros::
+
+   core area = (cell area + 6,880 um2) / 0.46
+
+With the estimate of 6,000 um2 of cells that is 28,000 um2, about
+198 x 141 um. The outline is rounded up to a 2.16 um step, where rows (0.27 um)
+and M4 tracks (0.048 um) meet, which gives about 200 x 143 um. The first
+synthesis fixes the cell area and with it the outline, and the outline is
+frozen at RTL freeze.
+
+Data flows west to east. The bank row sits against the north edge and the
+context array below it.
+
+=================  ================================================  ======  =====
+Macro              Place                                             Orient  Pins
+=================  ================================================  ======  =====
+head table         north edge, east of a 22.7 um strip for the hash  MY      east
+bank 0, bank 2     north edge, west member of each pair              MY      east
+bank 1, bank 3     north edge, east member of each pair              R0      west
+row-store halves   north-east corner, one below the other            R0      west
+=================  ================================================  ======  =====
+
+- The two members of a pair face each other across a 15 um crossbar channel.
+  The pairs stand 10 um apart, back to back, and bank 0 stands 15 um east of
+  the head-table pins.
+- The banks' read-data pins are at the lower end of their pin edges, nearest
+  the context array, and the address and clock pins at the upper end.
+- The context array, crossbar request logic and evaluator fill the strip under
+  the banks, about 54 um high, and the channels. Crossbar and bank wires run on
+  M3 to M5, under the grid.
+- The reorder commit logic sits west of the row store, and the egress skid at
+  the east edge below it.
+- Each macro has a 5 um halo.
+
+The ingress pins are on the west edge and the egress pins on the east edge
+below the row store. The clocks and resets enter at the south-west corner, and
+the scan and test pins are on the south edge next to them.
+
+Power grid
+----------
+
+The cell rails on M1 and M2 are drawn as the platform draws them. Straps run
+only on M6 (horizontal) and M7 (vertical), and stacked vias tie them to the
+rails and to the macros' M4 supply pins. The M7 straps are the block's power
+pins. The die is flip-chip with M7 on top, so micro-bumps land on the M7 straps
+at 50 um per rail, with VDD and VSS offset by half a pitch.
+
+The specification's limit is 3% of 0.63 V, 18.9 mV per rail, at the slow
+corner. The heaviest 50 um bump tile lies over a bank pair, whose two banks
+draw 2 x 3 mW x 50/84 = 3.6 mW (5.7 mA) within it. We take the logic at 20 mW,
+an estimate of about 0.4 uW per instance, spread over the 21,750 um2 outside
+the macros (1.46 uA/um2). The other 828 um2 of the tile then draw 1.2 mA, and a
+bump carries about I = 6.9 mA.
+
+The M6 and M7 mesh acts as a sheet of ``R = rho x pitch / width`` per layer,
+and the drop from the edge of a bump tile to the bump is::
+
+   dV = (I x Rsq / 2 pi) x (ln(Rt / r0) - 1/2)
+
+Here ``Rsq = sqrt(R6 x R7)``, ``Rt = 50 / sqrt(pi) = 28.2 um`` is the radius of
+a disk of the same area as the tile, and ``r0 = 0.17 x sqrt(s6 x s7)`` is the
+equivalent radius of the mesh node that takes the bump, with ``s6`` and ``s7``
+the strap pitches per rail. M7 is 0.40 ohm/sq and M6 0.38 ohm/sq, and 0.544 um
+is the widest strap in the kit's width table. M6 carries one 0.544 um strap per
+rail every 6.48 um (24 rows), so R6 = 4.53 ohm.
+
+===================================  ========  =========  =======  ==========
+M7 straps per rail                   R7 (ohm)  Rsq (ohm)  dV (mV)  of 0.63 V
+===================================  ========  =========  =======  ==========
+one 0.544 um strap every 10 um       7.35      5.77       16.0     2.5%
+two 0.544 um straps every 10 um      3.68      4.08       11.3     1.8%
+===================================  ========  =========  =======  ==========
+
+The M7 pitch of 10 um divides the bump pitch, and one strap pair in five of
+each rail lies under a bump of that rail. Single straps would leave only 3 mV
+for a logic power that is still an estimate, and each rail therefore gets two
+straps side by side. The bank tile then stays within 3% up to about 11.5 mA per
+bump, which allows about four times the logic estimate. The straps cover about
+22% of the M7 area and 17% of the M6 area, and the grid report measures the
+share of tracks that they take on each layer.
+
+Fed only at the north and south edges, the straps carry the current over the
+whole height H = 143 um, and ``dV = J x R7 x H^2 / 8`` for a load J per um2.
+With single straps of 0.544 um every 10.8 um, the SRAMs alone spread evenly
+give 23 mV (3.7%), and about 5% where they really sit, under the bank row (the
+design review, finding 7). With the planned straps and the logic estimate, the
+edge feed gives about 21 mV (3.4%). The bump feed is what meets the limit.
+
+Clock tree
+----------
+
+Both clocks enter at the south-west corner. The core clock runs as a trunk on
+M6, between the straps with a non-default rule, to the centre of the context
+array. From there a balanced tree with the clock gates at its leaves reaches
+the registers. The SRAM clock pins are on this tree and balanced with the
+registers, not on a separate macro tree.
+
+The farthest core sink is a bank clock pin at the north edge, about 300 um of
+wire from the corner. Buffered wire costs about 130 ps per 180 um, so the wire
+takes about 220 ps, and with a clock gate and the last buffer the insertion
+delay comes to about 300 ps against the target of 350 ps. Skew is held within
+80 ps per domain.
+
+The NoC clock has few sinks, all near the east edge, and is taken east to them
+as a buffered trunk. Its insertion delay has no target, because the port
+budgets count from the mean arrival and the crossings ignore clock latency.
+
+Metal stack
+-----------
+
+A script in the flow writes the seven-layer platform under ``build/`` from the
+installed kit at build time. It takes the technology LEF, the router layer set,
+the tracks, the RC settings and the extraction rules, and leaves out M8, M9,
+V7, V8 and everything above them. The DRC and LVS decks are used as shipped.
+Signals route on M2 to M7, and sign-off reads the derived LEF.
+
+Scan and test
+-------------
+
+There are eight chains. Chains 0 to 6 hold ``clk_core`` flops and chain 7
+holds ``clk_noc`` flops, and no chain crosses between the clocks. The reset
+synchronizers and the first stages of the clock-domain synchronizers (the
+``stage_0`` register of each ``mandola_sync`` instance) are not scan flops,
+and no chain ends on one. The flow swaps the other flops to scan flops and
+stitches the chains by location within each domain. The clock gates take
+``scan_en`` as test enable. In shift both clocks run at 100 MHz with
+``scan_en`` and ``test_mode`` high. The flow overrides the platform's don't-use
+list, which holds the scan flops and clock gates.
+
+Context count
+-------------
+
+``NUM_CONTEXTS`` is planned at 16. Values from 8 to 32 in steps of four are
+legal, since each flag copy serves a group of four. The count moves the area
+more than any other choice. The first synthesis at 16 sets the cell area, and
+the count is chosen before RTL freeze from that area and the workload figures.
+
+.. note::
+
+   The cell count and area of the first synthesis, and the context count
+   chosen from them, are recorded in the runs record.
+
+Project measurements
+--------------------
+
+Sign-off checks timing, layout, power and IR drop, and holds the testbench
+figures to the specification's goals. The level is flat, so its timing is
+already flat timing. The project's scripts measure the rest:
+
+- utilization, keep-outs, pin sides, macro orientation, scan chains and
+  routing layers of the placed design, held to this plan in CI
+- skew and insertion delay per clock domain
+- the share of SLVT cells, at most 32%
+- a layer count of the final GDS, with no shape above M7
+- the grid report, with the drop per rail, the share of M6 and M7 tracks that
+  the grid takes, and the drop when fed at the north and south edges only
+- a scan shift simulation through all eight chains
+- a four-state simulation in which no control output is unknown after reset
+
+Measured results are kept in the runs record and the README, not in this plan.

@@ -1,0 +1,27 @@
+// Entry bank of 256 build entries, written by the loader and read by the contexts.
+module mandola_entry_bank
+  import mandola_pkg::*;
+(
+  input  logic              clk,
+  input  logic              read,
+  input  logic [WORD_W-1:0] read_address,
+  input  logic              write,
+  input  logic [WORD_W-1:0] write_address,
+  input  logic [ROW_W-1:0]  write_data,
+  output logic [ROW_W-1:0]  read_data
+);
+
+  logic [WORD_W-1:0] address;
+
+  assign address = write ? write_address : read_address;
+
+  fakeram_256x128 u_ram (
+    .rd_out  (read_data),
+    .addr_in (address),
+    .we_in   (write),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (read | write)
+  );
+
+endmodule
