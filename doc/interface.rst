@@ -450,10 +450,9 @@ its port is in reset.
 Throughput and latency
 ----------------------
 
-With 16 chain-walk contexts the engine sustains one probe row per core
-cycle on an anti-join whose probes read 1.5 entries each on average, with
-``s_axis_tvalid`` and ``m_axis_tready`` held high. With 8 contexts the rate
-falls to about one row every two cycles.
+The engine sustains one probe row per core cycle on an anti-join whose
+probes read 1.5 entries each on average, with ``s_axis_tvalid`` and
+``m_axis_tready`` held high.
 
 Latency is measured on a probe whose chain holds one entry, with no other
 traffic. It is at most 10 core cycles from the edge at which the probe beat

@@ -99,10 +99,10 @@ cycles at the mean chain length of 1.5. At one probe per cycle about 6 contexts
 are therefore busy. Each bank sees 1.5 / 4 = 0.375 reads per cycle. With the
 banks taken at random, a read waits on average about 0.375 / (2 x 0.625) = 0.3
 cycles for its bank, which adds about half a cycle per probe. The mean need is
-about 6.5 contexts. The planned 16 leave room for the spread of chain lengths
+about 6.5 contexts. The 24 contexts leave room for the spread of chain lengths
 (a chain of eight entries holds its context for 19 cycles) and for bursts of
-conflicts. With 8 contexts the mean need is close to the count and the rate
-falls, as the interface specification states under Throughput and latency.
+conflicts. With 8 contexts the mean need is close to the count, so the rate
+falls below one probe per cycle.
 
 The row store has one write port, one row per core cycle. In anti-join a probe
 writes at most one row, and a probe without a result only sets its empty flag
@@ -442,15 +442,16 @@ list, which holds the scan flops and clock gates.
 Context count
 -------------
 
-``NUM_CONTEXTS`` is planned at 16. Values from 8 to 32 in steps of four are
+``NUM_CONTEXTS`` was planned at 16. Values from 8 to 32 in steps of four are
 legal, since each flag copy serves a group of four. The count moves the area
-more than any other choice. The first synthesis at 16 sets the cell area, and
-the count is chosen before RTL freeze from that area and the workload figures.
+more than any other choice, at about 1,830 cells a context.
 
-.. note::
-
-   The cell count and area of the first synthesis, and the context count
-   chosen from them, are recorded in the runs record.
+We synthesized the full design at 16, 24 and 32 contexts and took the count
+that comes nearest the planned 48,000 instances. At 16 the design had 33,770
+cells and at 24 it had 48,404, so ``NUM_CONTEXTS`` is 24. Sixteen contexts
+already sustain one probe per cycle in the workload run, so the extra eight
+add headroom for longer chains and bank conflicts. The runs record gives the
+synthesis reports behind these counts.
 
 Project measurements
 --------------------

@@ -53,12 +53,17 @@ module mandola_loader
   end
 
   // HEAD UPDATE
-  assign bucket_head = head_word[bucket[1:0]*HEAD_W +: HEAD_W];
-  assign new_head    = {1'b1, {(HEAD_W-1-ENTRY_W){1'b0}}, entry_index};
+  assign new_head = {1'b1, {(HEAD_W-1-ENTRY_W){1'b0}}, entry_index};
 
+  // One mux per head, since a variable part-select on the left was read differently by the synthesis front end.
   always_comb begin
-    inserted_word = head_word;
-    inserted_word[bucket[1:0]*HEAD_W +: HEAD_W] = new_head;
+    bucket_head = '0;
+    for (int h = 0; h < 4; h++) begin
+      if (bucket[1:0] == h[1:0]) begin
+        bucket_head = head_word[h*HEAD_W +: HEAD_W];
+      end
+      inserted_word[h*HEAD_W +: HEAD_W] = (bucket[1:0] == h[1:0]) ? new_head : head_word[h*HEAD_W +: HEAD_W];
+    end
   end
 
   assign head_write         = sweeping | insert;
