@@ -38,3 +38,8 @@ model = ["models/fakeregfile_128x64.v"]
 what = "unread_input"
 names = ["s_axis_tlast"]
 reason = "each ingress beat is complete on its own, so tlast carries nothing (interface specification, Ports)"
+
+# FUNCTION
+[[mutants.keep]]
+module = "mandola_reset_sync"
+reason = "its kit cells assert the reset asynchronously, and s_axis_tready must fall within the same time step; in the instrumented reading it fell late and reset_both failed with no mutant on"

@@ -1,0 +1,43 @@
+# Writes a copy of a placed database with three planted faults, so that the target check is seen to fail:
+# bank 1 turned to face east, s_axis_tvalid moved to the south edge, and one scan flop cut out of its chain.
+# Usage: openroad -no_init -no_splash -exit scripts/plant_floorplan_faults.tcl with FAULT_DB_IN and FAULT_DB_OUT.
+
+read_db $::env(FAULT_DB_IN)
+set block [ord::get_db_block]
+
+# TURNED BANK
+set turned 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128" && [regexp {bank_1\W} [$inst getName]]} {
+        set location [$inst getLocation]
+        $inst setPlacementStatus PLACED
+        $inst setOrient MY
+        $inst setLocation {*}$location
+        incr turned
+    }
+}
+if {$turned != 1} { error "plant_floorplan_faults: bank 1 not found" }
+
+# PIN ON THE WRONG EDGE
+set bterm [$block findBTerm s_axis_tvalid]
+if {$bterm eq "NULL"} { error "plant_floorplan_faults: no s_axis_tvalid" }
+set layer [[ord::get_db_tech] findLayer M5]
+foreach pin [$bterm getBPins] { odb::dbBPin_destroy $pin }
+set pin [odb::dbBPin_create $bterm]
+set dbu [$block getDbUnitsPerMicron]
+odb::dbBox_create $pin $layer [expr {100 * $dbu}] 0 [expr {100 * $dbu + 96}] [expr {$dbu}]
+$pin setPlacementStatus PLACED
+
+# FLOP OFF ITS CHAIN
+set cut 0
+foreach inst [$block getInsts] {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]]} continue
+    set shift_in [$inst findITerm SI]
+    $shift_in disconnect
+    $shift_in connect [[$inst findITerm QN] getNet]
+    set cut 1
+    break
+}
+if {!$cut} { error "plant_floorplan_faults: no scan flop" }
+
+write_db $::env(FAULT_DB_OUT)
