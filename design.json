@@ -67,6 +67,7 @@
       "+test=duplicates_overflow",
       "+test=backpressure_commands",
       "+test=banks_order",
+      "+test=occupancy",
       "+test=reset_core",
       "+test=reset_noc",
       "+test=reset_both",

@@ -128,6 +128,7 @@ module mandola_tb;
   int burst_left = 0;
   int stall_left = 0;
   int stall_length = 1500;
+  int let_through = 0;        // beats taken during a stall
 
   expect_t expected[$];
   int firm_count = 0;
@@ -810,7 +811,8 @@ module mandola_tb;
   always @(negedge clk_noc) begin
     if (stall_left > 0) begin
       stall_left--;
-      m_axis_tready = 0;
+      m_axis_tready = let_through > 0 && m_axis_tvalid === 1'b1;
+      if (m_axis_tready) let_through--;
     end else if (burst_left > 0) begin
       burst_left--;
       m_axis_tready = 0;
@@ -1078,6 +1080,119 @@ module mandola_tb;
     end
   endtask
 
+  task automatic wait_let_through();
+    int waited = 0;
+    while (let_through > 0) begin
+      @(posedge clk_noc);
+      waited++;
+      if (waited > 50000) begin
+        fail("gave up waiting for beats let through the stall");
+        return;
+      end
+    end
+    @(posedge clk_noc);
+  endtask
+
+  task automatic wait_taken();
+    while (offers.size() > 0 || presenting) @(posedge clk_core);
+  endtask
+
+  // NoC reset with every beat sent
+  task automatic reset_between_phases(bit after_core);
+    logic [63:0] key = {$urandom, $urandom};
+    longint trailers_before;
+    longint aborts_before;
+
+    offer(start_beat(0));
+    offer(row_beat(BUILD_ROW, key, 40'ha000, 0));
+    offer(row_beat(PROBE_ROW, key, 40'ha001, 0));
+    offer(row_beat(PROBE_ROW, {$urandom, $urandom}, 40'ha002, 0));
+    offer(command_beat(PROBE_END));
+    wait_idle();
+    if (after_core) begin
+      pulse_reset(1, 0, min_reset);
+      offer(start_beat(1));
+      offer(row_beat(BUILD_ROW, key, 40'ha003, 0));
+      wait_idle();
+    end
+
+    repeat (100) @(posedge clk_core);
+    trailers_before = trailers_seen;
+    aborts_before = aborts_seen;
+    pulse_reset(0, 1, min_reset);
+    repeat (100) @(posedge clk_core);
+    offer(row_beat(PROBE_ROW, key, 40'ha004, 0));
+    offer(row_beat(PROBE_ROW, key, 40'ha005, 1));
+    offer(command_beat(PROBE_END));
+    wait_idle();
+    if (trailers_seen != trailers_before + 1 || aborts_seen != aborts_before)
+      fail($sformatf("NoC reset with no phase open and every beat sent: %0d trailers and %0d abort flags after it, expected one trailer without abort",
+                     trailers_seen - trailers_before, aborts_seen - aborts_before));
+  endtask
+
+  // NoC reset on a trailer that waited behind two rows
+  task automatic reset_on_held_trailer();
+    longint trailers_before;
+    longint aborts_before;
+
+    offer(start_beat(0));
+    wait_idle();
+    stall_left = 100000;
+    offer(row_beat(PROBE_ROW, {$urandom, $urandom}, 40'hb001, 0));
+    offer(row_beat(PROBE_ROW, {$urandom, $urandom}, 40'hb002, 1));
+    offer(command_beat(PROBE_END));
+    wait_taken();
+    repeat (60) @(posedge clk_noc);
+    let_through = 2;
+    wait_let_through();
+    repeat (60) @(posedge clk_noc);
+    if (m_axis_tvalid !== 1'b1 || m_axis_tlast !== 1'b1) fail("trailer not held on m_axis behind the two rows");
+
+    trailers_before = trailers_seen;
+    aborts_before = aborts_seen;
+    pulse_reset(0, 1, min_reset);
+    stall_left = 0;
+    repeat (100) @(posedge clk_core);
+    offer(row_beat(PROBE_ROW, {$urandom, $urandom}, 40'hb003, 0));
+    offer(command_beat(PROBE_END));
+    wait_idle();
+    if (trailers_seen != trailers_before + 2 || aborts_seen != aborts_before + 1)
+      fail($sformatf("NoC reset on a held trailer: %0d trailers and %0d abort flags after it, expected an abort trailer and one clean trailer",
+                     trailers_seen - trailers_before, aborts_seen - aborts_before));
+  endtask
+
+  // core reset while forty matches leave
+  task automatic reset_during_emission(int passed, int streamed);
+    logic [63:0] key = {$urandom, $urandom};
+    logic [63:0] other = {$urandom, $urandom};
+
+    offer(start_beat(1));
+    for (int i = 0; i < 40; i++) offer(row_beat(BUILD_ROW, key, 40'hc000 + 40'(i), 0));
+    wait_idle();
+    stall_left = 100000;
+    for (int i = 0; i < 12; i++) offer(row_beat(PROBE_ROW, key, 40'hc100 + 40'(i), 0));
+    offer(command_beat(PROBE_END));
+    wait_taken();
+    repeat (300) @(posedge clk_noc);
+    let_through = passed;
+    wait_let_through();
+    if (streamed > 0) begin
+      stall_left = 0;
+      repeat (streamed) @(posedge clk_noc);
+    end
+    #0.23;
+    pulse_reset(1, 0, min_reset);
+    repeat (20) @(posedge clk_noc);
+    stall_left = 0;
+    wait_idle();
+
+    offer(start_beat(1));
+    for (int i = 0; i < 40; i++) offer(row_beat(BUILD_ROW, i % 3 == 0 ? other : key, 40'hd000 + 40'(i), 0));
+    for (int i = 0; i < 12; i++) offer(row_beat(PROBE_ROW, i % 2 == 0 ? other : key, 40'hd100 + 40'(i), i == 5));
+    offer(command_beat(PROBE_END));
+    wait_idle();
+  endtask
+
   // TESTS
   task automatic test_workload();
     play_file("workload");
@@ -1113,6 +1228,10 @@ module mandola_tb;
 
   task automatic test_banks_order();
     play_file("banks_order");
+  endtask
+
+  task automatic test_occupancy();
+    play_file("occupancy");
   endtask
 
   task automatic test_random();
@@ -1157,6 +1276,14 @@ module mandola_tb;
     ready_percent = 100;
     gap_percent = 0;
     reset_sweep(1, 0);
+
+    // emission stopped at several points
+    reset_during_emission(0, 0);
+    reset_during_emission(5, 0);
+    reset_during_emission(37, 0);
+    reset_during_emission(0, 3);
+    reset_during_emission(0, 40);
+    reset_during_emission(0, 200);
   endtask
 
   task automatic test_reset_noc();
@@ -1207,6 +1334,10 @@ module mandola_tb;
     ready_percent = 100;
     gap_percent = 0;
     reset_sweep(0, 1);
+
+    // no phase open
+    reset_between_phases(0);
+    reset_on_held_trailer();
   endtask
 
   // both resets with beats waiting
@@ -1245,6 +1376,13 @@ module mandola_tb;
       random_resets(10, 3, 800);
     join
     wait_idle();
+
+    // core reset, then a NoC reset before any phase
+    ready_percent = 100;
+    burst_percent = 0;
+    gap_percent = 0;
+    drop_percent = 0;
+    reset_between_phases(1);
   endtask
 
   // WATCHDOG
@@ -1297,6 +1435,7 @@ module mandola_tb;
       "duplicates_overflow": test_duplicates_overflow();
       "backpressure_commands": test_backpressure_commands();
       "banks_order": test_banks_order();
+      "occupancy": test_occupancy();
       "random": test_random();
       "reset_core": test_reset_core();
       "reset_noc": test_reset_noc();

@@ -494,6 +494,51 @@ def mixed():
     case.write()
 
 
+# HIGH OCCUPANCY
+def occupancy():
+    case = Case("occupancy", 18)
+    keys = case.keys
+    slots = case.rng.sample(range(model.BUCKETS), 64)
+    deep = slots[:24]
+    vacant = slots[24:]
+    chains = {slot: [keys.in_bucket(slot) for _ in range(case.rng.randint(16, 40))] for slot in deep}
+    order = [(slot, key) for slot in deep for key in chains[slot]]
+    case.rng.shuffle(order)
+    oldest = {}
+    for slot, key in order:
+        oldest.setdefault(slot, key)
+
+    def load(mode, held_null):
+        case.build_start(mode)
+        for index, (_, key) in enumerate(order):
+            case.build(key)
+            if held_null and index == len(order) // 2:
+                case.build(key, null=1)
+
+    # Misses and hits on the oldest entry walk whole chains, so every
+    # chain-walk context fills while probes decided at load keep arriving.
+    def probes(count):
+        for _ in range(count):
+            choice = case.rng.random()
+            if choice < 0.3:
+                case.probe(keys.in_bucket(case.rng.choice(deep)))
+            elif choice < 0.45:
+                case.probe(oldest[case.rng.choice(deep)])
+            elif choice < 0.7:
+                case.probe(keys.fresh(), null=1)
+            else:
+                case.probe(keys.in_bucket(case.rng.choice(vacant)))
+        case.probe_end()
+
+    load(model.ANTI_JOIN, False)
+    probes(1000)
+    case.build(keys.fresh(), null=1)
+    probes(200)
+    load(model.LEFT_OUTER, True)
+    probes(700)
+    case.write()
+
+
 def main():
     workload()
     latency()
@@ -502,6 +547,7 @@ def main():
     backpressure_commands()
     banks_order()
     mixed()
+    occupancy()
 
 
 if __name__ == "__main__":
