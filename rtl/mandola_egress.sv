@@ -41,6 +41,7 @@ module mandola_egress
   logic               phase_open;
   logic               abort_pending;
   logic [COUNT_W-1:0] result_count;
+  logic [COUNT_W-1:0] result_count_plus_one;
   logic [COUNT_W-1:0] count_next;
 
   logic               take;
@@ -95,17 +96,20 @@ module mandola_egress
     end else if (take && out_last) begin
       count_next = '0;
     end else if (take) begin
-      count_next = result_count + 24'd1;
+      count_next = result_count_plus_one;
     end else begin
       count_next = result_count;
     end
   end
 
+  // The increment is kept one cycle ahead, so that m_axis_tready only selects between registered counts.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      result_count <= '0;
+      result_count          <= '0;
+      result_count_plus_one <= 24'd1;
     end else begin
-      result_count <= count_next;
+      result_count          <= count_next;
+      result_count_plus_one <= count_next + 24'd1;
     end
   end
 
