@@ -79,7 +79,8 @@ part of the plan and the interface specification.
        its slot.
      - medium
      - A probe without a result sets an empty flag instead of writing.
-       Finished contexts pass rows to a four-entry write queue and are freed.
+       Finished contexts pass rows straight to the row store's write port,
+       which takes one a cycle, and are freed.
      - ``test=workload``
    * - 9
      - A row written at the eighth edge is seen by the NoC side only when the
@@ -95,7 +96,8 @@ part of the plan and the interface specification.
      - low
      - No radius is set. Stage 6 is budgeted with a 180 um wire, about 680 ps
        of 1,212.5 ps.
-     - placed timing at SS on the bank-to-context paths
+     - placed timing at SS on the bank-to-context paths, in the runs record
+       (Placement)
    * - S1
      - A NoC reset alone drops ``s_axis_tready`` asynchronously in mid-cycle,
        and a build row that the sender saw taken can be lost.
@@ -110,7 +112,7 @@ part of the plan and the interface specification.
      - high
      - A probe behind a build row waits until the last head write can be
        read and the flag copies are updated.
-     - ``test=backpressure_commands``
+     - ``test=banks_order``
    * - S3
      - A core reset alone clears an empty flag while the NoC side is still
        reading, and a stale row leaves as a false survivor.
@@ -145,5 +147,6 @@ part of the plan and the interface specification.
 
 The ``test=`` runs belong to the testbench, and ``test=random +seed=1`` mixes
 the same features in random traffic. The RTL assertions are checked in all
-runs. Rows 7 and 10 rest on layout runs that have not been run yet, and the
-placement run for row 10 will be recorded in the runs record.
+runs. Row 10 rests on the placement runs of the runs record. Row 7 needs the
+power grid of a routed layout and sign-off's drop check, which have not been
+run yet, so it is still open.

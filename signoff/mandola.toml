@@ -43,3 +43,44 @@ reason = "each ingress beat is complete on its own, so tlast carries nothing (in
 [[mutants.keep]]
 module = "mandola_reset_sync"
 reason = "its kit cells assert the reset asynchronously, and s_axis_tready must fall within the same time step; in the instrumented reading it fell late and reset_both failed with no mutant on"
+
+# PORTS
+# Scan and test pins are timed against half the period of their chain's clock, as from a tester.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "shift"]
+input_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx4_ASAP7_75t_L"
+
+# The stream budgets of functional operation are kept in scan shift.
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.68]
+output_ns = [0.0, 0.68]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5

@@ -1,0 +1,137 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+NUM_CORES := 8
+
+PLATFORM_DIR := $(CURDIR)/build/platform/asap7_m7
+WORK := build/mandola
+STAMPS := $(WORK)/stamps
+RESULTS := build/orfs/results/asap7/mandola/base
+REPORTS := build/orfs/reports/asap7/mandola/base
+
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line. Yosys would map every flop to
+# DFFHQx4, which has no scan twin; scan flops and clock gates are left free.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/mandola/config.mk \
+	WORK_HOME=$(CURDIR)/build/orfs \
+	PLATFORM_DIR=$(PLATFORM_DIR) \
+	MANDOLA_ROOT=$(CURDIR) \
+	NUM_CORES=$(NUM_CORES) \
+	VERILOG_FILES="$(abspath $(RTL_FILES))" \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: platform synth floorplan place ci-flow ci ci-signoff early check-targets check-targets-fault clean-flow FORCE
+
+platform: $(STAMPS)/platform.done
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place: $(STAMPS)/place.done
+
+# STAGES
+# Each stage's stamp holds the hashes of its inputs and of the stage before, and is rewritten only when they change,
+# so a stage runs again when its inputs' content changes, not their dates.
+
+# PLATFORM
+STOCK := $(FLOW_HOME)/platforms/asap7
+PLATFORM_INPUTS := flow/platform/derive.tcl flow/platform/check.tcl \
+	$(STOCK)/config.mk $(STOCK)/lef/asap7_tech_1x_201209.lef $(STOCK)/fastroute.tcl $(STOCK)/setRC.tcl \
+	$(STOCK)/rcx_patterns.rules $(STOCK)/openRoad/make_tracks.tcl
+
+$(STAMPS)/platform.sha: FORCE
+	@flow/stamp.sh $@ $(PLATFORM_INPUTS)
+
+$(STAMPS)/platform.done: $(STAMPS)/platform.sha
+	tclsh flow/platform/derive.tcl $(STOCK) build/platform/asap7_m7
+	openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/platform/check.tcl
+	touch $@
+
+# SYNTHESIS
+$(STAMPS)/synth.sha: $(STAMPS)/platform.sha FORCE
+	@flow/stamp.sh $@ $(RTL_FILES) design.json flow/mandola/config.mk $(CONSTRAINTS) $(STAMPS)/platform.sha -- "$(DONT_USE)"
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.sha $(STAMPS)/platform.done
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(RESULTS)/1_2_yosys.v $(WORK)/synth.v
+	sed -n '/Chip area/p;/cells$$/p' $(REPORTS)/synth_stat.txt | head -4
+	touch $@
+
+# FLOORPLAN
+FLOORPLAN_INPUTS := flow/mandola/outline.mk flow/mandola/pins.tcl flow/mandola/macros.tcl flow/mandola/tapcell.tcl flow/mandola/pdn.tcl \
+	flow/scan/swap.tcl
+
+$(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
+	@flow/stamp.sh $@ $(FLOORPLAN_INPUTS) $(STAMPS)/synth.sha
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha $(STAMPS)/synth.done
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+	cp $(RESULTS)/2_floorplan.odb $(WORK)/floorplan.odb
+	touch $@
+
+# PLACEMENT
+$(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
+	@flow/stamp.sh $@ flow/scan/stitch.tcl flow/mandola/place_repair.tcl $(STAMPS)/floorplan.sha
+
+$(STAMPS)/place.done: $(STAMPS)/place.sha $(STAMPS)/floorplan.done
+	$(ORFS) clean_place
+	$(ORFS) do-place
+	cp $(RESULTS)/3_place.odb $(WORK)/placed.odb
+	touch $@
+
+# CI
+# The placed database is read afresh with each mode's constraints and with the flow's own.
+CHECK_MODES := func shift flow
+
+ci-flow: $(STAMPS)/place.done
+	rm -f $(WORK)/checks/*.log
+	mkdir -p $(WORK)/checks
+	for mode in $(CHECK_MODES); do \
+	  CHECK_SDC=$(CURDIR)/constraints/$$mode.sdc CHECK_DB=$(CURDIR)/$(WORK)/placed.odb \
+	    timeout 1200 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check/placed.tcl RUN_LOG_NAME_STEM=check_$$mode \
+	    > $(WORK)/checks/$$mode.log 2>&1 || true; \
+	done
+	tclsh flow/check/verdict.tcl $(addprefix $(WORK)/checks/,$(addsuffix .log,$(CHECK_MODES)))
+
+# TARGET CHECKS
+OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+TARGETS_ENV = TARGETS_SYNTH_DB=$(RESULTS)/1_synth.odb TARGETS_PLATFORM=$(PLATFORM_DIR)
+
+check-targets: $(STAMPS)/place.done
+	$(TARGETS_ENV) TARGETS_DB=$(WORK)/placed.odb $(OPENROAD) scripts/check_targets.tcl
+
+# The check must fail on a copy with planted faults, or it proves nothing.
+check-targets-fault: $(STAMPS)/place.done
+	FAULT_DB_IN=$(WORK)/placed.odb FAULT_DB_OUT=$(WORK)/faulty.odb $(OPENROAD) scripts/plant_floorplan_faults.tcl
+	if $(TARGETS_ENV) TARGETS_DB=$(WORK)/faulty.odb $(OPENROAD) scripts/check_targets.tcl > $(WORK)/faulty.log 2>&1; then \
+	  echo "check_targets passed a database with planted faults"; exit 1; fi
+	for target in orientation/bank_1 pin_sides chains_cover; do \
+	  grep -q "^FAIL  $$target" $(WORK)/faulty.log || { echo "check_targets missed the planted fault in $$target"; exit 1; }; done
+	echo "check_targets failed on the planted faults as it must"
+
+# SIGN-OFF IN CI
+SIGNOFF_CONFIG := signoff/mandola.toml
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci
+
+early: $(STAMPS)/place.done
+	signoff run $(SIGNOFF_CONFIG) --early $(WORK)/placed.odb -j $(NUM_CORES) --out build/signoff/early
+
+ci: ci-signoff ci-flow early check-targets check-targets-fault
+
+clean-flow:
+	rm -rf build/orfs $(WORK) build/platform
+
+FORCE:
+
+# LAYOUT PICTURE
+runs/layout.png: $(STAMPS)/place.done scripts/layout_picture.tcl
+	LAYOUT_DB=$(WORK)/placed.odb LAYOUT_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_picture.tcl

@@ -1,0 +1,65 @@
+# SUPPLY NETS
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+
+# STRAP SIZES
+# Bumps feed each rail every 50 um on the M7 straps, VDD and VSS half a bump pitch apart. An M7 pitch of 10 um puts
+# every fifth pair under a bump of each rail. At about 2 W/mm2 (3.3 A/mm2 at 0.63 V) a bump carries 8 mA; keeping its
+# drop under 3% (19 mV) with sources spread under a 16 um pad needs an effective mesh resistance of about 4 ohm/sq.
+# M6 and M7 have about 0.4 ohm/sq and straps of at most 0.544 um. Each M7 strap is doubled (two 0.544 um straps per
+# rail in 10 um: 3.7 ohm/sq across); M6 runs one 0.288 um strap per rail every 3.78 um (5.0 ohm/sq along), which the
+# rails below bring to about 3 ohm/sq.
+set strap_width 0.544
+set m7_pitch 10.0
+set m7_inset 1.0          ;# first strap inside the narrowest macro
+set m7_twin_step 1.088     ;# second strap of the same rail, one strap width apart
+set m6_width 0.288
+set m6_pitch 3.78          ;# 7 rail pairs, so both rails' straps sit centred on their own rails
+set m6_offset 0.126
+
+# The row-store halves are only 8.36 um wide, so the M7 pattern is aligned to the narrowest macro: one strap pair of
+# each rail then crosses it (at 1.0 and 6.0 um from its west edge).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set narrowest ""
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    if {$narrowest eq "" || [[$inst getMaster] getWidth] < [[$narrowest getMaster] getWidth]} { set narrowest $inst }
+}
+set m7_offset [expr {fmod(([[$narrowest getBBox] xMin] - [[$block getCoreArea] xMin]) / double($dbu) + $m7_inset, $m7_pitch)}]
+
+# The deck wants 45 nm between V6 cuts; pdngen's default arrays leave 34 nm.
+set v6_cut_pitch {0.078 0.078}
+
+# STANDARD-CELL GRID
+# Rails reach the M7 straps through stacked vias where they cross. pdngen drops those stacks next to an M6 strap
+# of its own grid and then fails on unconnected rails (PDN-0179), so the M6 straps form a second grid.
+define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M7}
+add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
+foreach offset [list $m7_offset [expr {$m7_offset + $m7_twin_step}]] {
+    add_pdn_stripe -grid {core} -layer {M7} -width $strap_width -spacing [expr {$m7_pitch / 2 - $strap_width}] \
+        -pitch $m7_pitch -offset $offset
+}
+add_pdn_connect -grid {core} -layers {M1 M2}
+add_pdn_connect -grid {core} -layers {M2 M7}
+
+# M6 MESH
+define_pdn_grid -name {mesh} -voltage_domains {CORE}
+add_pdn_stripe -grid {mesh} -layer {M6} -width $m6_width -spacing [expr {$m6_pitch / 2 - $m6_width}] \
+    -pitch $m6_pitch -offset $m6_offset
+add_pdn_connect -grid {mesh} -layers {M6 M7} -cut_pitch $v6_cut_pitch
+
+# MACRO GRID
+# The macros' supply pins run on M4 along their full width and meet the straps above by stacked vias.
+set macro_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ni $macro_masters} { lappend macro_masters [$master getName] }
+}
+define_pdn_grid -name {macros} -voltage_domains {CORE} -macro -cells $macro_masters \
+    -halo [lrepeat 4 $::env(MACRO_HALO)]
+add_pdn_connect -grid {macros} -layers {M4 M6}
+add_pdn_connect -grid {macros} -layers {M4 M7} -cut_pitch $v6_cut_pitch
