@@ -315,10 +315,13 @@ The core is a 1.4:1 rectangle at 46% utilization of cells and macros::
    core area = (cell area + 6,880 um2) / 0.46
 
 With the estimate of 6,000 um2 of cells that is 28,000 um2, about
-198 x 141 um. The outline is rounded up to a 2.16 um step, where rows (0.27 um)
-and M4 tracks (0.048 um) meet, which gives about 200 x 143 um. The first
-synthesis fixes the cell area and with it the outline, and the outline is
-frozen at RTL freeze.
+198 x 141 um. Synthesis at 24 contexts gave about 5,910 um2 of cells, so the
+core is 27,809 um2. Rounded up to a 2.16 um step, where rows (0.27 um) and
+M4 tracks (0.048 um) meet, the core is 200.88 x 142.56 um (1.409:1) inside a
+2.16 um margin. The rounding and the cells' site widths leave the measured
+starting utilization at 44.7%. Scan flops and placement buffers bring it to
+46.5% after placement. The outline is frozen at RTL freeze, which has not
+been declared yet.
 
 Data flows west to east. The bank row sits against the north edge and the
 context array below it.

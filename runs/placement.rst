@@ -50,3 +50,47 @@ Fixes that followed:
 
 Not checked here: hold, clock tree, routing, and timing with extracted
 parasitics.
+
+Placement with setup repair
+---------------------------
+
+The same flow with the repair step in place and the egress change, from
+commit 3bc235d. The repair stage's own line and our reading of the placed
+database:
+
+.. code-block:: text
+
+   final | 0 removed | 30 resized | 0 inserted | WNS 34.901 | u_egress.result_count_plus_one[22] D
+   WNS clk_core 111.35 (u_row_store.u_ram_lo/wdata_in[63])
+   WNS clk_noc   34.87 (u_egress.result_count_plus_one[22])
+   tns max 0.00
+   AREA cells 46870 6422 um2, macros 6882 um2, core 28637 um2, 46.5%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First placement
+     - With setup repair
+   * - WNS clk_core (ps)
+     - -142.8
+     - +111.3
+   * - WNS clk_noc (ps)
+     - -30.2
+     - +34.9
+   * - Violating endpoints
+     - 40
+     - 0
+   * - SLVT share of cells
+     - 6%
+     - 8.1%
+
+The bank-to-context paths of design-review row 10 now have more slack than
+the row-store write, which is the worst core path at +111.3 ps. The flow's
+own check of the database (unconstrained endpoints, constraints that match
+nothing, macros, supply connections), ``signoff run --early`` and the
+floorplan and scan target check all pass on it.
+
+Open after this run: the clock tree (skew, insertion delay), hold at the
+fast corner, routing and its overflow, and everything that needs a routed
+database.
