@@ -62,7 +62,7 @@ Open:
 - Design-review row 7 (grid fed at the bumps) rests on the IR-drop run above.
 - The outline is derived from this synthesis, but RTL freeze has not been
   declared, so it is not frozen yet.
-- `.ci/run` takes about 45 minutes on this machine (placement alone about
+- `.ci/run` took 40 minutes on a clean checkout on this machine (placement alone about
   20), against an aim of 20.
 
 ## Layout of the repository
