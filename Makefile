@@ -65,6 +65,7 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.sha $(STAMPS)/platform.done
 
 # FLOORPLAN
 FLOORPLAN_INPUTS := flow/mandola/outline.mk flow/mandola/pins.tcl flow/mandola/macros.tcl flow/mandola/tapcell.tcl flow/mandola/pdn.tcl \
+	flow/mandola/bumps.tcl \
 	flow/scan/swap.tcl
 
 $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE

@@ -24,8 +24,8 @@ Clocks and resets
 
 Both clocks and both resets enter at the south-west corner, on M5 at the south
 edge. Clock nets are routed on M4 to M6 inside the block, and the nets from
-the ports to the first branch points have a non-default rule of double width
-and spacing.
+the ports to the first branch points have a non-default rule of double
+spacing at the minimum width.
 
 ``clk_core`` (800 MHz) and ``clk_noc`` (1.0 GHz) are asynchronous, and no
 phase relation between them is assumed. Both run at 100 MHz in scan shift. The
@@ -99,6 +99,12 @@ M7 straps (vertical)            0.544 um wide, two side by side per rail,
 M7 order                        each VDD pair 5 um east of a VSS pair, 20 pairs
                                 per rail over the core height
 M6 straps (horizontal)          0.416 um wide, one per rail every 3.78 um
+east strip                      over the row-store halves: one more M7 strap
+                                midway between pairs (VSS over the halves and
+                                their halo, VDD under the pad of the VDD bump
+                                column nearest to them), and the M6 straps
+                                doubled from 20 um west of the halves to the
+                                east edge
 bumps                           50 um per rail in x and y, 16 um pads
 ==============================  ===============================================
 
@@ -118,15 +124,20 @@ centres in um from the die's lower-left corner.
 =====  ===============  ==============================  =====
 Rail   First bump       Rows and columns over the die   Bumps
 =====  ===============  ==============================  =====
-VDD    (27.16, 27.16)   x up to 177.16, y up to 127.16  12
-VSS    (2.16, 2.16)     x up to 202.16, y up to 102.16  15
+VDD    (27.16, 33.16)   x up to 177.16, y up to 133.16  12
+VSS    (2.16, 8.16)     x up to 202.16, y up to 108.16  15
 =====  ===============  ==============================  =====
 
 The offsets are the project's assumption, since no bump map of the chip
-exists yet. The first VDD bump sits half a pitch (25 um) in from the core's
-south-west corner in x and y, and the VSS array is shifted by another half
-pitch in both, so that each bump of one rail has bumps of the other rail at the
-corners of its tile. Each pad covers two strap pairs of its own rail, and the
+exists yet. The first VDD bump sits 25 um in from the core's west edge and
+31 um in from its south edge, and the VSS array is shifted by half a pitch in
+both, so that each bump of one rail has bumps of the other rail at the
+corners of its tile. The rows stand 6 um north of the half-pitch position, so
+that a VDD row crosses each row-store half near its centre: the halves are the
+block's densest load and lie 22 um east of the nearest VDD bump column (runs
+record Power grid, section Bump rows). The top must place the block on its
+bump grid with this offset, or generate the feed points at its own bumps and
+check the drop again. Each pad covers two strap pairs of its own rail, and the
 VSS pads on the west and east edges one. Sign-off and the grid report feed the grid
 at those straps, on feed points generated from the floorplan by
 ``make bump-sources``. The drop has been computed for this array only. A chip

@@ -408,6 +408,20 @@ macro stacks to M7 on the finished grid. The macros get no M4-to-M6 vias,
 because M6 runs parallel to their M4 pins and pdngen would bridge the two
 with M5 bars of a width that the kit does not allow.
 
+The tile model leaves out the row store. Its two halves stand at the core's
+east edge and draw 5.0 mW each from their Liberty view, over 8.36 x 36 um: the
+densest load of the block. Their VSS straps lie under the east column of VSS
+bumps, but their VDD current crosses about 22 um of M6 to the nearest VDD bump
+column, and north of the top VSS bump row their VSS current runs along two M7
+straps only. On the second full run's routed layout the grid report read
+24.0 mV on VDD and 26.3 mV on VSS there. The grid is therefore reinforced in
+an east strip only: one more M7 strap midway between the pairs, VSS over the
+halves and their halo and VDD under the pad of that VDD bump column, and the
+M6 straps doubled from 20 um west of the halves to the east edge. The bump
+rows are raised 6 um, so that a VDD row crosses each half near its centre.
+Figures of the trials stand in the runs record Power grid, sections Row store
+corner and Bump rows.
+
 Fed only at the north and south edges, the straps carry the current over the
 whole height H = 143 um, and ``dV = J x R7 x H^2 / 8`` for a load J per um2.
 With single straps of 0.544 um every 10.8 um, the SRAMs alone spread evenly
@@ -421,7 +435,9 @@ Clock tree
 Both clocks enter at the south-west corner. Clock nets are routed on M4 to M6,
 between and below the M6 straps and under the M7 straps that the bumps land
 on, and the nets from the ports to the first branch points have a non-default
-rule of double width and spacing.
+rule of double spacing. They keep the minimum width, since the kit's rules
+forbid M4 and M6 widths that are even multiples of the minimum and bends in
+wide M4.
 
 The clock gates sit at the leaves. An RTL gate can enable registers spread
 over the whole core (a context's probe registers reach from the ingress to

@@ -163,3 +163,41 @@ rails of the other net.
 Not done: the deck was run on one window only, and not on the whole die. The
 grid has not been routed. The added M7 positions are absolute coordinates
 for this floorplan, and the M6 extension of 20 um is fixed in the script.
+
+Bump rows
+---------
+
+Session 4 trials, on the second full run's placed database with each grid
+ripped up and rebuilt (method above), the grid report of the working tree and
+feed points generated for each grid and bump array. Power is the placed
+database's (the routed layout read 0.4 to 0.5 mV more than the placed one with
+the same grid: 23.6 / 25.8 placed against 24.0 / 26.3 mV routed).
+
+The east strip of the last two rows is the adopted grid: its straps are now
+found from the macros at the core's east edge and from the bump array
+(``flow/mandola/bumps.tcl``, read by both the grid and the feed-point
+generator), not given as coordinates. Its VDD slots are the three free ones
+under the pad of the VDD bump column nearest to the halves (173.72, 178.72 and
+183.72 um), one more than the section above used.
+
+===============================  =========  ======  ======  =========  =========
+Grid                             Rows (y)   VDD mV  VSS mV  M6 tracks  M7 tracks
+===============================  =========  ======  ======  =========  =========
+T0 committed grid                +0 um      23.6    25.8    31.5%      28.4%
+T1 committed grid                +12 um     23.7    17.7    31.5%      28.4%
+T2 east strip (two VDD slots)    +12 um     18.1    15.3    49.7%      29.8%
+T3 east strip (two VDD slots)    +6 um      17.4    16.3    49.7%      29.8%
+T4 east strip (adopted)          +6 um      17.1    16.3    49.7%      30.1%
+===============================  =========  ======  ======  =========  =========
+
+Raising the rows alone moves a VSS row to 14 um south of the upper half and
+cures VSS, but VDD stays at the limit's 125%, since its current crosses 22 um
+of M6 from the row store to the VDD column whichever row it reaches. The east
+strip cures VDD; with it, +6 um balances the rails (a VDD row crosses each
+half near its centre, VSS rows 25 um either side). The M6 figure counts a
+track as blocked when a strap lies on it anywhere: the doubled straps take
+49.7% of the tracks over the east strip only, and 34.1% of the track length.
+
+Not done: the east strip has not been through the DRC deck in a window of its
+own beyond the section above (which checked the same M6 doubling and VSS
+strap); the next full run's sign-off DRC judges it.

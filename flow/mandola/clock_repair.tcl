@@ -18,9 +18,11 @@ report_worst_slack -min
 report_tns
 
 # TRUNK
-# The nets from the clock ports to the first branch points carry the longest runs, so they get double width and
-# spacing. The rule goes on after repair, since repair_timing can stop on nets with a rule of their own (ODB-0445).
-create_ndr -name clock_trunk -spacing {M4:M5 0.048 M6 0.064} -width {M4:M5 0.048 M6 0.064}
+# The nets from the clock ports to the first branch points carry the longest runs, so they get double spacing. They
+# keep the minimum width: the deck forbids M4 and M6 widths that are even multiples of the minimum, and bends in wide
+# M4 (M4.W.3, M6.W.3 and M4.AUX.3, 11 markers on the second full run's trunk at double width). The rule goes on
+# after repair, since repair_timing can stop on nets with a rule of their own (ODB-0445).
+create_ndr -name clock_trunk -spacing {M4:M5 0.048 M6 0.064}
 foreach port {clk_core clk_noc} {
     set root [[ord::get_db_block] findNet $port]
     set trunk [list $root]
