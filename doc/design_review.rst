@@ -212,6 +212,27 @@ changed the plan. Each covering run is named in the runs record.
        flow has none. A planned repeater tree per bank is the next trial.
      - sign-off ``slack`` at SS (runs records, Stage 6 on the first routed
        layout, Context fences under the bank row)
+   * - R6
+     - The row-store halves draw 5.0 mW each at the east edge, 22 um east of
+       the nearest VDD bump column and north of the top VSS bump row. The
+       second routed layout drops 24.0 mV on VDD and 26.3 mV on VSS there,
+       against 18.9 mV.
+     - high
+     - An east strip: single M7 straps midway between the pairs (VSS over
+       the halves, VDD under the nearest VDD bump pad) and the M6 straps
+       doubled from 20 um west of the halves, all found from the macros and
+       the bump array; the bump rows raised 6 um (the plan, section Power
+       grid; the integration notes, section Bump pattern).
+     - sign-off ``ir`` and ``make grid-report`` (runs record, Power grid,
+       sections Row store corner and Bump rows)
+   * - R7
+     - The clock trunk's double width breaks the kit's rules: M4 and M6
+       widths may not be even multiples of the minimum, and wide M4 may not
+       bend (11 markers on the second routed layout).
+     - medium
+     - The trunk keeps double spacing at the minimum width (the plan,
+       section Clock tree).
+     - sign-off ``drc``
 
 The ``test=`` runs belong to the testbench, and ``test=random +seed=1`` mixes
 the same features in random traffic. The RTL assertions are checked in all

@@ -150,3 +150,35 @@ minimum cluster size of six had forced. Trial f is in the flow
 In trial d the NoC reset synchronizer's first stage was the latest
 ``clk_noc`` sink, 72 ps after the mean, as in the first pass. The flow now
 moves both synchronizer flops to the egress port registers before the tree.
+
+Wide leaf clusters (session 4)
+------------------------------
+
+On the second full run's routed layout three clock pins read 64.8 ps of slew
+at TT against sign-off's 60 ps (71.3 ps at SS, 62.7 ps at FF: nearly all
+wire). All three hang on ``clknet_leaf_6_clk_core_regs``, whose ``BUFx16f``
+drives 30 registers spread from x = 17 to 92 um, though the tree builder was
+given a cluster diameter of 50 um: its clustering leaves such stragglers.
+
+One fix was tried on that run's tree database (``4_cts.odb``): split each
+leaf net whose sinks reach further than a set distance from their buffer,
+halving the sinks along the longer side until each part fits a half
+perimeter of 36 um, and give each part a copy of the leaf buffer on the same
+input net at its centre. Read with ``scripts/measure_clocks.tcl`` at SS with
+placement parasitics (unsplit: ``clk_core`` skew 62.2 ps, insertion
+330.5 ps):
+
+=================================================  ======  ======  =========
+Split                                              Nets    Skew    Insertion
+=================================================  ======  ======  =========
+reach over 30 um, buffer moved, BUFx16f copies     7       68.7    334.2
+reach over 45 um, buffer kept, BUFx16f copies      3       68.9    334.3
+reach over 45 um, buffer kept, BUFx4f copies       3       72.3    330.5
+=================================================  ======  ======  =========
+
+Large copies load the branch net above them and delay every leaf under it,
+among them the latest register (a bank arbiter's ``grant_index_q[4]`` on the
+same leaf), and small copies bring the split-off registers earlier than the
+earliest. Each variant costs 6 to 10 ps of skew, against 4.1 ps of margin on
+the routed layout (75.9 ps, limit 80). The split was not adopted, and the
+three pins stay in the pending list.
