@@ -80,9 +80,11 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# The margins cover the change that routing the repaired nets again brings: on the release run's first ECO, setup
+# read +6.0 ps after repair and -7.9 ps once the new wires were extracted.
 repair_design -verbose
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
 
 # LEGALIZATION
 # Cells that repair left alone are locked, so that only new and resized cells move. They return to their own status.
@@ -154,18 +156,26 @@ foreach net [$block getNets] {
         dict set rewire $name $net
     }
 }
-set destroyed 0
-dict for {name net} $rewire {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
+foreach net [dict values $rewire] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-utl::info FLW 932 "ECO legalization: $moved unchanged cells moved, [dict size $rewire] nets changed,\
-    $destroyed wires destroyed."
+utl::info FLW 932 "ECO legalization: $moved unchanged cells moved, [dict size $rewire] nets changed."
 
 global_route -end_incremental -congestion_report_file [file join $eco_folder eco_congestion.rpt]
+
+# WHOLE SIGNAL WIRING
+# With only the changed nets' wires destroyed, the router on the release run's routed database stalled at 415
+# violations for 60 passes (shorts and end-of-line keep-outs of the new buffers' nets against unchanged wires beside
+# them, mostly on M2, and at the hold buffers by the west edge's input pins). Every signal and clock wire is therefore
+# destroyed and the router routes the whole block again from the global routing guides, which keep the unchanged
+# nets' paths; the flow's own detailed route converged on that same database in seven passes.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+}
+utl::info FLW 938 "ECO: $destroyed signal and clock wires destroyed for the whole route."
 
 # DETAILED ROUTING
 # The router may stop on a pin without an access point on a net that repair never touched (DRT-1231). The wire of
@@ -210,6 +220,9 @@ close $channel
 utl::info FLW 936 "ECO detailed routing: [lindex $counts end] violations after its last pass."
 if {![design_is_routed]} {
     utl::error FLW 937 "ECO detailed routing left nets unrouted."
+}
+if {[lindex $counts end] ne "0"} {
+    utl::error FLW 939 "ECO detailed routing left [lindex $counts end] violations."
 }
 
 # FILL AND SUPPLY
