@@ -242,11 +242,14 @@ check-targets-final: $(STAMPS)/final.done
 # The planted-fault run of make signoff works on the final database.
 $(WORK)/final.odb: $(STAMPS)/final.done
 
-# The project's checks run beside the command, on two threads each.
+# The project's checks run beside the command, on two threads each. SIGNOFF_ARGS passes options to the command, such
+# as --record, which writes runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
+
 signoff: $(STAMPS)/final.done
 	mkdir -p $(PROJECT_LOGS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) > $(PROJECT_LOGS)/signoff.log 2>&1 & command=$$!; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(NUM_CORES) > $(PROJECT_LOGS)/signoff.log 2>&1 & command=$$!; \
 	for check in $(PROJECT_CHECKS) $(PROJECT_FAULTS); do \
 	  if $(MAKE) --no-print-directory $$check TARGETS_INPUT=$(WORK)/final.odb TARGETS_STAGE=final > $(PROJECT_LOGS)/$$check.log 2>&1; then echo "PASS  $$check"; \
 	  elif grep -q "^$$check " signoff/pending 2>/dev/null; then echo "OPEN  $$check (pending)"; \
