@@ -80,9 +80,10 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# The margins cover the change that routing the repaired nets again brings: on the release run's first ECO, setup
-# read +6.0 ps after repair and -7.9 ps once the new wires were extracted.
-repair_design -verbose
+# The margins cover the change that routing the block again brings: on the release run's first ECO, setup read
+# +6.0 ps after repair and -7.9 ps once the new wires were extracted, and on its second, 32 pins that repair had left
+# within the slew limit read up to 332.6 ps (4% over 320 ps) after the whole route.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
