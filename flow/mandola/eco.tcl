@@ -87,6 +87,17 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 
+# SHIFT-MODE PATHS
+# The flow times the functional mode, with test mode held low. In shift, test mode opens the reset synchronizers'
+# bypass, and on the release run the path from rst_core_n through that bypass to s_axis_tready missed its 1.0 ns
+# bound by 5.8 ps at sign-off. Setup is therefore repaired once more with test mode held high, as sign-off's shift
+# mode holds it, and the functional value is restored for the rest of the stage.
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 0 [get_ports test_mode]
+
 # LEGALIZATION
 # Cells that repair left alone are locked, so that only new and resized cells move. They return to their own status.
 set locked {}
