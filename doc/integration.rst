@@ -219,8 +219,12 @@ catches its fault.
        three corners loaded. They stand alone.
      - OpenSTA, ``read_sdc`` on the linked flat netlist
    * - ``reports/``
-     - Sign-off's setup and hold reports per mode and corner and its drop logs
-       per rail, copied from the same run
+     - Sign-off's setup and hold reports per mode and corner, copied from
+       the same run, and the project's grid report on the final database
+       (``ir_grid_report.log``: drop per rail at SS fed at the bumps and, for
+       comparison, at the edges). Sign-off's own drop logs are copied when its
+       ``ir`` check ran; where it did not, a note file says so
+       (``ir_VDD.not_run.txt``)
      - Text
    * - ``readback.log``
      - The verdict of each reading, written by ``make handoff``
