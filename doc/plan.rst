@@ -536,7 +536,38 @@ already flat timing. The project's scripts measure the rest:
 - a scan shift simulation through all eight chains
 - a four-state simulation in which no control output is unknown after reset
 
-Measured results are kept in the runs record and the README, not in this plan.
+Apart from the section As built, measured results are kept in the runs record
+and the README.
+
+As built
+--------
+
+Figures of the release 1.0 layout, from the release run (runs record, Release
+run): stages to detailed routing from commit eda7391, the ECO and the final
+database from 05f294d.
+
+- Floorplan: die 205.20 x 146.88 um and core 200.88 x 142.56 um as frozen;
+  seven macros where the section Floorplan puts them; 48,676 cells with
+  6,865 um2 of cell area, 48.3% of the core with the macros.
+- Clocks: 6,264 ``clk_core`` and 406 ``clk_noc`` sinks. At SS, ``clk_core``
+  insertion 355.7 ps and skew 101.5 ps, against the 350 and 80 ps planned
+  (missed, see the README's open items); ``clk_noc`` skew 31.3 ps. Port skew
+  61.3 and 10.3 ps against 62.5 and 50 ps; clock-pin slew 54.7 ps at TT.
+- Timing at sign-off: ``func`` setup +32.6 ps at SS, ``shift`` setup
+  +23.5 ps, hold +9.0 ps at FF. The flow repairs with 20 ps of setup and
+  15 ps of hold margin after the tree and at global routing, and with 15 and
+  10 ps in the ECO.
+- Power grid, the first stack-change result: the grid report on the final
+  database with power on M6 and M7 only drops VDD 17.5 mV and VSS 17.8 mV
+  (2.8%) at SS fed at the bumps, against 18.9 mV, and 35.6 and 36.2 mV fed at
+  the north and south edges only. The straps take 49.7% of the M6 tracks
+  (34.1% of their length, the east strip's doubled straps being counted on
+  every track they touch) and 30.1% of the M7 tracks. The tile model above
+  gave 10.9 mV for a bank tile; the row store at the east edge, outside that
+  model, sets the worst drop.
+- Metal stack, the second stack-change result: the final GDS holds 38
+  layers with shapes and none above M7 (``make gds-layers``). Signals use M2
+  to M7, with 3,030 um of wire on M7.
 
 RTL freeze
 ----------

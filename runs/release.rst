@@ -4,12 +4,14 @@ Release run
 The release run is ``make signoff`` on a clean checkout, as a new user would
 run it, in a build folder of its own (session 4). It started from commit
 eda7391 with an empty build folder and the default thread counts (8, and 12
-for the router). Two ECO faults found on the way were fixed in commits of their
-own; each time the checkout was brought up to the new commit and ``make
-signoff`` was started again, and the content stamps rebuilt only the ECO stage
-and what follows it. Stages up to detailed routing are therefore eda7391's,
-the signed-off layout's ECO is 2e997dd's, and its sign-off ran at 342b544
-(which changes only the make target's options). Stage times are wall clock on
+for the router). ECO faults found on the way were fixed in commits of their
+own. After each, the checkout was brought up to the new commit and the flow
+started again: the content stamps rebuilt only the ECO stage and what
+follows it, since nothing that the earlier stages read had changed. The
+released layout is therefore eda7391's up to detailed routing and 05f294d's
+from the ECO on; its sign-off ran with the pending list of the commit that
+records it. The third ECO ran in a copy of the build folder, so that the
+second ECO's sign-off could finish beside it. Stage times are wall clock on
 this machine.
 
 Stages up to routing (eda7391)
@@ -59,8 +61,8 @@ into the row store), hold -2.9 ps on one endpoint.
   After it: setup +7.8 ps, hold +7.4 ps, but 32 pins over the slew limit at
   SS (worst 332.6 ps), on nets that repair had judged on the old wires.
 
-Sign-off of the ECO database (342b544)
---------------------------------------
+Sign-off of the second ECO database (342b544)
+---------------------------------------------
 
 ``signoff run signoff/mandola.toml --record`` and the project's checks, in
 ``make signoff SIGNOFF_ARGS=--record``: **SIGNOFF FAIL, 13 passed**.
@@ -122,3 +124,61 @@ Fixes that followed
 - 110bfbe: the ECO repairs slew and capacitance with a 10% margin.
 - 05f294d: the ECO repairs setup once more with test mode held high, as
   sign-off's shift mode holds it.
+
+Third ECO and sign-off: the release layout (05f294d)
+----------------------------------------------------
+
+With both fixes the ECO repaired 45 slew nets (49 buffers), 20 setup
+endpoints, 50 hold endpoints (57 buffers) and, with test mode high, the one
+shift path: 107 cells added, 32 resized. The whole reroute went 35,022 /
+9,169 / 8,081 / 456 / 16 / 7 / 6 / 6 / 0 violations. After it the flow's own
+reading was setup +9.7 ps, hold +8.0 ps and 6 slew pins over the limit at SS
+(worst 356 ps), on other nets than before: the reroute again lengthened nets
+that repair had judged on the old wires.
+
+``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` on it (20 minutes):
+SIGNOFF FAIL, 23 passed, with one failure only, the pending row for the
+shift path, which nothing failed under any more. That row was removed, and
+``signoff run signoff/mandola.toml`` ran again on the same database with the
+corrected pending list (``--out build/signoff/verdict``, 17 minutes):
+**SIGNOFF OPEN, 25 passed**, open: power, ir, electrical. The record check
+passed against the ``runs/signoff.csv`` that the first run had written.
+
+=============================  ==================================================================
+Check                          Release layout
+=============================  ==================================================================
+slack                          func setup +32.6 ps at SS, shift setup +23.5 ps at SS, hold +9.0 ps
+                               at FF
+clocks                         clock-pin slew 54.7 ps at TT, port skew 61.3 ps (clk_core, limit
+                               62.5) and 10.3 ps (clk_noc) at SS
+electrical                     open: 4 pins at SS, worst 0.340 ns on ``_77163_/C``; none at TT
+                               or FF
+routing, drc, lvs              0 router violations, 0 markers in the judged rules, clean
+equiv, rtl, gatesim            pass
+power, ir                      open: stopped on the limits file's zero macro power (tool item)
+record                         19 figures written to ``runs/signoff.csv`` by the first run
+=============================  ==================================================================
+
+The project's checks on it: check-targets-final (37 targets), scan-sim (8
+chains, 6,633 flops), reset-sim, measure-vt (SLVT 7.70%), gds-layers (38
+layers with shapes, none above M7) and grid-report pass, each with its
+planted-fault test. The grid report reads VDD 17.5 mV and VSS 17.8 mV at SS
+with the bump feed (limit 18.9 mV; the worst VSS point is now at a clock
+buffer at (169.1, 81.0) um, west of the row store), 35.6 and 36.2 mV fed at
+the edges, and the straps take 49.7% of the M6 tracks (34.1% of their length)
+and 30.1% of the M7 tracks. measure-clocks fails at SS: ``clk_core`` skew
+101.5 ps and insertion 355.7 ps (clk_noc 31.3 ps).
+
+``make handoff`` then built the views from this database and read each back:
+READBACK PASS. The GDS, the LEF (as a file and as an abstract under a
+wrapper top in a fresh OpenROAD session with the kit), both netlists and the
+Liberty models at SS, TT and FF loaded, and flat timing in OpenSTA from the
+netlist, the SPEF of each corner and the resolved SDC of each mode matched
+sign-off's worst setup and hold within 0.15 ps in all six mode and corner
+pairs. The kit's SRAM macros have no layout, so the GDS holds them as empty
+cells. The IR report in the hand-off is the project's grid report on the
+same database (VDD 17.5 mV, VSS 17.8 mV), since sign-off's ir did not run;
+a note file in the reports folder says so.
+
+``make handoff-fault`` on the same views: the readback failed on every
+planted fault, as it must.

@@ -139,7 +139,7 @@ set rows [lsort -command [list apply {{rank a b} {
 }} $rank] $rows]
 
 # SUPPLY STRAPS
-# Straps that repeat in groups, such as pairs, are given as one row for each member of the group.
+# Straps that repeat at one pitch share a row.
 set straps {}
 dict for {name boxes} $supplies {
     set layers [lsort -unique [lmap box $boxes { [$box getTechLayer] getName }]]
@@ -151,21 +151,43 @@ dict for {name boxes} $supplies {
     if {[llength $layers] != 1 || [llength $widths] != 1 || $flat} {
         error "pin_order: $name is not a set of upright straps of one width on one layer"
     }
-    for {set group 1} {$group <= $count} {incr group} {
-        if {$count % $group} continue
-        set pitch [expr {$count > $group ? [lindex $centres $group] - [lindex $centres 0] : 0}]
-        set regular 1
-        for {set index 0} {$index + $group < $count} {incr index} {
-            if {![same [expr {[lindex $centres $index+$group] - [lindex $centres $index]}] $pitch]} { set regular 0; break }
+    # The pattern's pitch is the commonest distance between a strap and one of the next three. Straps with the same
+    # offset within that pitch form a class, and each run of a class at that pitch takes one row, so that single
+    # straps added between the pairs stand on rows of their own.
+    set tally [dict create]
+    for {set index 0} {$index < $count} {incr index} {
+        for {set next [expr {$index + 1}]} {$next < min($count, $index + 4)} {incr next} {
+            dict incr tally [microns [expr {[lindex $centres $next] - [lindex $centres $index]}]]
         }
-        if {$regular} break
+    }
+    set pitch 0
+    set best 0
+    dict for {distance seen} $tally {
+        if {$seen > $best} { set best $seen; set pitch $distance }
+    }
+    set classes [dict create]
+    foreach centre $centres {
+        set offset [expr {$pitch > 0 ? [microns [expr {fmod($centre, $pitch)}]] : 0}]
+        if {[same $offset $pitch]} { set offset [microns 0] }
+        dict lappend classes $offset $centre
     }
     set span [expr {[llength $spans] == 1 ? [join [lindex $spans 0] " to "] : "[lindex $spans 0 0] to [lindex $spans end 1] (varies)"}]
-    for {set member 0} {$member < $group} {incr member} {
-        set members {}
-        for {set index $member} {$index < $count} {incr index $group} { lappend members [lindex $centres $index] }
-        lappend straps [list $name $layers [lindex $widths 0] [llength $members] [microns [lindex $members 0]] \
-            [microns [lindex $members end]] [if {[llength $members] > 1} { microns $pitch }] $span]
+    set runs {}
+    dict for {offset members} $classes {
+        set run [list [lindex $members 0]]
+        foreach centre [lrange $members 1 end] {
+            if {[same [expr {$centre - [lindex $run end]}] $pitch]} {
+                lappend run $centre
+            } else {
+                lappend runs $run
+                set run [list $centre]
+            }
+        }
+        lappend runs $run
+    }
+    foreach run [lsort -real -index 0 $runs] {
+        lappend straps [list $name $layers [lindex $widths 0] [llength $run] [microns [lindex $run 0]] \
+            [microns [lindex $run end]] [if {[llength $run] > 1} { microns $pitch }] $span]
     }
 }
 
@@ -287,8 +309,8 @@ puts $channel "Supply straps"
 puts $channel "-------------"
 puts $channel ""
 puts $channel [paragraph "The supply pins are upright straps on the top layer. The table gives the centres of the\
-    first and last strap in x, in um. Where the straps stand in groups, such as pairs, each member of the group has a\
-    row of its own."]
+    first and last strap in x, in um. Straps that repeat at the pattern's pitch share a row, so each member of a pair\
+    has a row of its own, and single straps added between the pairs stand on rows of their own."]
 puts $channel ""
 puts $channel [table {Pin Layer Width Straps First Last Pitch {Extent in y}} $straps]
 close $channel
