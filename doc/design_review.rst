@@ -223,8 +223,9 @@ changed the plan. Each covering run is named in the runs record.
        doubled from 20 um west of the halves, all found from the macros and
        the bump array; the bump rows raised 6 um (the plan, section Power
        grid; the integration notes, section Bump pattern).
-     - sign-off ``ir`` and ``make grid-report`` (runs record, Power grid,
-       sections Row store corner and Bump rows)
+     - ``make grid-report`` on the release layout, 17.5 and 17.8 mV (runs
+       records, Power grid, sections Row store corner and Bump rows; Release
+       run). Sign-off's ``ir`` did not run (a tool item in the pending list).
    * - R7
      - The clock trunk's double width breaks the kit's rules: M4 and M6
        widths may not be even multiples of the minimum, and wide M4 may not
@@ -232,7 +233,8 @@ changed the plan. Each covering run is named in the runs record.
      - medium
      - The trunk keeps double spacing at the minimum width (the plan,
        section Clock tree).
-     - sign-off ``drc``
+     - sign-off ``drc`` on the release layout: no marker in the judged rules
+       (runs record, Release run)
 
 The ``test=`` runs belong to the testbench, and ``test=random +seed=1`` mixes
 the same features in random traffic. The RTL assertions are checked in all
