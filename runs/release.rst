@@ -182,3 +182,7 @@ a note file in the reports folder says so.
 
 ``make handoff-fault`` on the same views: the readback failed on every
 planted fault, as it must.
+
+CI (``.ci/run`` with an empty home folder) passed on a clean checkout of
+c9c8bdb, the commit that records this run, in 20 minutes; later commits
+change documents only.
