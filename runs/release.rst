@@ -184,5 +184,5 @@ a note file in the reports folder says so.
 planted fault, as it must.
 
 CI (``.ci/run`` with an empty home folder) passed on a clean checkout of
-c9c8bdb, the commit that records this run, in 20 minutes; later commits
+c9c8bdb, the commit that records this run, in 17 minutes; later commits
 change documents only.
