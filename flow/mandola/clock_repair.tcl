@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] clock_macros.tcl]
+# Stragglers move before the scan chains are ordered by leaf buffer.
+source [file join [file dirname [info script]] clock_stragglers.tcl]
 source [file join [file dirname [file dirname [info script]]] scan restitch.tcl]
 
 # TIMING REPAIR
