@@ -182,3 +182,50 @@ same leaf), and small copies bring the split-off registers earlier than the
 earliest. Each variant costs 6 to 10 ps of skew, against 4.1 ps of margin on
 the routed layout (75.9 ps, limit 80). The split was not adopted, and the
 three pins stay in the pending list.
+
+Leaf stragglers (session 5)
+---------------------------
+
+The release run (release 1.0) missed the clock targets on its routed layout:
+``clk_core`` skew 101.5 ps and insertion 355.7 ps at SS, read by
+``scripts/measure_clocks.tcl``. Its tree database (``4_cts.odb``) read the
+same with placement parasitics: skew 100.3 ps, insertion 359.2 ps, earliest
+register 258.9 ps, latest ``u_ingress.entry_1[101]``.
+
+A listing of every leaf buffer with its sinks' spread and arrivals (a
+throw-away script on that database) showed one cause. The leaf buffer
+``clkbuf_leaf_44_clk_core`` at (168, 119) um drove four clock gate copies
+over a half perimeter of 181 um: three beside it and
+``u_ingress.u_entry_1_gate.u_cell_copy7`` at (8, 108), 171 um away at the
+west edge. That copy's output came at 358.1 ps, and the next latest copy at
+316.7 ps, so this single gate set both figures. Of the other registers and
+gates that tree buffers drive directly (the rest hang on gate copies), none
+stood more than 72 um from its buffer, and four stood 50 to 72 um away,
+stragglers of the kind that gave the second full run's slew miss.
+
+Fix (``flow/mandola/clock_stragglers.tcl``, after the tree and before the
+scan chains are ordered by leaf): a register or gate further from its leaf
+buffer than the tree builder's cluster diameter (50 um) moves to the nearest
+leaf buffer of the same clock that drives sinks of its kind and no other
+buffer, if that buffer is within the diameter. No buffer is added, so the
+branches above keep their load, which is what made the leaf split above cost
+skew. The first version also took branch nets with a dummy load (a
+``CKINVDC`` cell, counted as a register) as leaves and moved a register onto
+a level-4 branch, which brought it to 216.2 ps (skew 103.0 ps); leaves are
+now nets that drive no buffer, and the dummy loads are no sinks.
+
+On the release run's placement (stage rerun from ``3_place.odb``, SS,
+placement parasitics):
+
+=============================  ========  =========  ======  ============
+Tree                           Skew      Insertion  Moved   Hold buffers
+=============================  ========  =========  ======  ============
+release run                    100.3     359.2      0       1,598
+stragglers moved, first form   103.0     319.3      5       1,529
+stragglers moved               60.4      319.3      5       1,529
+=============================  ========  =========  ======  ============
+
+Five sinks moved: the gate copy (171.2 um, now 7.6 um from its buffer) and
+four registers (50.5 to 71.4 um, now 5.8 to 17.3 um). ``clk_noc`` skew
+stayed 29.0 ps, and setup and hold after the stage's repair stayed +19.86 and
++11.03 ps.
