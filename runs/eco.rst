@@ -92,3 +92,43 @@ Open points
 * The stage stops with ORD-0007 on a missing input database, which was seen
   once. Sign-off was not run on the result, and no final database or GDS was
   made from it.
+
+Second round: repeaters on the extracted routing (session 5)
+------------------------------------------------------------
+
+The release 1.0 layout kept 4 pins over the slew limit at SS in sign-off
+(worst 0.340 ns). The ECO's own report after the whole reroute read 6 pins,
+all loads of one net: ``net9519``, a ``BUFx4f`` that the first round had
+added, driving 19 pins over 80 x 26 um, 356.5 ps at its far pin
+``_77163_/C``. Read on that database (throw-away scripts, SS and FF loaded):
+
+* placement estimates (``estimate_parasitics -placement``) flag 20 other pins
+  and none of this net's;
+* global-routing estimates (``estimate_parasitics -global_routing``) read
+  265.1 ps at ``_77163_/C`` and flag nothing;
+* the extracted routing reads 356.5 ps; its SPEF gives the net 41.4 fF and
+  6.9 kohm of wire.
+
+So the first round, which repairs through estimates, cannot see this net,
+and its 10% margin does not cover a 35% error. The wire's own resistance and
+capacitance set the slew.
+
+Trial 1 (``repair_design`` on the extracted routing, then only the changed
+nets routed again, on release 1.0's ECO database): repair found 9 slew
+violations and added 6 cells. It put a ``BUFx16f`` 8 um from the driver and
+sized the new net without any wire (EST-0027). The router converged from
+464 violations after its first pass to 0, in 20 minutes on 6 threads, but
+the extracted slew was still 342.5 ps at ``_77163_/C`` (4 pins over the
+limit). Not adopted.
+
+Trial 2, now the stage's second round (``flow/mandola/eco.tcl``): the first
+round's database is written and extracted. Every net with a pin over 90% of
+the limit (288 ps) gets a ``BUFx4f`` halfway from its driver to the centre
+of its far loads (those at least half the net's reach from the driver), and
+that repeater drives the far loads. On release 1.0's ECO database this put 9
+repeaters on 9 nets (18 nets changed), and the changed nets were routed
+again (768 / 87 / 71 / 11 / 7 / 7 / 0 violations, on 3 threads). After
+extraction the ECO's report read no slew or capacitance pin over the limit,
+setup +9.3 ps and hold +7.8 ps (flow view, both corners, against +9.7 and
++8.0 ps before the round). Sign-off was not run on that trial database;
+the new release run below is where sign-off reads the round.
