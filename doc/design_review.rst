@@ -235,6 +235,19 @@ changed the plan. Each covering run is named in the runs record.
        section Clock tree).
      - sign-off ``drc`` on the release layout: no marker in the judged rules
        (runs record, Release run)
+   * - R8
+     - The tree builder's sink clustering hung a clock gate copy on a leaf
+       buffer 171 um away, across the core; its registers came 40 ps after
+       any other, and release 1.0 missed the clock skew (101.5 ps) and
+       insertion (355.7 ps) targets at SS through it.
+     - high
+     - After the tree, a sink further from its leaf buffer than the cluster
+       diameter (50 um) moves to the nearest leaf buffer of its clock that
+       drives sinks of its kind, before the chains are restitched (the plan,
+       section Clock tree).
+     - ``make measure-clocks`` on the release 1.1 layout: skew 67.0 ps,
+       insertion 318.6 ps (runs records, Clock trees, section Leaf
+       stragglers; Release run, section Release 1.1)
 
 The ``test=`` runs belong to the testbench, and ``test=random +seed=1`` mixes
 the same features in random traffic. The RTL assertions are checked in all

@@ -451,7 +451,11 @@ rest of its gate keeps a copy of its own. The tree builder then builds only
 the port nets, on ``BUFx16f`` and ``BUFx12`` in clusters of up to 30 sinks
 within 50 um, with the gate copies and the ungated registers as its sinks. It
 balances the gate inputs against the registers with the gates' own insertion
-delay.
+delay. Its clustering does not hold to the 50 um everywhere: a sink left
+further than that from its leaf buffer is moved afterwards to the nearest
+leaf buffer of the same clock that drives sinks of its kind (gates or
+registers), which adds no buffer and so leaves the branches' load as built
+(design review, row R8).
 
 The SRAM clock pins are on the register tree and balanced with the registers,
 not on a separate macro tree. Each SRAM clock pin has a buffer of its own
@@ -542,24 +546,28 @@ and the README.
 As built
 --------
 
-Figures of the release 1.0 layout, from the release run (runs record, Release
-run): stages to detailed routing from commit eda7391, the ECO and the final
-database from 05f294d.
+Figures of the release 1.1 layout, from the release run (runs record, Release
+run, section Release 1.1): stages to detailed routing from commit 9b6226c,
+the ECO and the final database from b5b767d.
 
 - Floorplan: die 205.20 x 146.88 um and core 200.88 x 142.56 um as frozen;
-  seven macros where the section Floorplan puts them; 48,676 cells with
-  6,865 um2 of cell area, 48.3% of the core with the macros.
+  seven macros where the section Floorplan puts them; 48,706 cells with
+  6,866 um2 of cell area.
 - Clocks: 6,264 ``clk_core`` and 406 ``clk_noc`` sinks. At SS, ``clk_core``
-  insertion 355.7 ps and skew 101.5 ps, against the 350 and 80 ps planned
-  (missed, see the README's open items); ``clk_noc`` skew 31.3 ps. Port skew
-  61.3 and 10.3 ps against 62.5 and 50 ps; clock-pin slew 54.7 ps at TT.
-- Timing at sign-off: ``func`` setup +32.6 ps at SS, ``shift`` setup
-  +23.5 ps, hold +9.0 ps at FF. The flow repairs with 20 ps of setup and
+  insertion 318.6 ps and skew 67.0 ps, against the 350 and 80 ps planned;
+  ``clk_noc`` skew 30.6 ps. Port skew 23.1 and 9.9 ps against 62.5 and
+  50 ps; clock-pin slew 46.1 ps at TT. After the tree, sinks that the tree
+  builder left more than its 50 um cluster diameter from their leaf buffer
+  move to the nearest leaf buffer of their kind (release 1.0 missed skew and
+  insertion through one such gate copy, 171 um from its buffer).
+- Timing at sign-off: ``func`` setup +30.5 ps at SS, ``shift`` setup
+  +27.7 ps, hold +12.1 ps at FF. The flow repairs with 20 ps of setup and
   15 ps of hold margin after the tree and at global routing, and with 15 and
-  10 ps in the ECO.
+  10 ps in the ECO, whose second round puts repeaters on the nets that the
+  extracted routing reads over 90% of the slew limit.
 - Power grid, the first stack-change result: the grid report on the final
   database with power on M6 and M7 only drops VDD 17.5 mV and VSS 17.8 mV
-  (2.8%) at SS fed at the bumps, against 18.9 mV, and 35.6 and 36.2 mV fed at
+  (2.8%) at SS fed at the bumps, against 18.9 mV, and 35.7 and 36.3 mV fed at
   the north and south edges only. The straps take 49.7% of the M6 tracks
   (34.1% of their length, the east strip's doubled straps being counted on
   every track they touch) and 30.1% of the M7 tracks. The tile model above
@@ -567,7 +575,7 @@ database from 05f294d.
   model, sets the worst drop.
 - Metal stack, the second stack-change result: the final GDS holds 38
   layers with shapes and none above M7 (``make gds-layers``). Signals use M2
-  to M7, with 3,030 um of wire on M7.
+  to M7, with 2,977 um of wire on M7.
 
 RTL freeze
 ----------

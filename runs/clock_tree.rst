@@ -229,3 +229,9 @@ Five sinks moved: the gate copy (171.2 um, now 7.6 um from its buffer) and
 four registers (50.5 to 71.4 um, now 5.8 to 17.3 um). ``clk_noc`` skew
 stayed 29.0 ps, and setup and hold after the stage's repair stayed +19.86 and
 +11.03 ps.
+
+On the release 1.1 layout (routed, extracted, ``make measure-clocks``):
+``clk_core`` skew 67.0 ps and insertion 318.6 ps, ``clk_noc`` skew 30.6 ps
+at SS; sign-off's clock-pin slew 46.1 ps at TT and port skew 23.1 ps
+(``clk_core``) at SS, against 101.5 ps, 355.7 ps, 54.7 ps and 61.3 ps on
+release 1.0.

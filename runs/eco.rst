@@ -131,4 +131,5 @@ again (768 / 87 / 71 / 11 / 7 / 7 / 0 violations, on 3 threads). After
 extraction the ECO's report read no slew or capacitance pin over the limit,
 setup +9.3 ps and hold +7.8 ps (flow view, both corners, against +9.7 and
 +8.0 ps before the round). Sign-off was not run on that trial database;
-the new release run below is where sign-off reads the round.
+sign-off read the round on the release 1.1 layout (runs record, Release
+run, section Release 1.1: 0 pins over, worst 0.284 ns at SS).

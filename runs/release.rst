@@ -186,3 +186,83 @@ planted fault, as it must.
 CI (``.ci/run`` with an empty home folder) passed on a clean checkout of
 c9c8bdb, the commit that records this run, in 17 minutes; later commits
 change documents only.
+
+Release 1.1: second release run (session 5)
+-------------------------------------------
+
+Two fixes, each judged on a saved database of the release 1.0 run before
+this run started: leaf stragglers moved after the tree (commit 9b6226c; runs
+record Clock trees, section Leaf stragglers) and the ECO's second round of
+repeaters on the extracted routing (commit b5b767d; runs record ECO,
+section Second round). The run is ``make route`` and then ``make final`` and
+``make signoff SIGNOFF_ARGS=--record`` on a clean checkout with an empty
+build folder and the default thread counts (8, and 12 for the router). The
+stages up to detailed routing ran at 9b6226c. The checkout was then brought
+to b5b767d, which changes only the ECO script and a record, so the content
+stamps of the earlier stages stayed the same, and the ECO and every later
+stage ran there. Sign-off ran with the pending list of commit 01d860d, which
+takes out the slew and clock-measurement rows. Stage times are wall clock.
+
+=====================  ==========  ================================================================
+Stage                  Time        Result
+=====================  ==========  ================================================================
+synthesis to placement about 17    46,632 cells after synthesis; same content as release 1.0
+                       min
+clock tree and repair  about 5     5 leaf stragglers moved (the ingress gate copy from 171.2 um to
+                       min         7.6 um from its buffer), setup +19.9 ps, hold +11.0 ps with the
+                                   flow's margins, 1,529 hold buffers (release 1.0: 1,598)
+global route           11 min      no overflow, 254 more hold buffers
+detailed route         42 min      35,885 / 9,747 / 8,526 / 523 / 49 / 13 / 9 / 9 / 0 violations
+ECO, first round       about 50    before: 137 slew pins, 1 capacitance pin, setup -33.7 ps on 9
+                       min         endpoints, hold +3.9 ps; 64 cells added, 33 resized; whole
+                                   reroute 35,642 / 9,745 / 8,588 / 569 / 37 / 9 / 9 / 0; after:
+                                   14 slew pins (worst 339.8 ps), setup +14.4 ps, hold +10.7 ps
+ECO, second round      about 20    6 repeaters on 6 nets (12 nets changed), the changed nets routed
+                       min         411 / 61 / 36 / 21 / 21 / 0 in 13.8 min; after: 0 slew and 0
+                                   capacitance pins, setup +14.1 ps, hold +10.7 ps
+final and GDS          5 min       48,706 cells in the final netlist
+sign-off and project   24 min      ``make signoff SIGNOFF_ARGS=--record`` (-j 8)
+checks
+=====================  ==========  ================================================================
+
+The ECO's setup and hold figures are the flow's own reading with both
+corners loaded and the routing extracted.
+
+Sign-off: **SIGNOFF OPEN, 25 passed**, open: power and ir, both on the
+pending list as tool items (the command stops on the limits file's zero
+macro power for the register file). Nothing failed.
+
+=============================  ==================================================================
+Check                          Release 1.1 layout
+=============================  ==================================================================
+slack                          func setup +30.5 ps at SS (output path to ``m_axis_tdata[127]``;
+                               register paths +41.3 ps), shift setup +27.7 ps at SS
+                               (``rst_core_n`` to ``s_axis_tready``), hold +12.1 ps at FF
+clocks                         clock-pin slew 46.1 ps at TT (0 of 6,661 pins over 60 ps), port
+                               skew 23.1 ps (clk_core, limit 62.5) and 9.9 ps (clk_noc, limit 50)
+                               at SS
+electrical                     0 pins over; worst slew 0.284 ns at SS, 0.266 ns at TT, 0.263 ns
+                               at FF; worst load 18.4 fF at SS (limit 23.04)
+routing, drc, lvs              0 router violations, 563,512 um of wire, 690,863 vias; 0 markers in
+                               the judged rules (63 of 315 windows); LVS clean
+equiv, rtl, gatesim, mutants   pass
+power, ir                      open: stopped on the limits file's zero macro power (tool item)
+record                         19 figures written to ``runs/signoff.csv`` by this run
+=============================  ==================================================================
+
+The project's checks on it, each with its planted-fault test, all pass:
+check-targets-final, scan-sim (8 chains, 6,633 flops), reset-sim,
+measure-clocks (``clk_core`` skew 67.0 ps, insertion 318.6 ps, ``clk_noc``
+skew 30.6 ps at SS), measure-vt (SLVT 7.70%), gds-layers (38 layers with
+shapes, none above M7) and grid-report (VDD 17.5 mV and VSS 17.8 mV at SS
+with the bump feed against 18.9 mV; 35.7 and 36.3 mV fed at the edges; M6
+49.7% of the tracks, M7 30.1%).
+
+``make handoff`` on this database: READBACK PASS. Every view loaded, and
+flat timing in OpenSTA from the netlist, the SPEF of each corner and the
+resolved SDC of each mode matched sign-off's worst setup and hold within
+0.04 ps in all six mode and corner pairs. The pin order generated from this
+database equals the committed ``doc/pin_order.rst``. The IR report in the
+hand-off is again the project's grid report, with the note that sign-off's
+ir did not run. ``make handoff-fault`` on the same views: the readback
+failed on every planted fault, as it must.

@@ -11,29 +11,31 @@ seven SRAM macros.
 
 ![Layout](runs/layout.png)
 
-The picture is the final layout of release 1.0: the seven macros outlined and
+The picture is the final layout of release 1.1: the seven macros outlined and
 named, the standard cells coloured by unit, the grid and routing hidden
 (`make runs/layout.png`, which also writes the pin-density picture
 `runs/congestion.png`).
 
-**Release 1.0, not signed off.** The release run is `make signoff` from a
-clean checkout in an empty build folder (runs record, Release run). Its
-stages up to detailed routing were built from commit eda7391; the ECO stage
-was corrected three times on the way (2e997dd, 110bfbe, 05f294d), and the
-ECO stage and everything after it were rebuilt from commit 05f294d, which
-changes nothing that the earlier stages read (their content stamps were
-unchanged). Sign-off read that database with
-the pending list of this commit: **SIGNOFF OPEN**, 25 checks passed
-(the record check among them) and none failed; power, ir and electrical are open. The block is not signed
-off: the command's power and IR checks stop on the specification's limits
-file (a tool item), 4 pins miss the slew limit at SS by up to 20 ps, and the
-project's clock measurement misses its skew and insertion targets. Each miss
-stands in `signoff/pending` with its figure and under "Open" below.
-`make handoff` built and read back every hand-off view from that database
-(READBACK PASS), and `make handoff-fault` saw its planted faults rejected. `signoff run --release` was not run, since checks stay open.
-The RTL is frozen at commit 4b5c1fd and the outline with it. The figures
-below come from that run; CI's last recorded pass is named in the runs
-record, Release run.
+**Release 1.1, not signed off.** The release run is `make signoff` from a
+clean checkout in an empty build folder (runs record, Release run, section
+Release 1.1). Its stages up to detailed routing were built from commit
+9b6226c; the checkout was then brought to commit b5b767d, which changes only
+the ECO script, so the earlier stages' content stamps stayed the same, and
+the ECO and everything after it ran there. Sign-off read that database with
+the pending list of commit 01d860d (later commits change only the reasons'
+wording in that list): **SIGNOFF OPEN**, 25 checks passed (the record check
+wrote `runs/signoff.csv`) and none failed; power and ir are open. They are
+the only open items, and both are tool items: the command's power check
+stops on the specification's limits file, which gives the register file
+0.0 mW on top of its Liberty power, and ir does not run without it. The
+project's grid report stands in and meets the drop target. Every project
+check passes, measure-clocks among them. The block is not signed off, since
+only SIGNOFF PASS is. `make handoff` built and read back every hand-off view
+from that database (READBACK PASS), and `make handoff-fault` saw its planted
+faults rejected. `signoff run --release` was not run, since two checks stay
+open. The RTL is frozen at commit 4b5c1fd and the outline with it. The
+figures below come from that run; CI's last recorded pass is named in the
+runs record, Release run.
 
 ## Targets and results
 
@@ -48,22 +50,22 @@ check on the RTL in that run.
 | Mean entries read per probe in that run | 1.45 to 1.55 | 1.500 | bench `test=workload` |
 | Latency, single-entry chain | at most 10 core cycles | 8 | bench `test=latency` |
 | Left outer join rate (no bound) | | 1.000 | bench `test=workload` |
-| Setup at SS, `func`, 800 MHz and 1.0 GHz | slack at least 0 | +32.6 ps | sign-off `slack` |
-| Setup at SS, `shift`, 100 MHz | slack at least 0 | +23.5 ps | sign-off `slack` |
-| Hold at FF, both modes | slack at least 0 | +9.0 ps | sign-off `slack` |
+| Setup at SS, `func`, 800 MHz and 1.0 GHz | slack at least 0 | +30.5 ps (register paths +41.3 ps) | sign-off `slack` |
+| Setup at SS, `shift`, 100 MHz | slack at least 0 | +27.7 ps | sign-off `slack` |
+| Hold at FF, both modes | slack at least 0 | +12.1 ps | sign-off `slack` |
 | Port budgets (680 ps in, 400 ps out), crossings within 1.0 ns | as written in the SDC | sdc, exceptions and constrained pass | sign-off |
-| Port skew at SS | clk_core 62.5 ps, clk_noc 50 ps | 61.3 ps, 10.3 ps | sign-off `clocks` |
-| Clock-pin slew at TT | at most 60 ps (sign-off) | 54.7 ps | sign-off `clocks` |
-| Clock skew per domain at SS | at most 80 ps | **clk_core 101.5 ps**, clk_noc 31.3 ps | `make measure-clocks` |
-| Core insertion delay at SS | at most 350 ps | **355.7 ps** | `make measure-clocks` |
-| Signal slew | at most 0.32 ns (sign-off) | **4 pins at SS up to 0.340 ns**; none at TT or FF | sign-off `electrical` |
+| Port skew at SS | clk_core 62.5 ps, clk_noc 50 ps | 23.1 ps, 9.9 ps | sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps (sign-off) | 46.1 ps | sign-off `clocks` |
+| Clock skew per domain at SS | at most 80 ps | clk_core 67.0 ps, clk_noc 30.6 ps | `make measure-clocks` |
+| Core insertion delay at SS | at most 350 ps | 318.6 ps | `make measure-clocks` |
+| Signal slew | at most 0.32 ns (sign-off) | 0 pins over; worst 0.284 ns at SS, 0.266 ns at TT | sign-off `electrical` |
 | SLVT share | at most 32% of cells | 7.70% | `make measure-vt` |
 | Static IR drop per rail at SS, bump feed | at most 3% (18.9 mV) | VDD 17.5 mV, VSS 17.8 mV (grid report); sign-off's reading stopped on the limits file (tool item) | `make grid-report` |
-| Drop fed at the north and south edges, for comparison | | VDD 35.6 mV, VSS 36.2 mV | `make grid-report` |
+| Drop fed at the north and south edges, for comparison | | VDD 35.7 mV, VSS 36.3 mV | `make grid-report` |
 | Grid's share of M6 and M7 tracks | reported | M6 49.7% of tracks (34.1% of track length, the east strip's doubled straps), M7 30.1% | `make grid-report` |
 | Layer count on the final GDS | no shape above M7 | 38 layers with shapes, none above M7 | `make gds-layers` |
 | Routing on M2 to M7, DRC and LVS | clean | 0 router violations, 0 markers in the judged rules, LVS clean | sign-off `routing`, `drc`, `lvs` |
-| Outline | 1.4:1, 46% at first synthesis, fixed die 30,140 um2 | 200.88 x 142.56 um core (1.409:1), fixed at RTL freeze; 48.3% with macros at the end | sign-off `goals`, `size` |
+| Outline | 1.4:1, 46% at first synthesis, fixed die 30,140 um2 | 200.88 x 142.56 um core (1.409:1), fixed at RTL freeze; 6,866 um2 of cells at the end | sign-off `goals`, `size` |
 | Pin edges, macro places, keep-outs, scan chains | as planned | all 37 pass | `make check-targets-final` |
 | Scan shift through every chain | all chains | 8 of 8 pass (7 x 891 to 892 core flops, 390 NoC) | `make scan-sim` |
 | Control outputs known after reset, four-state | no X | pass in six reset orders (RTL) | `make reset-sim` |
@@ -82,20 +84,26 @@ Closed:
 - Reference model, RTL at 24 contexts and a self-checking testbench; design,
   bench, coverage and mutants pass, in CI too.
 - The flow to GDS from one `make signoff`: a designed clock tree (clock gate
-  copies per register cluster, a tree on the port nets), scan chains
-  restitched by leaf after the tree, a scan enable tree, the router run to
-  convergence (clean after 7 passes), and a scripted ECO stage that repairs
-  the routed database and routes it again (clean after 9 passes).
-- Sign-off on the release layout: routing, DRC, LVS, equivalence with
-  synthesis and with the RTL, structure, crossings, constrained, gate-level
-  bench, clocks (slew and port skew), and setup and hold in both modes at
-  every corner all pass.
+  copies per register cluster, a tree on the port nets, leaf stragglers moved
+  to the nearest leaf buffer of their kind), scan chains restitched by leaf
+  after the tree, a scan enable tree, the router run to convergence (clean
+  after 9 passes), and a scripted ECO stage in two rounds: repair on the
+  extracted routing and a whole reroute (clean after 8 passes), then
+  repeaters on the nets that the new routing reads over 90% of the slew
+  limit, with only those nets routed again (clean after 6 passes).
+- Sign-off on the release 1.1 layout: every check but power and ir passes:
+  routing, DRC, LVS, equivalence with synthesis and with the RTL, structure,
+  crossings, constrained, gate-level bench, electrical (no slew or load pin
+  over its limit), clocks (slew and port skew), and setup and hold in both
+  modes at every corner.
+- Clock targets: `clk_core` skew 67.0 ps and insertion 318.6 ps, `clk_noc`
+  skew 30.6 ps at SS (`make measure-clocks`).
 - IR drop: the project's grid report meets 3% per rail at SS with the bump
   feed (17.5 and 17.8 mV) after the grid's east strip over the row store.
 - `make handoff` builds the hand-off views (GDS, LEF abstract, netlists,
   Liberty at SS, TT and FF, SPEF per corner, resolved SDC per mode, timing
   and drop reports) and reads each back as the top would: every view loaded,
-  and flat timing from the views matches sign-off within 0.2 ps.
+  and flat timing from the views matches sign-off within 0.05 ps.
 - CI stops the flow at global placement.
 
 Open (each in `signoff/pending` with its figure):
@@ -103,19 +111,17 @@ Open (each in `signoff/pending` with its figure):
 - Sign-off's `power` and `ir` stop with "fakeregfile_128x64 must be a macro
   of the layout, with a power above zero": the limits file gives the
   register file 0.0 mW on top of its Liberty power, which the command does
-  not accept. A tool item; the project's grid report stands in. Sign-off's
-  per-macro power (`power/instances.tsv`) is therefore not known.
-- 4 pins at SS over the 0.32 ns slew limit (worst 0.340 ns). The ECO repairs
-  with a 10% margin and then routes the whole block again, which lengthens a
-  few other nets.
-- `clk_core` skew 101.5 ps and insertion 355.7 ps at SS against 80 and 350:
-  the tree builder's sink clustering leaves stragglers, here a leaf buffer
-  that reaches the ingress gate copies over a long wire (the runs record,
-  Release run). The same tree settings gave 75.9 and 322.6 ps on the second
-  run's placement.
+  not accept. A tool item, tried again with signoff 1.6d with the same stop;
+  the project's grid report stands in. Sign-off's per-macro power
+  (`power/instances.tsv`) is therefore not known; the grid report's Liberty
+  reading is 3.08 to 3.09 mW per SRAM and 4.98 mW per register file half.
 - Stage 6 (bank read to context) passes, but its cause, contexts not placed
   as units, stands (design review, row R5).
 - The hand-off's Liberty, SDC and SPEF rest on typical-only SRAM views.
+- The flow's estimates of wire parasitics (placement and global routing)
+  read some long nets well below their extracted values (265 against
+  356 ps of slew on one net); the ECO's second round mends what the
+  extracted routing shows, but the estimates themselves were not corrected.
 
 ## Layout of the repository
 
