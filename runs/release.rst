@@ -266,3 +266,7 @@ database equals the committed ``doc/pin_order.rst``. The IR report in the
 hand-off is again the project's grid report, with the note that sign-off's
 ir did not run. ``make handoff-fault`` on the same views: the readback
 failed on every planted fault, as it must.
+
+CI (``.ci/run`` with an empty home folder) passed on a clean checkout of
+60733d5, the commit that records this run, in 23 minutes, over the 20-minute
+aim; later commits change documents only.
