@@ -104,7 +104,8 @@ Closed:
   Liberty at SS, TT and FF, SPEF per corner, resolved SDC per mode, timing
   and drop reports) and reads each back as the top would: every view loaded,
   and flat timing from the views matches sign-off within 0.05 ps.
-- CI stops the flow at global placement.
+- CI stops the flow at global placement; it passed on a clean checkout of
+  60733d5 in 23 minutes, over the 20-minute aim.
 
 Open (each in `signoff/pending` with its figure):
 
