@@ -15,10 +15,10 @@ corner = "SS"                  # every target is at SS, 0.63 V, 100 C
 # Each SRAM macro is taken at 3 mW at full rate. This figure is added to the power that the macro's
 # Liberty view gives at the workload, about 2.3 mW from its clock pin at 800 MHz (1.345 pJ an edge),
 # so 0.8 mW more reads each single-port macro at 3.1 mW. The two-clock register file reads about
-# 5.0 mW from its Liberty view alone, above the 3 mW, and gets nothing more.
+# 5.0 mW from its Liberty view alone, above the 3 mW, so it has no entry here: an entry must be
+# above zero, and any entry would be added on top of that 5.0 mW.
 macro_mw.fakeram_256x64 = 0.8
 macro_mw.fakeram_256x128 = 0.8
-macro_mw.fakeregfile_128x64 = 0.0
 
 [timing]
 max_delay_ns = 1.0             # crossings between clk_core and clk_noc, within one NoC period
