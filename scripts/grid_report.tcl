@@ -55,8 +55,9 @@ foreach inst [$block getInsts] {
 foreach flavor [dict keys $flavors] {
     foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_${flavor}_${corner}_nldm_*.lib*] { read_liberty $lib }
 }
+# A macro without an entry in the limits file draws its Liberty power alone.
 foreach master [lsort -unique [lmap inst $macros { [$inst getMaster] getName }]] {
-    if {![dict exists $macro_mw $master]} { error "grid_report: no macro_mw for $master in $::env(GRID_LIMITS)" }
+    if {![dict exists $macro_mw $master]} { dict set macro_mw $master 0.0 }
     read_liberty $platform/lib/NLDM/$master.lib
 }
 set masters {}
@@ -100,6 +101,7 @@ dict for {master powers} $master_liberty_w {
 
 proc set_macro_power {mode} {
     foreach inst $::macros {
+        if {[dict get $::macro_mw [[$inst getMaster] getName]] == 0.0} continue
         set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $::macro_mw [[$inst getMaster] getName]] * 1e-3}]
     }
 }
