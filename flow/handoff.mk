@@ -23,7 +23,8 @@ handoff: $(HANDOFF_WORK)/readback.done
 # SIGN-OFF'S OUTPUTS
 # Parasitics and reports are taken only from sign-off's run on this same database.
 HANDOFF_FROM_SIGNOFF := layout/final.odb $(foreach corner,$(HANDOFF_CORNERS),parasitics/$(corner).spef \
-	$(foreach mode,$(HANDOFF_MODES),timing/$(mode)/$(corner)/setup.rpt timing/$(mode)/$(corner)/hold.rpt))
+	$(foreach mode,$(HANDOFF_MODES),timing/$(mode)/$(corner)/setup.rpt timing/$(mode)/$(corner)/hold.rpt)) \
+	power/instances.tsv $(foreach rail,VDD VSS,ir/$(rail).log ir/$(rail).voltage.csv)
 
 $(HANDOFF_WORK)/signoff.sha: $(STAMPS)/final.done FORCE
 	mkdir -p $(@D)
@@ -44,22 +45,11 @@ $(HANDOFF_WORK)/reports.done: $(HANDOFF_WORK)/signoff.sha
 	  cp $(HANDOFF_SIGNOFF)/timing/$$mode/$$corner/$$check.rpt $(HANDOFF)/reports/timing_$${mode}_$${corner}_$$check.rpt; \
 	done; done; done
 	for rail in VDD VSS; do \
-	  if test -s $(HANDOFF_SIGNOFF)/ir/$$rail.log; then cp $(HANDOFF_SIGNOFF)/ir/$$rail.log $(HANDOFF)/reports/ir_$$rail.log; \
-	  else echo "Sign-off's ir check wrote no $$rail report on this database; see ir_grid_report.log." \
-	    > $(HANDOFF)/reports/ir_$$rail.not_run.txt; fi; \
+	  cp $(HANDOFF_SIGNOFF)/ir/$$rail.log $(HANDOFF)/reports/ir_$$rail.log; \
+	  cp $(HANDOFF_SIGNOFF)/ir/$$rail.voltage.csv $(HANDOFF)/reports/ir_$$rail.voltage.csv; \
 	done
-	cp $(HANDOFF_WORK)/grid/report.log $(HANDOFF)/reports/ir_grid_report.log
+	cp $(HANDOFF_SIGNOFF)/power/instances.tsv $(HANDOFF)/reports/power_instances.tsv
 	touch $@
-
-# The project's grid report gives the drop per rail fed at the bumps, on the final database. Its verdict does not
-# stop the hand-off, but a report without both rails' drop does.
-$(HANDOFF_WORK)/grid/report.log: $(STAMPS)/final.done $(GRID_SOURCES) scripts/grid_report.tcl
-	rm -rf $(HANDOFF_WORK)/grid
-	$(MAKE) --no-print-directory grid-report GRID_DB=$(WORK)/final.odb GRID_WORK=$(HANDOFF_WORK)/grid > /dev/null 2>&1 || true
-	grep -Eq '^(PASS|FAIL)  ir_drop/VDD: ' $@ && grep -Eq '^(PASS|FAIL)  ir_drop/VSS: ' $@ || \
-	  { echo "handoff: the grid report gave no drop for both rails, see $@"; exit 1; }
-
-$(HANDOFF_WORK)/reports.done: $(HANDOFF_WORK)/grid/report.log
 
 # LIBERTY COPIES
 # Sign-off reads the clock gates from copies without the condition on their clock arc, and the views are timed alike.
