@@ -71,9 +71,10 @@ part of the plan and the interface specification.
      - The grid is fed at micro-bumps over the block, 50 um per rail, and the
        M7 straps are sized for the SRAM and logic load (the plan, section
        Power grid).
-     - sign-off IR-drop check at SS and the grid report (runs record, Power
-       grid and static IR drop). Open: the routed layout drops 133.9 mV on
-       VDD, because the M6 mesh is missing over the macros
+     - sign-off ``ir`` at SS on the release 1.2 layout: VDD 16.7 mV, VSS
+       15.1 mV against 18.9 mV; the grid report, 17.5 and 17.8 mV (runs
+       records, Power grid and static IR drop; Release run, section Release
+       1.2)
    * - 8
      - At one probe per cycle about 13 of 16 contexts are busy, half of them
        queued on the single row-store write port, because every probe writes
@@ -97,9 +98,10 @@ part of the plan and the interface specification.
      - low
      - No radius is set. Stage 6 is budgeted with a 180 um wire, about 680 ps
        of 1,212.5 ps.
-     - timing at SS on the bank-to-context paths, placed (runs record,
-       Placement) and routed (runs record, First sign-off run). Open: the
-       routed layout misses by 20.6 ps on five such paths
+     - sign-off ``slack`` at SS on the release 1.2 layout: the bank read
+       paths into the contexts pass with +66.9 ps (bank 0) to +82.2 ps
+       (bank 2). Their length is row R5 (runs record, Release run, section
+       Release 1.2)
    * - S1
      - A NoC reset alone drops ``s_axis_tready`` asynchronously in mid-cycle,
        and a build row that the sender saw taken can be lost.
@@ -207,11 +209,18 @@ changed the plan. Each covering run is named in the runs record.
        budgets for it. A context's select, compare and next state spread over
        339 um, because contexts are not placed as units.
      - high
-     - Open. A fence a context held each context within 5 um but pushed the
-       rest of the logic round the fences (-370.5 ps at placement), so the
-       flow has none. A planned repeater tree per bank is the next trial.
-     - sign-off ``slack`` at SS (runs records, Stage 6 on the first routed
-       layout, Context fences under the bank row)
+     - Not fixed at its cause. A fence a context held each context within
+       5 um but pushed the rest of the logic round the fences (-370.5 ps at
+       placement), so the flow has none. Timing repair closed the paths
+       instead: on release 1.2 the worst takes 1,145.6 ps of 1,212.5 ps
+       (240 ps of derated access, 751 ps in 16 cells, 110 ps of wire, 24 ps
+       of setup, and the bank clock 43 ps late at its pin), and its read
+       data travels about 362 um between pins 130 um apart. The cause stands
+       and is the first place to look if the bank row or the context count
+       changes.
+     - sign-off ``slack`` at SS, +66.9 ps on the release 1.2 layout (runs
+       records, Stage 6 on the first routed layout, Context fences under the
+       bank row; the plan, section As built)
    * - R6
      - The row-store halves draw 5.0 mW each at the east edge, 22 um east of
        the nearest VDD bump column and north of the top VSS bump row. The
@@ -223,9 +232,13 @@ changed the plan. Each covering run is named in the runs record.
        doubled from 20 um west of the halves, all found from the macros and
        the bump array; the bump rows raised 6 um (the plan, section Power
        grid; the integration notes, section Bump pattern).
-     - ``make grid-report`` on the release layout, 17.5 and 17.8 mV (runs
-       records, Power grid, sections Row store corner and Bump rows; Release
-       run). Sign-off's ``ir`` did not run (a tool item in the pending list).
+     - sign-off ``ir`` on the release 1.2 layout, VDD 16.7 mV at the row
+       store's lower half and VSS 15.1 mV at its upper half, and ``make
+       grid-report``, 17.5 and 17.8 mV (runs records, Power grid, sections
+       Row store corner and Bump rows; Release run, section Release 1.2).
+       Sign-off's reading had stopped on an invalid entry in the limits file
+       (a register-file power of 0.0 mW, which the command rejects), since
+       corrected.
    * - R7
      - The clock trunk's double width breaks the kit's rules: M4 and M6
        widths may not be even multiples of the minimum, and wide M4 may not
@@ -251,8 +264,8 @@ changed the plan. Each covering run is named in the runs record.
 
 The ``test=`` runs belong to the testbench, and ``test=random +seed=1`` mixes
 the same features in random traffic. The RTL assertions are checked in all
-runs. Rows 7 and 10 rest on the first full layout run, and both are still
-open: its grid misses the drop limit and its stage-6 paths miss setup by
-20.6 ps. On the routed layout stage 6 takes 240 ps in the bank and 950 ps
-from the bank's pins to the context's register, against the plan's 680 ps in
-all, so the plan's budget for the broadcast and compare was short.
+runs. Rows 7 and 10 were open on the first full layout run, whose grid missed
+the drop limit and whose stage-6 paths missed setup by 20.6 ps. Both are
+closed on the release 1.2 layout by the runs named in their rows. Row R5
+keeps its cause: the stage-6 paths pass there, but by timing repair over
+long wires, not by the placement that the plan assumed.

@@ -73,7 +73,8 @@ workload's activity. The Liberty views already give 2.3 mW for a bank and
 row-store half with about 8 mW, where the specification assumes 3 mW a macro.
 Read that way, the report gives 334 mV on VDD for the grid as drawn and 37 mV
 for the best trial. The specification's figure is the one that the project's
-report judges, and the sign-off reading stands in the pending list.
+report judges. That limits file was later corrected (section Sign-off's
+power and drop below).
 
 Row store corner
 ----------------
@@ -201,3 +202,93 @@ track as blocked when a strap lies on it anywhere: the doubled straps take
 Not done: the east strip has not been through the DRC deck in a window of its
 own beyond the section above (which checked the same M6 doubling and VSS
 strap); the next full run's sign-off DRC judges it.
+
+Sign-off's power and drop
+-------------------------
+
+Sign-off's ``power`` and ``ir`` had stopped on every release so far with
+"fakeregfile_128x64 must be a macro of the layout, with a power above zero".
+The cause was an invalid entry in the limits file, a register-file power of
+0.0 mW, which the command rejects. The corrected limits file has no entry for
+the register file, whose Liberty view alone gives about 5 mW, above the
+specification's 3 mW. The single-port SRAMs keep 0.8 mW on top of their
+Liberty power.
+
+``signoff run signoff/mandola.toml --only power,ir`` on the release 1.1
+database with the corrected file passed: 35.02 mW at SS on ``test=workload``
+(macros 25.57 mW, logic 9.45 mW), and the drop below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Liberty at the workload (mW)
+     - Limits file adds (mW)
+     - Sign-off reads (mW)
+   * - ``fakeram_256x128`` (entry banks)
+     - 4
+     - 2.32 to 2.33
+     - 0.8
+     - 3.12 to 3.13
+   * - ``fakeram_256x64`` (head table)
+     - 1
+     - 2.30
+     - 0.8
+     - 3.10
+   * - ``fakeregfile_128x64`` (row store halves)
+     - 2
+     - 4.98
+     - none
+     - 4.98
+
+The Liberty column is the workload's figure from sign-off's
+``power/instances.tsv``. By Liberty alone every bank (2.32 to 2.33 mW) and
+the head table (2.30 mW) read below the 3 mW per SRAM at full rate that the
+specification assumes. With the limits file's 0.8 mW they read 3.10 to
+3.13 mW, and sign-off judges the drop with those.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Sign-off ``ir``
+     - Grid report
+     - Difference
+   * - VDD
+     - 16.7 mV (2.66%) at ``u_row_store.u_ram_lo``
+     - 17.5 mV (2.77%) at ``u_row_store.u_ram_lo``
+     - 0.8 mV
+   * - VSS
+     - 15.1 mV (2.40%) at ``u_row_store.u_ram_hi``
+     - 17.8 mV (2.83%) at ``clkbuf_2_3_0_clk_core``
+     - 2.7 mV
+
+Both solve the same database with OpenROAD's PSM, with the same layer and via
+resistances (sign-off's values equal the platform's RC settings at minimum
+width, 0.40 ohm per square on M7 and 8.2 ohm per V6 cut) and the same bump
+points. They differ in the current map. The grid report takes the logic's
+power from OpenSTA with an input activity of 0.2 propagated through the
+netlist, 25.1 mW, while sign-off reads the activity of the workload run on
+the netlist, 9.45 mW. The macros are nearly the same in both (a bank 2.28 mW
+by the report's activity against 2.33 mW).
+
+We checked this on the release 1.1 database by solving sign-off's own
+per-instance powers with the grid report's feed points (a 1 um square round
+each bump point in place of sign-off's 0.544 um pin boxes): 16.6 mV on VDD
+and 15.0 mV on VSS, within 0.1 mV of sign-off. The feed model therefore
+accounts for none of the difference, and the power map for all of it. At the
+VDD worst node, on the row store's lower half, the macros draw most of the
+current and the two methods agree within 0.8 mV. The report's VSS worst node
+is a clock buffer among logic at (169.1, 81.0 um), where its 2.7 times higher
+logic power sets the drop, so it reads 2.7 mV above sign-off. Neither method
+was adjusted. The grid report stays on its vectorless activity, which reads
+higher than the workload's.
+
+Two further solves in the report's own session, with the Liberty views
+loaded, read 33.7 and 34.0 mV on VDD when each macro, or each instance, was
+given its whole power with ``set_pdnsim_inst_power``. That confirms what the
+report assumes: in such a session PSM adds the given power to the Liberty
+power. The report now leaves a macro without a limits entry at its Liberty
+power, and on the release 1.1 database it reads the same 17.5 and 17.8 mV as
+with the former 0.0 entry.
