@@ -393,9 +393,9 @@ the ports except as timing.
      - Outcome
    * - Two probes in flight request the same entry bank in one cycle
      - A round-robin arbiter per bank grants one. The other keeps its
-       request and is granted later. Each probe sees only the entry that it
-       requested. The order of grants is free and does not change the
-       results.
+       request and is granted within the wait given under Throughput and
+       latency. Each probe sees only the entry that it requested. The order
+       of grants does not change the results.
    * - Two build rows in a row hash to the same head-table word, or to the
        same bucket
      - The second sees the head that the first wrote. The chain is as if the
@@ -504,6 +504,27 @@ covered by the commit pointer. At the ports this is seen as the number of
 core edges from that beat's handshake to the first core edge at which its
 row is presented on ``m_axis``, with ``clk_noc`` run fast enough that the
 egress side adds less than one core cycle.
+
+Under load the latency grows only by bounded waits. The engine evaluates up to
+24 probes at once in its contexts (``NUM_CONTEXTS``), and every resource that
+they share is granted round-robin over the 24 contexts. For an anti-join probe
+the waits are:
+
+* A probe taken while fewer than 24 probes are being evaluated, with a result
+  slot free and no command waiting ahead of it, is given a context without
+  waiting for another probe to finish.
+* Each further entry of its chain adds at most 2 core cycles.
+* A read that meets reads of other contexts on its bank waits for at most one
+  grant to each of them, so at most 23 core cycles.
+* A finished probe waits for at most one row of each other context at the
+  row-store write port, so at most 23 core cycles.
+
+A probe whose chain holds *n* entries, and whose reads meet at most *m* other
+contexts on their banks, therefore has its row committed within
+10 + 2(*n* − 1) + *m*\ ·\ *n* + 23 core cycles of its handshake. Rows leave in
+probe order, so at the ports, measured as above, the row is presented by that
+bound or within 2 core cycles of the last presentation of the beat ahead of
+it, whichever is later.
 
 Scan and test
 -------------

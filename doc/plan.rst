@@ -76,8 +76,9 @@ left to placement.
 
 Build rows use stages 2 to 4 in the same way. The loader then writes the entry,
 with the old head as its next pointer, into bank ``e mod 4`` and writes the
-head word back, two cycles per row. It forwards a head word that the previous
-row has just written. Commands wait until all contexts are idle and stages 2
+head word back, two cycles per row. The dispatcher issues a build row's head
+read only after the previous row's head write, so no head word is forwarded.
+Commands wait until all contexts are idle and stages 2
 to 4 are empty. A probe behind a build row is held in the dispatcher until the
 last head write can be read and the flag copies hold the new values.
 

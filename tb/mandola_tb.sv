@@ -20,6 +20,7 @@ module mandola_tb;
   localparam logic [3:0] STALL = 4'd6;
   localparam logic [3:0] LATENCY = 4'd7;
   localparam logic [3:0] MARK = 4'd8;
+  localparam logic [3:0] WATCH = 4'd9;
 
   // opcodes and kinds
   localparam logic [3:0] BUILD_START = 4'd1;
@@ -180,6 +181,18 @@ module mandola_tb;
   int latency_cycles = NONE;
   bit mark_seen = 0;
   longint mark_ps = 0;
+
+  // wait bounds
+  localparam int FIRST_ENTRY_CYCLES = 10;   // latency with a one-entry chain
+  localparam int ENTRY_CYCLES = 2;          // each further entry, its bank otherwise idle
+  localparam int CONTEXTS = 24;
+  localparam int FOLLOW_CYCLES = 2;         // after the beat ahead, a row already in the row store
+  bit watch_armed = 0;
+  logic [39:0] watch_row = '0;
+  longint watch_edge = 0;
+  longint watch_bound = 0;
+  longint ahead_edge = 0;
+  int watch_cycles = NONE;
 
   logic [63:0] unit_keys [10];
 
@@ -741,6 +754,13 @@ module mandola_tb;
         mark_seen = 1;
         mark_ps = now_ps();
       end
+      WATCH: begin
+        watch_armed = 1;
+        watch_row = item.beat[103:64];
+        watch_edge = core_edges;
+        ahead_edge = core_edges;
+        watch_cycles = NONE;
+      end
       default: ;
     endcase
 
@@ -845,6 +865,20 @@ module mandola_tb;
         fail($sformatf("m_axis_tlast %0b on beat %032h", m_axis_tlast, m_axis_tdata));
       if (held && (m_axis_tvalid !== 1'b1 || m_axis_tdata !== held_data || m_axis_tlast !== held_last))
         fail($sformatf("beat %032h withdrawn or changed to %032h before it was taken", held_data, m_axis_tdata));
+    end
+
+    // A row can come and go between two core edges, so it counts as seen at the next core edge.
+    if (watch_armed && m_axis_tvalid) begin
+      if (m_axis_tdata[127:124] != TRAILER && m_axis_tdata[39:0] == watch_row) begin
+        longint allowed;
+        allowed = watch_edge + watch_bound;
+        if (ahead_edge + FOLLOW_CYCLES > allowed) allowed = ahead_edge + FOLLOW_CYCLES;
+        watch_cycles = int'(core_edges + 1 - watch_edge);
+        watch_armed = 0;
+        if (core_edges + 1 > allowed)
+          fail($sformatf("row of probe %0h presented %0d core cycles after its handshake, bound %0d (%0d after the beat ahead)",
+                         watch_row, watch_cycles, allowed - watch_edge, core_edges + 1 - ahead_edge));
+      end else ahead_edge = core_edges + 1;
     end
 
     if (m_axis_tvalid && !was_valid) present_ps = now_ps();
@@ -1238,6 +1272,66 @@ module mandola_tb;
                      trailers_seen - trailers_before, aborts_seen - aborts_before));
   endtask
 
+  // chain walk held back by four probes that read the same bank
+  task automatic bank_wait();
+    logic [9:0] walked = 10'($urandom);
+    logic [9:0] crowded = walked ^ 10'h155;
+    logic [9:0] early = walked ^ 10'h2aa;
+    logic [9:0] spare = walked ^ 10'h3ff;
+    int length = 48;
+    int others = 0;
+
+    // Bank 0 holds the walked chain and the crowded one, the other banks a short chain and spare rows.
+    offer(start_beat(0), 0, DRAIN);
+    for (int entry = 0; entry < 992; entry++) begin
+      logic [9:0] slot;
+      if (entry % 4 == 0) slot = entry / 4 < length ? walked : crowded;
+      else begin
+        slot = others < 6 ? early : spare;
+        others++;
+      end
+      offer(row_beat(BUILD_ROW, key_in_bucket(slot), 40'hf_0000 + 40'(entry), 0));
+    end
+    wait_idle();
+
+    // Four short probes take contexts 0 to 3, so the walked probe gets context 4. Once they have
+    // finished, four probes on the crowded chain take contexts 0 to 3 and compete for bank 0.
+    watch_bound = FIRST_ENTRY_CYCLES + ENTRY_CYCLES * (length - 1) + 4 * length + CONTEXTS - 1;
+    for (int i = 0; i < 4; i++) offer(row_beat(PROBE_ROW, key_in_bucket(early), 40'hf_1000 + 40'(i), 0));
+    offer(row_beat(PROBE_ROW, key_in_bucket(walked), 40'hf_1004, 0), 0, WATCH);
+    for (int i = 0; i < 4; i++)
+      offer(row_beat(PROBE_ROW, key_in_bucket(crowded), 40'hf_1005 + 40'(i), 0), i == 0 ? 40 : 0);
+    offer(command_beat(PROBE_END));
+    wait_idle();
+    if (watch_cycles == NONE) fail("probe held back on bank 0 gave no row");
+    else $display("bank wait: row presented %0d core cycles after the handshake, bound %0d", watch_cycles, watch_bound);
+  endtask
+
+  // last free context taken while 23 probes walk
+  task automatic context_wait();
+    logic [9:0] walked = 10'($urandom);
+    logic [9:0] shared = walked ^ 10'h155;
+    logic [9:0] vacant = walked ^ 10'h2aa;
+    int length = 60;
+
+    // The walked chain is alone in bank 0, the shared chain fills banks 1 to 3.
+    offer(start_beat(0), 0, DRAIN);
+    for (int entry = 0; entry < 4 * length; entry++)
+      offer(row_beat(BUILD_ROW, key_in_bucket(entry % 4 == 0 ? walked : shared), 40'hf_2000 + 40'(entry), 0));
+    wait_idle();
+
+    // Probe 21 finds its bucket empty and leaves at once, so context 21 is the only one free when the
+    // walked probe arrives.
+    watch_bound = FIRST_ENTRY_CYCLES + ENTRY_CYCLES * (length - 1) + CONTEXTS - 1;
+    for (int i = 0; i < CONTEXTS; i++)
+      offer(row_beat(PROBE_ROW, key_in_bucket(i == 21 ? vacant : shared), 40'hf_3000 + 40'(i), 0));
+    offer(row_beat(PROBE_ROW, key_in_bucket(walked), 40'hf_3018, 0), 40, WATCH);
+    offer(command_beat(PROBE_END));
+    wait_idle();
+    if (watch_cycles == NONE) fail("probe on the last free context gave no row");
+    else $display("context wait: row presented %0d core cycles after the handshake, bound %0d", watch_cycles, watch_bound);
+  endtask
+
   // TESTS
   task automatic test_workload();
     play_file("workload");
@@ -1247,6 +1341,8 @@ module mandola_tb;
   task automatic test_latency();
     play_file("latency");
     if (latency_cycles == NONE) fail("latency probe gave no row");
+    bank_wait();
+    context_wait();
   endtask
 
   task automatic test_nulls_modes();
