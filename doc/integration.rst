@@ -280,3 +280,22 @@ The kit has no layout for these macros. The GDS holds them as empty cells of
 their names, placed where their LEF abstracts stand, so the block's DRC and
 LVS do not see inside them. The chip must put its own memories with the same
 abstracts in their place.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with one functional ECO, the NOT EXISTS anti-join,
+made on the signed-off layout. Outline, pins, pin order, macros and the clock
+entry stay as they are. What a top sees change:
+
+- ``BUILD_START`` ``[1:0]`` = ``10`` selects NOT EXISTS. In release 1.2 bit 1
+  was ignored, so a top that drives it at 1 with bit 0 low gets NOT EXISTS
+  from release 1.3 on, where it got NOT IN before.
+- Trailer bit ``[53]`` is 1 in NOT EXISTS mode and zero otherwise. It was
+  always zero before.
+- The ECO adds registers, which join the chains of their clock, so the chain
+  lengths change. The lengths of each release stand in the README's targets
+  table.
+
+The interface specification gives the full rules of both revisions (sections
+Join modes, Null-aware evaluation and Revisions).

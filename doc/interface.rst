@@ -9,6 +9,11 @@ probe order. This document gives what is seen at the ports, fully enough to
 verify the block from. The plan (Mandola-HJP plan, sections Data path and
 Floorplan) gives how it is built.
 
+This specification covers two revisions. Release 1.2 is the design as frozen
+at RTL freeze. Release 1.3 is release 1.2 with its first functional ECO,
+which adds the NOT EXISTS anti-join. Where they differ, the text says so, and
+the section Revisions lists every difference.
+
 Ports
 -----
 
@@ -107,7 +112,8 @@ Every beat carries one item. The opcode sits in the top four bits.
      - Fields used
    * - 1
      - ``BUILD_START``
-     - ``[0]`` join mode: 0 anti-join (NOT IN), 1 left outer join
+     - join mode, ``[0]`` up to release 1.2 and ``[1:0]`` from release 1.3
+       (section Join modes)
    * - 2
      - ``BUILD_ROW``
      - key, row ID, null flag
@@ -136,6 +142,29 @@ Every beat carries one item. The opcode sits in the top four bits.
 Bits not listed are ignored. A row whose null flag is set has no key value,
 and its key bits are ignored.
 
+Join modes
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BUILD_START`` ``[1:0]``
+     - Release 1.2
+     - Release 1.3
+   * - ``00``
+     - anti-join, NOT IN
+     - anti-join, NOT IN
+   * - ``10``
+     - anti-join, NOT IN (bit 1 is ignored)
+     - anti-join, NOT EXISTS
+   * - ``01``, ``11``
+     - left outer join
+     - left outer join
+
+NOT IN and NOT EXISTS differ only in how nulls are treated (section
+Null-aware evaluation). Both are called anti-joins below where a rule holds
+for both.
+
 Egress beats
 ------------
 
@@ -147,7 +176,7 @@ Egress beats
      - Produced by
    * - 1
      - survivor
-     - an anti-join probe row that passes
+     - an anti-join probe row that passes (NOT IN or NOT EXISTS)
    * - 2
      - match
      - a left outer join probe row, one per matching build entry
@@ -173,7 +202,9 @@ Egress beats
    * - trailer
      - ``[23:0]`` probe rows in the phase, ``[47:24]`` result rows sent in
        the phase, ``[48]`` overflow, ``[49]`` build held a null key,
-       ``[50]`` build empty, ``[51]`` join mode, ``[52]`` abort
+       ``[50]`` build empty, ``[51]`` join mode (1 left outer join, 0 either
+       anti-join), ``[52]`` abort, ``[53]`` NOT EXISTS (release 1.3 only, 1
+       in NOT EXISTS mode)
 
 Bits not listed are zero. The key of a survivor is the probe's key bits as
 they arrived, also when its null flag is set. ``m_axis_tlast`` is high on
@@ -183,8 +214,9 @@ The trailer's probe count is the number of ``PROBE_ROW`` beats taken since
 the previous trailer was issued (or since the last core reset), modulo
 2\ :sup:`24`. Its result count is the number of result rows sent on
 ``m_axis`` since the previous trailer was sent (or since the last reset of
-either domain), modulo 2\ :sup:`24`. The three flags are the state of the
-build table when ``PROBE_END`` is executed.
+either domain), modulo 2\ :sup:`24`. The three flags and the two mode bits
+are the state of the build table when ``PROBE_END`` is executed. Bit ``[53]``
+follows the same rules as bit ``[51]`` in every trailer, normal or abort.
 
 .. list-table::
    :header-rows: 1
@@ -259,8 +291,8 @@ or written from outside the block except through the commands.
      - ``BUILD_START``
      - ``BUILD_ROW``
    * - join mode
-     - anti-join
-     - set from ``[0]``
+     - anti-join, NOT IN
+     - set from ``[0]`` (release 1.2) or ``[1:0]`` (release 1.3)
      - unchanged
    * - build empty
      - 1
@@ -303,33 +335,51 @@ executed.
      - Probe null
      - Matching entries
      - Result
-   * - anti-join
+   * - NOT IN
      - 1
      - any
      - any
      - none possible
      - one survivor
-   * - anti-join
+   * - NOT IN
      - 0
      - 1
      - any
      - any
      - nothing
-   * - anti-join
+   * - NOT IN
      - 0
      - 0
      - 1
      - any
      - nothing
-   * - anti-join
+   * - NOT IN
      - 0
      - 0
      - 0
      - none
      - one survivor
-   * - anti-join
+   * - NOT IN
      - 0
      - 0
+     - 0
+     - one or more
+     - nothing
+   * - NOT EXISTS (release 1.3)
+     - any
+     - any
+     - 1
+     - never (a null key matches nothing)
+     - one survivor
+   * - NOT EXISTS (release 1.3)
+     - any
+     - any
+     - 0
+     - none
+     - one survivor
+   * - NOT EXISTS (release 1.3)
+     - any
+     - any
      - 0
      - one or more
      - nothing
@@ -351,6 +401,9 @@ executed.
      - 1
      - never (a null key matches nothing)
      - one null-padded row
+
+NOT IN is the only anti-join of release 1.2. In NOT EXISTS the flag "build held a null key" suppresses nothing, so an empty
+build passes every probe row and a null probe row always survives.
 
 A probe matches an entry when both keys are not null and all 64 key bits are
 equal. A probe with a null key never walks its chain.
@@ -493,8 +546,9 @@ its port is in reset.
 Throughput and latency
 ----------------------
 
-The engine sustains one probe row per core cycle on an anti-join whose
-probes read 1.5 entries each on average, with ``s_axis_tvalid`` and
+The engine sustains one probe row per core cycle on an anti-join (NOT IN,
+and from release 1.3 also NOT EXISTS) whose probes read 1.5 entries each on
+average, with ``s_axis_tvalid`` and
 ``m_axis_tready`` held high.
 
 Latency is measured on a probe whose chain holds one entry, with no other
@@ -535,3 +589,27 @@ Every flop except the reset synchronizers and the first stages of the clock
 domain synchronizers is on a chain. A chain holds flops of one clock domain
 only, and scan data enters on ``scan_in`` and leaves on ``scan_out`` at the
 same index. Clock gates pass the clock while ``scan_en`` is high.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - ``BUILD_START`` join mode
+     - ``[0]``, bit 1 ignored
+     - ``[1:0]``, ``10`` selects NOT EXISTS
+   * - Null-aware evaluation
+     - NOT IN and left outer join
+     - NOT EXISTS added
+   * - Trailer ``[53]``
+     - zero
+     - 1 in NOT EXISTS mode
+   * - Scan chain lengths
+     - integration notes, section Scan and test
+     - integration notes, section Scan and test
+
+Every other rule, rate and bound is the same in both.
