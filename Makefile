@@ -227,7 +227,7 @@ clean-flow:
 FORCE:
 
 # PROJECT CHECKS
-include flow/checks.mk flow/measure.mk flow/grid.mk flow/handoff.mk
+include flow/checks.mk flow/measure.mk flow/grid.mk flow/handoff.mk flow/eco1.mk
 
 # FULL SIGN-OFF
 # The command judges the final database, and the project's own checks measure what it leaves out. A failing check whose
