@@ -169,17 +169,21 @@ $(GPLACED): $(STAMPS)/floorplan.done
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(RESULTS)/3_3_place_gp.odb $@
 
-# The globally placed database is read afresh with each mode's constraints and with the flow's own.
+# The globally placed database is read afresh with each mode's constraints and with the flow's own, the three runs
+# side by side on one thread each. Their exit codes are not taken: the verdict reads every log and fails a run that
+# did not reach its end.
 CHECK_MODES := func shift flow
+CHECK_CORES := 1
 
 ci-flow: $(GPLACED)
 	rm -f $(WORK)/checks/*.log
 	mkdir -p $(WORK)/checks
 	for mode in $(CHECK_MODES); do \
 	  CHECK_STAGE=global CHECK_SDC=$(CURDIR)/constraints/$$mode.sdc CHECK_DB=$(CURDIR)/$(GPLACED) \
-	    timeout 1200 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check/placed.tcl RUN_LOG_NAME_STEM=check_$$mode \
-	    > $(WORK)/checks/$$mode.log 2>&1 || true; \
-	done
+	    timeout 1200 $(ORFS) NUM_CORES=$(CHECK_CORES) run RUN_SCRIPT=$(CURDIR)/flow/check/placed.tcl \
+	    RUN_LOG_NAME_STEM=check_$$mode > $(WORK)/checks/$$mode.log 2>&1 & \
+	done; \
+	wait
 	CHECK_STAGE=global tclsh flow/check/verdict.tcl $(addprefix $(WORK)/checks/,$(addsuffix .log,$(CHECK_MODES)))
 
 # TARGET CHECKS
@@ -210,16 +214,48 @@ ci-signoff:
 early: $(GPLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(GPLACED) -j $(NUM_CORES) --out build/signoff/early
 
-# The command's own checks run beside global placement.
+# PARTS OF CI
+# Each part runs in a make of its own on a pinned thread count, into its own log and status file, and every log is
+# printed once all parts have ended. The sign-off checks (the release's, then those of the ECO 1 copy) and the reset
+# simulations need only the sources and start beside the flow, the others as soon as the globally placed database is
+# written. Thread counts add up to 15 at most: 5 for the sign-off checks, 1 for the reset simulations and 8 for the
+# flow, and once the flow and the simulations have ended, 6 for the early run, 3 for the placed checks (one a mode)
+# and 1 for the target checks.
+CI_LOGS := build/ci
+CI_PARTS := ci-signoff eco1-ci-signoff reset-sim reset-sim-fault ci-flow early check-targets check-targets-fault
+
 ci:
-	mkdir -p build/signoff
+	rm -rf $(CI_LOGS)
+	mkdir -p $(CI_LOGS)
+	@part() { \
+	  local start=$$SECONDS status=0; \
+	  $(MAKE) --no-print-directory $$1 NUM_CORES=$$2 > $(CI_LOGS)/$$1.log 2>&1 || status=$$?; \
+	  echo "$$status $$start $$SECONDS" > $(CI_LOGS)/$$1.status; \
+	}; \
+	{ part ci-signoff 5; part eco1-ci-signoff 5; } & \
+	{ part reset-sim 1; part reset-sim-fault 1; } & reset=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory ci-signoff > build/signoff/ci.log 2>&1 & checks=$$!; \
-	$(MAKE) --no-print-directory $(GPLACED) || status=1; \
-	wait $$checks || status=1; \
-	cat build/signoff/ci.log; \
+	if $(MAKE) --no-print-directory $(GPLACED); then \
+	  echo "flow through global placement: $$SECONDS s"; \
+	  wait $$reset || true; \
+	  part early 6 & \
+	  part ci-flow 1 & \
+	  { part check-targets 1; part check-targets-fault 1; } & \
+	else \
+	  echo "FAIL  flow through global placement"; status=1; \
+	fi; \
+	wait; \
+	for target in $(CI_PARTS); do \
+	  if [ -f $(CI_LOGS)/$$target.log ]; then echo "==== $$target"; cat $(CI_LOGS)/$$target.log; fi; \
+	done; \
+	echo "==== parts, in seconds from the start"; \
+	for target in $(CI_PARTS); do \
+	  if [ ! -f $(CI_LOGS)/$$target.status ]; then echo "FAIL  $$target: not run"; status=1; continue; fi; \
+	  read code start end < $(CI_LOGS)/$$target.status; \
+	  if [ "$$code" = 0 ]; then echo "PASS  $$target: $$start to $$end"; \
+	  else echo "FAIL  $$target: exit $$code, $$start to $$end"; status=1; fi; \
+	done; \
 	exit $$status
-	$(MAKE) --no-print-directory ci-flow early check-targets check-targets-fault reset-sim reset-sim-fault
 
 clean-flow:
 	rm -rf build/orfs $(WORK) build/platform

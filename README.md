@@ -154,7 +154,7 @@ command (version 1.6d), which the project needs and does not include. Only
 | Command | What it does |
 |---|---|
 | `.ci/run` | The test command: installs what it needs and runs `make ci` |
-| `make ci` | Sign-off's lock, design, bench, coverage and mutant checks beside the flow through global placement; that database's constraint, macro and supply checks; `signoff run --early` on it; the floorplan and scan target check and the four-state reset simulation, each with its planted-fault test |
+| `make ci` | Sign-off's lock, design, bench, coverage and mutant checks, then its design, bench, coverage and mutant checks of the ECO 1 copy (`make eco1-sources`), beside the flow through global placement; that database's constraint, macro and supply checks; `signoff run --early` on it; the floorplan and scan target check and the four-state reset simulation, each with its planted-fault test. The parts after placement run side by side, each into `build/ci/PART.log`, and every log is printed at the end with the part's start and end time |
 | `make platform` | Derives the seven-layer platform under `build/platform/` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | Flow stages, each saving a database under `build/mandola/`; `route` runs the router to convergence, `eco` repairs the routed database, `final` writes the database, DEF, netlist and GDS |
 | `make signoff` | Rebuilds what changed up to GDS, runs `signoff run signoff/mandola.toml` and the project's checks and their planted-fault targets; `SIGNOFF_ARGS=--record` makes the run write `runs/signoff.csv` |
