@@ -578,6 +578,80 @@ the ECO and the final database from b5b767d.
   layers with shapes and none above M7 (``make gds-layers``). Signals use M2
   to M7, with 2,977 um of wire on M7.
 
+Limiting paths
+~~~~~~~~~~~~~~
+
+The paths below limit each mode and corner on the release layout. Slacks come
+from sign-off's timing reports. The split into cells and wire, the clock
+arrivals and the distances come from sign-off's own timing script run again
+on the same database and parasitics with longer reports; distances are
+Manhattan distances between pin centres, not routed lengths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 34 10 34
+
+   * - Mode, corner
+     - Check
+     - Path
+     - Slack
+     - Why it limits
+   * - ``func``, SS
+     - setup
+     - NoC reset synchronizer (``u_noc_reset_sync.u_second``) to
+       ``m_axis_tdata[127]``
+     - +30.5 ps
+     - The reset's ``test_mode`` bypass gate is placed at the south-west
+       corner beside the reset pins, so a reset that starts and ends at the
+       east edge (24 um apart) crosses the die twice, about 419 um: 417 ps
+       in ten cells and 131 ps of wire, against 579 ps inside the block. Its
+       last buffer drives all 53 gating gates, and 70 of the 131 egress
+       outputs share the path within 50 ps.
+   * - ``func``, SS
+     - setup
+     - completion ``owner_head_q[3]`` to the row store's ``wdata_in[3]``
+     - +41.3 ps
+     - The row store's write clock comes from its own macro buffer 47 ps
+       before the launching register's, and the path detours west to
+       x = 35 um and back, 347 um for pins 85 um apart: 972 ps in 18 cells
+       and 124 ps of wire.
+   * - ``func``, SS
+     - setup
+     - bank read data to the context registers (stage 6)
+     - +66.9 ps
+     - 1,145.6 ps of 1,212.5 ps against the 680 ps budgeted: the bank clock
+       pin at the top of the bank is 89 um from its buffer (43 ps late), the
+       read data travels 362 um for 130 um, and 13 logic cells take 562 ps.
+       Design review row R5 keeps the cause.
+   * - ``func``, FF
+     - hold
+     - scan link from context 11's ``request_bank[3]`` to the ingress's
+       ``entry_1[14]``
+     - +12.1 ps
+     - No cell between the flops (51 ps of clock to Q and wire), and the
+       capturing flop sits behind an ingress gate copy that is clocked
+       29 ps after the launching flop. The SRAM inputs come next at
+       +12.7 ps, since the banks' late clock pins work against hold there.
+   * - ``shift``, SS
+     - setup
+     - ``rst_core_n`` to ``s_axis_tready``
+     - +27.7 ps
+     - With ``test_mode`` high the reset bypasses its synchronizer, so the
+       port-to-port path is bounded by the reset's 1.0 ns less the 680 ps
+       ingress budget whatever the clock period: 292 ps from the south-west
+       corner to the top of the west edge. Register paths have over 4 ns.
+   * - ``func`` and ``shift``, TT
+     - setup, hold
+     - the NoC output gating (+152.6 ps), bank read to the contexts
+       (+289.3 ps), the same scan link (+21.7 ps hold)
+     - 
+     - The SRAM access comes from the single typical view with its derate,
+       so bank paths do not gain with the corner as the logic does.
+
+The next closure work starts from these: placing the reset bypass gates
+next to their synchronizers, the row store's write clock taken from a
+later leaf, and the stage-6 cause in row R5.
+
 RTL freeze
 ----------
 

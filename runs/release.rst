@@ -110,8 +110,12 @@ which read 75.9 / 322.6 ps; the placement differs with the grid.
 The power and IR error: the limits file is the specification's and stays as
 it is. The register file is a macro of the layout, and the specification
 gives it nothing on top of its Liberty power, which the command's rule does
-not allow. Both rows stand in the pending list with reasons that start with
-'tool:', and the project's grid report stands in: it adds the limits file's
+not allow. Both rows stood in the pending list with reasons that start with
+'tool:'. That was wrong: the fault was an invalid entry in the limits file
+(a macro power of 0.0 mW, where every entry must be above zero), not in the
+command, and the limits file was later corrected (Power grid and static IR
+drop, section Sign-off's power and drop). Until then the project's grid
+report stood in: it adds the limits file's
 macro power to every instance's Liberty power at SS (each single-port SRAM
 2.28 + 0.8 = 3.08 mW, each register-file half 4.98 mW, so no macro reads
 below 3.0 mW) and solves the drop per rail at the bump feed points. Sign-off's
@@ -228,9 +232,15 @@ checks
 The ECO's setup and hold figures are the flow's own reading with both
 corners loaded and the routing extracted.
 
-Sign-off: **SIGNOFF OPEN, 25 passed**, open: power and ir, both on the
-pending list as tool items (the command stops on the limits file's zero
-macro power for the register file). Nothing failed.
+Sign-off: **SIGNOFF OPEN, 25 passed**, open: power and ir, both then on
+the pending list as tool items (the command stops on the limits file's zero
+macro power for the register file). Nothing failed. The stop was later found
+to be an invalid entry in the limits file, since corrected, not a fault of
+the command. The count depends on where the run stands. This run's checkout had no
+copy of the specification's lock beside it, so lock read N/A, and with ``--record`` the record check writes the figures
+instead of comparing them, so it read N/A too. A rebuild of this commit
+whose checkout has the lock beside it, run without ``--record``, prints
+27 passed.
 
 =============================  ==================================================================
 Check                          Release 1.1 layout
