@@ -578,6 +578,13 @@ the ECO and the final database from b5b767d.
   layers with shapes and none above M7 (``make gds-layers``). Signals use M2
   to M7, with 2,977 um of wire on M7.
 
+- Flag copies: synthesis merged each flag's six group copies into one
+  register despite the keep attribute (``group_build_null_q[0]`` drives
+  ``[1]`` to ``[5]`` through buffers in the synthesized netlist), so each flag
+  reaches the 24 contexts from one register through the flow's buffer tree.
+  The paths from the flags pass at sign-off, but the copies that the section
+  Data path describes are not in the layout.
+
 Limiting paths
 ~~~~~~~~~~~~~~
 
