@@ -145,13 +145,13 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sha $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
 
 # FINAL DATABASE, DEF, NETLIST AND GDS
-# The grid's M5 bars are trimmed to lengths that the kit allows before the final database is written.
+# The grid's M5 bars are brought to lengths that the kit allows before the final database is written.
 $(STAMPS)/final.sha: $(STAMPS)/eco.sha FORCE
-	@flow/stamp.sh $@ flow/mandola/grid_trim.tcl $(STAMPS)/eco.sha
+	@flow/stamp.sh $@ flow/mandola/grid_bars.tcl $(STAMPS)/eco.sha
 
 $(STAMPS)/final.done: $(STAMPS)/final.sha $(STAMPS)/eco.done
 	rm -f $(RESULTS)/6_*
-	TRIM_DB_IN=$(ECO)/eco.odb TRIM_DB_OUT=$(RESULTS)/5_route.odb $(OPENROAD) flow/mandola/grid_trim.tcl
+	BARS_DB_IN=$(ECO)/eco.odb BARS_DB_OUT=$(RESULTS)/5_route.odb $(OPENROAD) flow/mandola/grid_bars.tcl
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	for view in odb def v gds sdc; do cp $(RESULTS)/6_final.$$view $(WORK)/final.$$view; done
