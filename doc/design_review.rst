@@ -269,3 +269,81 @@ the drop limit and whose stage-6 paths missed setup by 20.6 ps. Both are
 closed on the release 1.2 layout by the runs named in their rows. Row R5
 keeps its cause: the stage-6 paths pass there, but by timing repair over
 long wires, not by the placement that the plan assumed.
+
+Review of ECO 1
+---------------
+
+The NOT EXISTS change was given, with the interface specification and the
+plan alone, to a reviewer who had no part in it, who worked the cases of the
+NOT EXISTS table, the four mode encodings, mode changes, trailers and resets
+through the specification and the patch by hand. No case gave a result that
+the specification forbids. The findings below are gaps in the documents and
+hazards of the layout change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``BUILD_START`` ``10``, a build row, a probe and ``PROBE_END``; a NoC
+       reset before the trailer is sent. The abort trailer's ``[53]`` is 1
+       in the patch, but the specification named only "the build table's
+       flags" for it, so a checker could expect 0.
+     - medium
+     - The specification gives the mode bits of every abort trailer: zero
+       after a core reset, the table's after a NoC reset (section Resets).
+     - ``test=reset_noc`` and ``test=reset_core`` on the ECO 1 copy
+   * - E2
+     - A phase that spans a ``BUILD_START`` from ``10`` to ``00``. Both
+       anti-joins give kind 1 rows, and the trailer shows only the last mode,
+       so the mix cannot be seen.
+     - low
+     - The specification states that the trailer shows the last mode and
+       that a sender needing one mode per phase sends ``PROBE_END`` first
+       (section Egress beats).
+     - ``test=nulls_modes`` on the ECO 1 copy (a ``BUILD_START`` behind
+       probes in flight)
+   * - E3
+     - The new mode bit reaches all 24 contexts from one register, since
+       synthesis merges the group copies as it did the null flags' copies,
+       and the plan budgets neither that fan-out nor the changed stage-4
+       decision.
+     - low
+     - The layout ECO buffers the bit as the flow buffers the null flags,
+       and the ECO's own sign-off times it.
+     - sign-off ``slack`` on the ECO 1 layout (not yet run)
+   * - E4
+     - The ECO adds registers to chains 0 to 6, but the specification's
+       revision table gave one reference for both chain lengths, and it had
+       no row for the NOT EXISTS rate.
+     - low
+     - The revision table names the README's column for each release and
+       states the rate for both anti-joins.
+     - ``make scan-sim`` on the ECO 1 layout (not yet run); ``test=workload``
+       on the ECO 1 copy, ``FIGURE not_exists_probe_rows_per_cycle``
+   * - E5
+     - The plan listed no change after RTL freeze and gave no figures after
+       release 1.1.
+     - low
+     - The plan's RTL freeze section lists ECO 1, and As built follows the
+       latest release.
+     - none (document)
+   * - E6
+     - A null probe's key bits were "ignored", yet a survivor returns them,
+       which every null probe now does in NOT EXISTS. The reason given for an
+       empty build passing every row was wrong.
+     - low
+     - The specification says that null key bits take no part in hashing or
+       matching and are returned as they arrived, and gives the right reason.
+     - ``test=nulls_modes`` on the ECO 1 copy (null probes with and without
+       matching key bits)
+
+The reviewer could not confirm from the patch alone that a NOT EXISTS probe
+that matches at the second or a later entry of its chain is suppressed.
+``test=workload`` on the ECO 1 copy covers it: a fifth of its probes ask for
+the oldest entry of two-entry chains.

@@ -139,8 +139,9 @@ Every beat carries one item. The opcode sits in the top four bits.
    * - null flag (the key is SQL NULL)
      - ``[104]``
 
-Bits not listed are ignored. A row whose null flag is set has no key value,
-and its key bits are ignored.
+Bits not listed are ignored. A row whose null flag is set has no key value.
+Its key bits take no part in hashing or matching, and a survivor carries them
+back as they arrived (section Egress beats).
 
 Join modes
 ~~~~~~~~~~
@@ -216,7 +217,11 @@ the previous trailer was issued (or since the last core reset), modulo
 ``m_axis`` since the previous trailer was sent (or since the last reset of
 either domain), modulo 2\ :sup:`24`. The three flags and the two mode bits
 are the state of the build table when ``PROBE_END`` is executed. Bit ``[53]``
-follows the same rules as bit ``[51]`` in every trailer, normal or abort.
+follows the same rules as bit ``[51]`` in every trailer, normal or abort. A
+``BUILD_START`` inside an open phase changes the mode for the probes after
+it, and the trailer then shows only the last mode. Both anti-joins give kind
+1 rows, so a sender that needs one mode per phase must send ``PROBE_END``
+before the ``BUILD_START``.
 
 .. list-table::
    :header-rows: 1
@@ -402,8 +407,10 @@ executed.
      - never (a null key matches nothing)
      - one null-padded row
 
-NOT IN is the only anti-join of release 1.2. In NOT EXISTS the flag "build held a null key" suppresses nothing, so an empty
-build passes every probe row and a null probe row always survives.
+NOT IN is the only anti-join of release 1.2. In NOT EXISTS the flag "build
+held a null key" suppresses nothing. A null probe row always survives, since
+its key equals no key, and an empty build passes every probe row, since no
+entry can match.
 
 A probe matches an entry when both keys are not null and all 64 key bits are
 equal. A probe with a null key never walks its chain.
@@ -532,8 +539,9 @@ be asserted and released in any order and at any time.
        left in the last few cycles before the reset.
 
 An abort trailer sent by the egress side after a core reset has zero probe
-count and zero flags except abort. An abort trailer sent after a NoC reset
-has zero probe count and the build table's flags. It is issued before the
+count and zero flags except abort, its mode bits ``[51]`` and ``[53]``
+included. An abort trailer sent after a NoC reset has zero probe count and
+the build table's flags and mode bits. It is issued before the
 next beat is executed, so it leaves ahead of the rows of every later probe.
 The abort flag tells the receiver that rows of that phase were lost.
 
@@ -608,8 +616,11 @@ Revisions
    * - Trailer ``[53]``
      - zero
      - 1 in NOT EXISTS mode
+   * - Sustained rate at a mean chain length of 1.5
+     - one probe row per core cycle in NOT IN
+     - the same in NOT IN and in NOT EXISTS
    * - Scan chain lengths
-     - integration notes, section Scan and test
-     - integration notes, section Scan and test
+     - README, targets table, release 1.2
+     - README, targets table, release 1.3 (the ECO adds registers)
 
 Every other rule, rate and bound is the same in both.

@@ -664,3 +664,20 @@ RTL freeze
 
 The RTL was frozen at commit 4b5c1fd. Later RTL changes need a reason from a
 report, a review or a failing test, and each is listed here with that reason.
+
+The frozen RTL has not changed. Its one functional change so far is ECO 1,
+kept as a patch outside the frozen tree:
+
+- ECO 1 (release 1.3), the NOT EXISTS anti-join, asked for by the query
+  planner. ``BUILD_START`` ``[1:0]`` = ``10`` sets a ``not_exists`` register
+  beside ``left_outer`` in ``mandola_flags``, with group copies that reach
+  the contexts as the null flags do. In ``STATE_ALLOCATED`` a context in
+  that mode gives a survivor unless its probe walks and matches, so a null
+  probe survives without walking and the held-null flag suppresses nothing.
+  The trailer carries the mode in bit 53. Three registers are added (one if
+  synthesis merges the copies, as it did the null flags' copies), and the
+  next-state logic of each context's state, result, emit and request
+  registers changes. The patch was proved equal to release 1.2 with the new
+  bit at 0 for the context, the flags, the dispatcher and the context array.
+  The layout change is made on release 1.2's final database by a script
+  (``make`` target ``eco1``), not by a new run of the flow.
