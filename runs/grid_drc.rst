@@ -216,3 +216,64 @@ clears these shorts. Its M4 landings are 84 by 24 nm and lie off the M4 tracks
 at 9,988 of the stacks. The M3 stub's 612 nm2 meets the deck's 504 nm2 but not
 the 666 nm2 minimum area of the technology LEF. The overlap check left out M2,
 and the deck has not been run on the whole die.
+
+M5 bars at bank 3
+-----------------
+
+Sign-off's ``drc`` judges 63 of the die's 315 windows in each draw. On the
+release 1.1 layout (same layout as release 1.2 up to the final stage) the
+draws of ``--seed 1`` to ``--seed 4`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - Verdict
+   * - ``--seed 1``
+     - 63 of 315
+     - pass
+   * - ``--seed 2``
+     - 63 of 315
+     - pass
+   * - ``--seed 3``
+     - 63 of 315
+     - fail, 20 of ``M5.W.3`` ("M5 horizontal width may not be an even
+       integer multiple of its minimum width") at x = 146.68 to 147.02 um,
+       y = 117.6 to 126.8 um
+   * - ``--seed 4``
+     - 63 of 315
+     - pass
+
+The markers lie on VSS. Each is an M5 bar that pdngen draws across the M5
+plate of a five-cut ``VIA45`` array in the macro grid's stacks. The array is
+five cuts wide where bank 3's west pin edge cuts an M7 strap (x = 146.50 to
+147.04 um against pins from 146.66 um), so plate and bar are 336 nm long, 14
+minimum widths. The rule forbids an even multiple from 48 to 480 nm. Seven-cut
+arrays (492 nm) and the six-cut arrays at bank 0's west edge (414 nm) are
+legal. A scan of the final DEF's special wiring for the M4 to M7 width rules
+found these 72 bars and no other shape.
+
+The fix is a step of the final stage (``flow/mandola/grid_bars.tcl``) that
+finds such bars by their length and lengthens them. Trials on the release 1.1
+ECO database, each followed by the final stage and sign-off's checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Result
+   * - 1
+     - bar shortened by 24 nm at its east end (312 nm)
+     - ``--seed 3``: 20 of ``M5.AUX.3`` ("M5 may not bend"), since the via
+       plate still reaches 147.02 um; ``lvs``, ``routing``, ``grid`` pass
+   * - 2
+     - bar lengthened by 12 nm at each end (360 nm)
+     - ``routing``: one M5 spacing violation, VSS against the end of
+       ``u_bank_3.read_data[109]`` at (146.64, 92.21) um, 69 nm where the
+       spacing table gives 72 nm to a shape over 25 nm wide; ``lvs`` passes
+   * - 3
+     - bar lengthened by 24 nm at its east end (360 nm, 15 minimum widths),
+       nearest signal wire 79 nm away
+     - see below
