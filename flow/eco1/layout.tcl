@@ -1,0 +1,346 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+set ::eco_folder [file dirname $::env(ECO_DB_OUT)]
+
+# RELEASE ECO PROCS
+# Snapshot, legalization, routing, extraction and the reports come from the release's own ECO script. Only its procs
+# are taken, its commands outside them are not run.
+set ::mandola_eco_script [file normalize [file join [file dirname [info script]] .. mandola eco.tcl]]
+set channel [open $::mandola_eco_script]
+set command ""
+foreach line [split [read $channel] \n] {
+    append command $line \n
+    if {![info complete $command]} continue
+    if {[regexp {^\s*proc\s} $command]} { eval $command }
+    set command ""
+}
+close $channel
+
+# DESIGN AND CORNERS
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_DB_IN)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+source [file join $::env(MANDOLA_CONSTRAINTS) flow.sdc]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+set_routing_layers -clock M4-M6
+
+mandola_extract $::env(ECO_DB_IN) [file join $::eco_folder release.spef]
+mandola_report before
+report_check_types -max_slew -max_capacitance -violators
+
+# PATCH
+# The patch names cells as the netlists do, with plain brackets, and the database escapes them.
+source $::env(ECO1_PATCH)
+remove_fillers
+mandola_snapshot
+set whole [env_var_equals ECO1_WHOLE_ROUTE 1]
+if {!$whole} { global_route -start_incremental }
+
+set names [dict create]
+foreach inst [$block getInsts] {
+    dict set names [string map {"\\\[" "\[" "\\\]" "\]"} [$inst getName]] $inst
+}
+
+proc eco1_net {ref} {
+    set block [ord::get_db_block]
+    lassign $ref kind name pin
+    switch $kind {
+        port { return [[$block findBTerm $name] getNet] }
+        net { return [$block findNet $name] }
+        pin - register {
+            set iterm [[dict get $::names $name] findITerm $pin]
+            if {[$iterm getNet] eq "NULL"} {
+                $iterm connect [odb::dbNet_create $block eco1_[llength [dict keys $::names]]_[$iterm getMTerm]_net]
+            }
+            return [$iterm getNet]
+        }
+    }
+    error "eco1: unknown reference $ref"
+}
+
+# A substituted net keeps its loads for the new logic, and its old driver goes on driving a net of its own, from
+# which the new logic may still read the old value.
+set moved {}
+foreach entry $eco1_takeovers {
+    lassign $entry target ref
+    lassign $target kind name pin
+    set iterm [[dict get $names $name] findITerm $pin]
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} { error "eco1: [$net getName] reaches a port and cannot be taken over" }
+    $iterm disconnect
+    $iterm connect [odb::dbNet_create $block eco1_moved_[llength $moved]]
+    lappend moved [list $net $ref [$iterm getNet]]
+}
+
+# New registers are scan flops from the start, as the floorplan's swap makes them.
+set registers {}
+foreach entry $eco1_registers {
+    lassign $entry name master
+    if {![regexp {^DFFHQNx(\d+)_(ASAP7_75t_\w+)$} $master -> drive flavour]} { error "eco1: $name is a $master" }
+    set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_$flavour] [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
+    dict set names $name $inst
+    [$inst findITerm QN] connect [odb::dbNet_create $block eco1_register_net_[llength $registers]]
+    lappend registers $inst
+}
+
+set gates {}
+foreach entry $eco1_gates {
+    lassign $entry name master output
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    if {$inst eq "NULL"} { error "eco1: no master $master for $name" }
+    [$inst findITerm $output] connect [odb::dbNet_create $block eco1_net_[string range $name 10 end]]
+    dict set names $name $inst
+    lappend gates $inst
+}
+foreach entry $eco1_gates {
+    lassign $entry name master output connections
+    foreach {pin ref} $connections {
+        [[dict get $names $name] findITerm $pin] connect [eco1_net $ref]
+    }
+}
+
+set stale {}
+foreach entry $moved {
+    lassign $entry net ref old_output
+    set new_net [eco1_net $ref]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $new_net
+    }
+    odb::dbNet_destroy $net
+    lappend stale $old_output
+}
+
+# Each changed register, macro pin and new register's D takes the new cone's output.
+foreach entry $eco1_hooks {
+    lassign $entry target ref
+    lassign $target kind name pin
+    set iterm [[dict get $names $name] findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+        lappend stale [$iterm getNet]
+        $iterm disconnect
+    }
+    $iterm connect [eco1_net $ref]
+}
+
+# DEAD GATES
+# Cells whose outputs reach nothing after the rewiring are removed, back through their inputs, until none is left.
+set removed {}
+while {[llength $stale]} {
+    set net [lindex $stale 0]
+    set stale [lrange $stale 1 end]
+    if {[llength [$net getBTerms]]} continue
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+    }
+    if {$loads || $driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[regexp {^(SDF|DFF|ICG|ASYNC)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set input [$iterm getNet]
+        if {[$iterm isInputSignal] && $input ne "NULL" && ![$input isSpecial]} { lappend stale $input }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+utl::info FLW 950 "ECO 1 patch: [llength $moved] nets taken over, [llength $registers] registers and\
+    [llength $gates] cells added, [llength $removed] cells removed."
+
+# PLACEMENT
+# New cells start at the mean of the cells that they connect to, taken again over a few passes so that the cells of
+# a new cone settle between its sources and its loads. Legalization then moves only them.
+set added [concat $registers $gates]
+foreach inst $added { dict set places $inst {} }
+for {set pass 0} {$pass < 8} {incr pass} {
+    foreach inst $added {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[[$iterm getMTerm] getName] in {CLK SE SI}} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} continue
+                if {[dict exists $places $neighbour]} {
+                    set place [dict get $places $neighbour]
+                    if {$place eq ""} continue
+                } else {
+                    set place [[$neighbour getBBox] xMin]
+                    set place [list $place [[$neighbour getBBox] yMin]]
+                }
+                lappend xs [lindex $place 0]
+                lappend ys [lindex $place 1]
+            }
+        }
+        if {[llength $xs]} {
+            dict set places $inst [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+        }
+    }
+}
+foreach inst $added {
+    set place [dict get $places $inst]
+    if {$place eq ""} { error "eco1: [$inst getName] connects to no placed cell" }
+    $inst setLocation {*}$place
+    $inst setPlacementStatus PLACED
+}
+
+# CLOCK AND SCAN
+# A new register joins the leaf net of the nearest register that its clock source also clocks, and follows that
+# register in its scan chain. Its output then drives the link that the neighbour drove before, so every link keeps
+# the chain's inversion from QN to SI.
+proc eco1_distance {a b} {
+    lassign [$a getLocation] ax ay
+    lassign [$b getLocation] bx by
+    expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+proc eco1_scan_successor {net} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[llength [$net getBTerms]]} { return [lindex [$net getBTerms] 0] }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} { return $iterm }
+            if {[regexp {^BUFx} $master] && [[$iterm getMTerm] getName] eq "A"} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return NULL
+}
+
+set peers [dict create]
+foreach entry $eco1_clocks {
+    lassign $entry name source
+    set inst [dict get $names $name]
+    lassign $source kind source_name source_pin
+    set candidates {}
+    foreach other [$block getInsts] {
+        if {![string match SDFH* [[$other getMaster] getName]] || [lsearch -exact $registers $other] >= 0} continue
+        set leaf [[$other findITerm CLK] getNet]
+        if {$leaf eq "NULL"} continue
+        set driver NULL
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} continue
+        set driver_name [string map {"\\\[" "\[" "\\\]" "\]"} [$driver getName]]
+        set gated [string match ICG* [[$driver getMaster] getName]]
+        if {$kind eq "pin"} {
+            set length [string length $source_name]
+            if {!$gated || [string range $driver_name 0 [expr {$length - 1}]] ne $source_name
+                || ![regexp {^(_copy\d+)?$} [string range $driver_name $length end]]} continue
+        } elseif {$gated} {
+            continue
+        }
+        lappend candidates $other
+    }
+    if {![llength $candidates]} { error "eco1: no register shares the clock of $name" }
+    set neighbour [lindex $candidates 0]
+    foreach other $candidates {
+        if {[eco1_distance $other $inst] < [eco1_distance $neighbour $inst]} { set neighbour $other }
+    }
+    [$inst findITerm CLK] connect [[$neighbour findITerm CLK] getNet]
+    [$inst findITerm SE] connect [[$neighbour findITerm SE] getNet]
+
+    set link [[$neighbour findITerm QN] getNet]
+    set successor [eco1_scan_successor $link]
+    if {$successor eq "NULL"} { error "eco1: the scan chain ends at [$neighbour getName] without an output" }
+    set output [[$inst findITerm QN] getNet]
+    if {[string match *dbBTerm* $successor]} {
+        error "eco1: [$neighbour getName] ends its chain at a port, pick another neighbour"
+    }
+    set before [$successor getNet]
+    $successor disconnect
+    $successor connect $output
+    [$inst findITerm SI] connect $link
+    if {$before ne $link} { lappend stale $before }
+    utl::info FLW 951 "ECO 1 register $name: clock [[[$neighbour findITerm CLK] getNet] getName] and scan after\
+        [$neighbour getName] (at [expr {[eco1_distance $neighbour $inst] / double($dbu)}] um)."
+}
+
+# Buffers left on a scan link that moved are removed as well
+while {[llength $stale]} {
+    set net [lindex $stale 0]
+    set stale [lrange $stale 1 end]
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
+    set driver [lindex [$net getITerms] 0]
+    set inst [$driver getInst]
+    if {![$driver isOutputSignal] || ![regexp {^BUFx} [[$inst getMaster] getName]]} continue
+    lappend stale [[$inst findITerm A] getNet]
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+
+set channel [open [file join $::eco_folder removed.txt] w]
+puts $channel [join $removed \n]
+close $channel
+mandola_legalize patch
+
+# REPAIR ON THE RELEASE'S EXTRACTED WIRES
+# As in the release's first ECO round, with its margins. The new nets have no wires yet and are seen without them.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 0 [get_ports test_mode]
+
+# ROUTING OF THE CHANGED NETS
+mandola_legalize first
+if {!$whole} {
+    global_route -end_incremental -congestion_report_file [file join $::eco_folder eco_congestion.rpt]
+}
+
+# WHOLE SIGNAL WIRING
+# With only the changed nets' wires destroyed, the router on the provisional patch stalled at 613 violations from its
+# fifth pass to its 64th (shorts and end-of-line keep-outs, most of them between nets that the patch never touched),
+# as it did at the release's ECO. Every signal and clock wire is then destroyed and the block is routed again from
+# the global routing guides, as the release's ECO does. ECO1_WHOLE_ROUTE = 1 goes there directly and routes the block
+# globally afresh instead of incrementally. With the released patch's 7,462 cells neither global route had ended after
+# 20 minutes on one thread, where the flow's own took about a minute, so the cause is still open.
+if {!$whole && [catch {mandola_route first} message]} {
+    utl::warn FLW 952 "ECO 1 routing of the changed nets stopped ($message), the whole block is routed again."
+    set whole 1
+}
+if {$whole} {
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+    utl::info FLW 953 "ECO 1: $destroyed signal and clock wires destroyed for the whole route."
+    if {[env_var_equals ECO1_WHOLE_ROUTE 1]} {
+        global_route -congestion_report_file [file join $::eco_folder eco_congestion.rpt]
+    }
+    mandola_route whole
+}
+write_db [file join $::eco_folder first.odb]
+
+mandola_extract [file join $::eco_folder first.odb] [file join $::eco_folder first.spef]
+mandola_report "after the first round"
+report_check_types -max_slew -max_capacitance -violators
+
+# FILL AND SUPPLY
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(ECO_DB_OUT)
