@@ -274,6 +274,18 @@ ECO database, each followed by the final stage and sign-off's checks:
        ``u_bank_3.read_data[109]`` at (146.64, 92.21) um, 69 nm where the
        spacing table gives 72 nm to a shape over 25 nm wide; ``lvs`` passes
    * - 3
-     - bar lengthened by 24 nm at its east end (360 nm, 15 minimum widths),
-       nearest signal wire 79 nm away
-     - see below
+     - bar lengthened by 24 nm at its east end (360 nm, 15 minimum widths)
+     - ``routing``: two M5 spacing violations, VSS against ``net7678`` at
+       (147.06, 128.41) um and ``net9559`` at (147.06, 116.89) um; ``lvs``
+       passes. A scan of the DEF had read 79 nm there and missed them.
+   * - 4
+     - the 72 partial stacks left out: VIA45, M5 bar, V5, M6 pad and V6 at
+       each point (360 shapes, all on VSS)
+     - ``routing``, ``lvs`` pass; ``ir`` VSS 15.2 mV (15.1 before), VDD
+       16.7 mV; ``--seed 3``: pass, 63 of 315 windows
+
+Removing material cannot bring a wire closer to another, so trial 4 needs no
+spacing margin, and bank 3 keeps its stacks on every other strap over it. The
+final stage applies trial 4 (``flow/mandola/grid_bars.tcl``). Release 1.2 was
+built at commit b099dfc, which holds trial 1, so its final database carries
+the 20 bend markers of draw 3 (section Release 1.2 of the release record).
