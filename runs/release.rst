@@ -159,7 +159,7 @@ electrical                     open: 4 pins at SS, worst 0.340 ns on ``_77163_/C
                                or FF
 routing, drc, lvs              0 router violations, 0 markers in the judged rules, clean
 equiv, rtl, gatesim            pass
-power, ir                      open: stopped on the limits file's zero macro power (tool item)
+power, ir                      open: stopped on the limits file's invalid zero macro power
 record                         19 figures written to ``runs/signoff.csv`` by the first run
 =============================  ==================================================================
 
@@ -256,7 +256,7 @@ electrical                     0 pins over; worst slew 0.284 ns at SS, 0.266 ns 
 routing, drc, lvs              0 router violations, 563,512 um of wire, 690,863 vias; 0 markers in
                                the judged rules (63 of 315 windows); LVS clean
 equiv, rtl, gatesim, mutants   pass
-power, ir                      open: stopped on the limits file's zero macro power (tool item)
+power, ir                      open: stopped on the limits file's invalid zero macro power
 record                         19 figures written to ``runs/signoff.csv`` by this run
 =============================  ==================================================================
 
