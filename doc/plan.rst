@@ -547,9 +547,9 @@ and the README.
 As built
 --------
 
-Figures of the release 1.1 layout, from the release run (runs record, Release
-run, section Release 1.1): stages to detailed routing from commit 9b6226c,
-the ECO and the final database from b5b767d.
+Figures of the release 1.2 layout, from its release run at commit b099dfc
+(runs record, Release run, section Release 1.2). Up to the ECO it is the
+release 1.1 layout byte for byte, so the figures below equal release 1.1's.
 
 - Floorplan: die 205.20 x 146.88 um and core 200.88 x 142.56 um as frozen;
   seven macros where the section Floorplan puts them; 48,706 cells with
@@ -566,9 +566,10 @@ the ECO and the final database from b5b767d.
   15 ps of hold margin after the tree and at global routing, and with 15 and
   10 ps in the ECO, whose second round puts repeaters on the nets that the
   extracted routing reads over 90% of the slew limit.
-- Power grid, the first stack-change result: the grid report on the final
-  database with power on M6 and M7 only drops VDD 17.5 mV and VSS 17.8 mV
-  (2.8%) at SS fed at the bumps, against 18.9 mV, and 35.7 and 36.3 mV fed at
+- Power grid, the first stack-change result: sign-off's ir drops VDD
+  16.7 mV and VSS 15.1 mV at SS fed at the bumps, against 18.9 mV, with
+  35.0 mW on the workload. The grid report on the final database with power
+  on M6 and M7 only drops VDD 17.5 mV and VSS 17.8 mV (2.8%), and 35.7 and 36.3 mV fed at
   the north and south edges only. The straps take 49.7% of the M6 tracks
   (34.1% of their length, the east strip's doubled straps being counted on
   every track they touch) and 30.1% of the M7 tracks. The tile model above

@@ -14,6 +14,7 @@ mandola,exceptions,12
 mandola,hold_slack_ns,0.012128
 mandola,max_delays_ns,1
 mandola,period_ns,1.25
+mandola,power_mw,35.021
 mandola,setup_slack_ns,0.027728
 mandola,synth_cells,46632
 mandola,timed_endpoints,37116
