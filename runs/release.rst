@@ -210,7 +210,7 @@ takes out the slew and clock-measurement rows. Stage times are wall clock.
 =====================  ==========  ================================================================
 Stage                  Time        Result
 =====================  ==========  ================================================================
-synthesis to placement about 17    46,632 cells after synthesis; same content as release 1.0
+synthesis, placement   about 17    46,632 cells after synthesis; same content as release 1.0
                        min
 clock tree and repair  about 5     5 leaf stragglers moved (the ingress gate copy from 171.2 um to
                        min         7.6 um from its buffer), setup +19.9 ps, hold +11.0 ps with the
@@ -280,3 +280,115 @@ failed on every planted fault, as it must.
 CI (``.ci/run`` with an empty home folder) passed on a clean checkout of
 60733d5, the commit that records this run, in 23 minutes, over the 20-minute
 aim; later commits change documents only.
+
+Release 1.2: third release run (session 6)
+------------------------------------------
+
+One ``make signoff SIGNOFF_ARGS=--record`` at commit b099dfc, on a clean
+checkout beside the specification's lock, with an empty build folder and the
+default thread counts (8, and 12 for the router), without stopping or
+changing commits. Against release 1.1 the commit holds the corrected limits
+file (no register-file entry), the pending list without the power and ir
+rows, the bench's wait-bound cases, the grid report and hand-off changes,
+and the first form of the final stage's grid step (trial 1 of the bank 3
+bars, runs record Power grid DRC, section M5 bars at bank 3). Synthesis gave
+the same netlist as release 1.1 apart from source paths, and every content
+stamp up to the ECO equalled release 1.1's. Stage times are wall clock on a
+machine shared with other runs.
+
+=====================  ==========  ================================================================
+Stage                  Time        Result
+=====================  ==========  ================================================================
+platform, synthesis,   20 min      46,632 cells after synthesis, the same netlist as release 1.1
+floorplan, placement               apart from source paths
+clock tree and repair  5 min       5 leaf stragglers moved, as in release 1.1
+global route           11 min      no overflow
+detailed route         59 min      35,885 / 9,747 / 8,526 / 523 / 49 / 13 / 9 / 9 / 0 violations
+ECO, two rounds        75 min      the same figures as release 1.1, and an ECO database equal to
+                                   release 1.1's byte for byte; after: 0 slew and 0 capacitance
+                                   pins, setup +14.1 ps, hold +10.7 ps (flow's reading)
+final and GDS          5 min       72 M5 bars at bank 3 shortened by 24 nm (trial 1), 48,706 cells
+sign-off and project   33 min      ``make signoff SIGNOFF_ARGS=--record`` (-j 8)
+checks
+=====================  ==========  ================================================================
+
+The run took 205 minutes.
+
+Sign-off: **SIGNOFF PASS, 28 passed**; not applicable: frozen, antenna,
+rebuilt, levels, faults and record (the record check wrote 20 figures to
+``runs/signoff.csv``). Lock passed, since the checkout stood beside a copy
+of the specification's lock.
+
+=============================  ==================================================================
+Check                          Release 1.2 layout
+=============================  ==================================================================
+slack                          func setup +30.5 ps at SS (``m_axis_tdata[127]``; register paths
+                               +41.3 ps), shift setup +27.7 ps at SS, hold +12.1 ps at FF
+clocks                         clock-pin slew 46.1 ps at TT (0 of 6,661 pins over 60 ps), port
+                               skew 23.1 ps (clk_core) and 9.9 ps (clk_noc) at SS
+electrical                     0 pins over; worst slew 0.284 ns at SS; worst load 18.4 fF at SS
+power                          35.02 mW at SS on ``test=workload``: macros 25.57 mW (each bank
+                               2.33 + 0.8 mW, the head table 2.30 + 0.8 mW, each register-file
+                               half 4.98 mW), logic 9.45 mW
+ir                             VDD 16.7 mV (2.66%) at ``u_row_store.u_ram_lo``, VSS 15.1 mV
+                               (2.40%) at ``u_row_store.u_ram_hi``, against 18.9 mV
+routing, drc, lvs              0 router violations, 563,512 um of wire; 0 markers in the judged
+                               rules of the default draw (63 of 315 windows); LVS clean
+equiv, rtl, gatesim, mutants   pass; mutants 28 of 30 and 19 of 20
+=============================  ==================================================================
+
+The project's checks on it, each with its planted-fault test, all pass:
+check-targets-final, scan-sim (8 chains, 6,633 flops), reset-sim,
+measure-clocks (``clk_core`` skew 67.0 ps, insertion 318.6 ps, ``clk_noc``
+skew 30.6 ps at SS), measure-vt (SLVT 7.70%), gds-layers (no shape above M7)
+and grid-report (VDD 17.5 mV and VSS 17.8 mV at SS; the Power grid record,
+section Sign-off's power and drop, explains the difference from sign-off's
+drop).
+
+DRC draws on the release database, each ``signoff run signoff/mandola.toml
+--only drc --seed N`` with its own output folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - Verdict
+   * - default (in the release run)
+     - 63 of 315
+     - pass
+   * - ``--seed 1``
+     - 63 of 315
+     - pass
+   * - ``--seed 2``
+     - 63 of 315
+     - pass
+   * - ``--seed 3``
+     - 63 of 315
+     - fail: 20 of ``M5.AUX.3`` ("M5 may not bend") at x = 146.99 um, y =
+       117.6 um and up, the bars that trial 1 shortened
+   * - ``--seed 4``
+     - 63 of 315
+     - pass
+
+Draw 3 shows the markers that the first trial of the bank 3 fix left, as the
+same trial showed on the release 1.1 ECO database, which this run's ECO
+database equals. The fourth trial, now in the final stage, passed draw 3,
+routing, LVS and ir on that database (Power grid DRC, section M5 bars at bank
+3). No release run has been made from it yet, so the release database keeps
+these 20 markers.
+
+``signoff run signoff/mandola.toml --release`` on the same database, with its
+own output folder: **SIGNOFF PASS, 29 passed** (the record check now
+compared the run's figures with ``runs/signoff.csv`` and passed).
+
+``make handoff``: READBACK PASS. Every view loaded, flat timing from the
+views matched sign-off within 0.04 ps in all six mode and corner pairs, and
+the hand-off's drop reports are sign-off's own (``ir_VDD.log``,
+``ir_VSS.log``, their voltage maps and ``power_instances.tsv``).
+``make handoff-fault`` saw its planted faults rejected. The generated pin
+order equals the committed one.
+
+CI (``.ci/run`` with an empty home folder) passed on a clean checkout of
+ce749b4 in 16 minutes, with the release run's sign-off and DRC draws running
+beside it.

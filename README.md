@@ -11,31 +11,27 @@ seven SRAM macros.
 
 ![Layout](runs/layout.png)
 
-The picture is the final layout of release 1.1: the seven macros outlined and
+The picture is the final layout of release 1.2: the seven macros outlined and
 named, the standard cells coloured by unit, the grid and routing hidden
 (`make runs/layout.png`, which also writes the pin-density picture
 `runs/congestion.png`).
 
-**Release 1.1, not signed off.** The release run is `make signoff` from a
-clean checkout in an empty build folder (runs record, Release run, section
-Release 1.1). Its stages up to detailed routing were built from commit
-9b6226c; the checkout was then brought to commit b5b767d, which changes only
-the ECO script, so the earlier stages' content stamps stayed the same, and
-the ECO and everything after it ran there. Sign-off read that database with
-the pending list of commit 01d860d (later commits change only the reasons'
-wording in that list): **SIGNOFF OPEN**, 25 checks passed (the record check
-wrote `runs/signoff.csv`) and none failed; power and ir are open. They are
-the only open items, and both are tool items: the command's power check
-stops on the specification's limits file, which gives the register file
-0.0 mW on top of its Liberty power, and ir does not run without it. The
-project's grid report stands in and meets the drop target. Every project
-check passes, measure-clocks among them. The block is not signed off, since
-only SIGNOFF PASS is. `make handoff` built and read back every hand-off view
-from that database (READBACK PASS), and `make handoff-fault` saw its planted
-faults rejected. `signoff run --release` was not run, since two checks stay
-open. The RTL is frozen at commit 4b5c1fd and the outline with it. The
-figures below come from that run; CI's last recorded pass is named in the
-runs record, Release run.
+**Release 1.2, commit b099dfc.** The release run is one `make signoff
+SIGNOFF_ARGS=--record` of commit b099dfc from a clean checkout in an empty
+build folder, with no stop and no change of commit (runs record, Release
+run, section Release 1.2). Its verdict: **SIGNOFF PASS**, 28 checks passed. Every
+project check passes. `signoff run --release` on that database: **SIGNOFF PASS**, 29 passed (record compared with `runs/signoff.csv`).
+`make handoff`: READBACK PASS, every view loaded and flat timing from the views within 0.04 ps of sign-off, with sign-off's own IR reports and per-instance power in the hand-off; `make handoff-fault` saw its planted faults rejected. The figures below come from that run.
+
+Sign-off's drc judges 63 of the die's 315 windows in each draw. Draw 3
+(`--seed 3`) finds 20 markers on this layout: the grid's M5 bars where bank
+3's west pin edge cuts an M7 strap, as the release's final stage left them
+(the first of four trials). Later commits leave those 72 partial stacks out
+in the final stage, which passes draw 3, routing, LVS and ir on the same ECO
+database, but no release run has been made from them yet. Draws 1, 2 and 4
+pass. The command's verdict is SIGNOFF PASS, but with these markers known,
+release 1.2 is not clean for hand-off until the fixed commit has had its own
+release run. The RTL is frozen at commit 4b5c1fd and the outline with it.
 
 ## Targets and results
 
@@ -60,16 +56,17 @@ check on the RTL in that run.
 | Core insertion delay at SS | at most 350 ps | 318.6 ps | `make measure-clocks` |
 | Signal slew | at most 0.32 ns (sign-off) | 0 pins over; worst 0.284 ns at SS, 0.266 ns at TT | sign-off `electrical` |
 | SLVT share | at most 32% of cells | 7.70% | `make measure-vt` |
-| Static IR drop per rail at SS, bump feed | at most 3% (18.9 mV) | VDD 17.5 mV, VSS 17.8 mV (grid report); sign-off's reading stopped on the limits file (tool item) | `make grid-report` |
+| Static IR drop per rail at SS, bump feed | at most 3% (18.9 mV) | VDD 16.7 mV, VSS 15.1 mV (sign-off); grid report VDD 17.5 mV, VSS 17.8 mV | sign-off `ir`, `make grid-report` |
+| Power at SS on the workload (no bound) | | 35.0 mW (macros 25.6 mW) | sign-off `power` |
 | Drop fed at the north and south edges, for comparison | | VDD 35.7 mV, VSS 36.3 mV | `make grid-report` |
 | Grid's share of M6 and M7 tracks | reported | M6 49.7% of tracks (34.1% of track length, the east strip's doubled straps), M7 30.1% | `make grid-report` |
 | Layer count on the final GDS | no shape above M7 | 38 layers with shapes, none above M7 | `make gds-layers` |
-| Routing on M2 to M7, DRC and LVS | clean | 0 router violations, 0 markers in the judged rules, LVS clean | sign-off `routing`, `drc`, `lvs` |
+| Routing on M2 to M7, DRC and LVS | clean | 0 router violations, LVS clean; DRC: 0 markers in the judged rules of the default draw and of draws 1, 2 and 4, 20 `M5.AUX.3` markers in draw 3 (63 of 315 windows each) | sign-off `routing`, `drc`, `lvs` |
 | Outline | 1.4:1, 46% at first synthesis, fixed die 30,140 um2 | 200.88 x 142.56 um core (1.409:1), fixed at RTL freeze; 6,866 um2 of cells at the end | sign-off `goals`, `size` |
 | Pin edges, macro places, keep-outs, scan chains | as planned | all 37 pass | `make check-targets-final` |
 | Scan shift through every chain | all chains | 8 of 8 pass (7 x 891 to 892 core flops, 390 NoC) | `make scan-sim` |
 | Control outputs known after reset, four-state | no X | pass in six reset orders (RTL) | `make reset-sim` |
-| Mutants caught | 85% of 30, 70% of 20 | pass | sign-off `mutants` |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 caught | sign-off `mutants` |
 | Equivalence of the final netlist with synthesis and RTL | proved | pass, both | sign-off `equiv`, `rtl` |
 | Gate-level bench | all runs pass | pass on the synthesized and the final netlist | sign-off `gatesim` |
 | Line and branch coverage | 90% | pass | sign-off `coverage` |
@@ -78,51 +75,52 @@ check on the RTL in that run.
 
 Closed:
 
-- The interface specification, the plan, the design-review table, the
-  integration notes with the pin order, in `doc/`. RTL freeze at commit
-  4b5c1fd, with the outline fixed (die 205.20 x 146.88 um).
+- The interface specification (both revisions), the plan, the design-review
+  table, the integration notes with the pin order, in `doc/`. RTL freeze at
+  commit 4b5c1fd, with the outline fixed (die 205.20 x 146.88 um).
 - Reference model, RTL at 24 contexts and a self-checking testbench; design,
-  bench, coverage and mutants pass, in CI too.
-- The flow to GDS from one `make signoff`: a designed clock tree (clock gate
-  copies per register cluster, a tree on the port nets, leaf stragglers moved
-  to the nearest leaf buffer of their kind), scan chains restitched by leaf
-  after the tree, a scan enable tree, the router run to convergence (clean
-  after 9 passes), and a scripted ECO stage in two rounds: repair on the
-  extracted routing and a whole reroute (clean after 8 passes), then
-  repeaters on the nets that the new routing reads over 90% of the slew
-  limit, with only those nets routed again (clean after 6 passes).
-- Sign-off on the release 1.1 layout: every check but power and ir passes:
-  routing, DRC, LVS, equivalence with synthesis and with the RTL, structure,
-  crossings, constrained, gate-level bench, electrical (no slew or load pin
-  over its limit), clocks (slew and port skew), and setup and hold in both
-  modes at every corner.
-- Clock targets: `clk_core` skew 67.0 ps and insertion 318.6 ps, `clk_noc`
-  skew 30.6 ps at SS (`make measure-clocks`).
-- IR drop: the project's grid report meets 3% per rail at SS with the bump
-  feed (17.5 and 17.8 mV) after the grid's east strip over the row store.
-- `make handoff` builds the hand-off views (GDS, LEF abstract, netlists,
-  Liberty at SS, TT and FF, SPEF per corner, resolved SDC per mode, timing
-  and drop reports) and reads each back as the top would: every view loaded,
-  and flat timing from the views matches sign-off within 0.05 ps.
-- CI stops the flow at global placement; it passed on a clean checkout of
-  60733d5 in 23 minutes, over the 20-minute aim.
+  bench, coverage and mutants pass, in CI too. The bench checks the wait
+  bounds that round-robin arbitration gives (specification, Throughput and
+  latency); three mutants survive, each with its reason in the verification
+  record.
+- The flow to GDS from one `make signoff`: a designed clock tree, scan chains
+  restitched by leaf, a scan enable tree, the router run to convergence, a
+  scripted ECO stage in two rounds and a final stage that mends the grid's
+  partial macro stacks.
+- Release 1.2 (commit b099dfc): SIGNOFF PASS (28 checks passed), power 35.0 mW and drop
+  VDD 16.7 mV, VSS 15.1 mV by sign-off, every project check passing, and the
+  hand-off views built and read back with sign-off's own IR report. The
+  limits file's register-file entry of 0.0 mW, which had stopped power and
+  ir on every release before, was invalid and is corrected.
+- The paths that limit each mode and corner, and why, are in the plan's As
+  built section.
+- CI runs its parts side by side on pinned thread counts; it passed on a
+  clean checkout of ce749b4 in 16 minutes on a loaded machine (later commits change documents only).
+- ECO 1 (NOT EXISTS): the specification and integration notes for release
+  1.3, the RTL patch (proved equal to release 1.2 with the new mode bit at
+  0), the bench and model patch written from the specification, and the
+  review of the change (design review, Review of ECO 1). Design, bench,
+  coverage and mutants pass on the patched copy, in CI too.
 
-Open (each in `signoff/pending` with its figure):
+Open:
 
-- Sign-off's `power` and `ir` stop with "fakeregfile_128x64 must be a macro
-  of the layout, with a power above zero": the limits file gives the
-  register file 0.0 mW on top of its Liberty power, which the command does
-  not accept. A tool item, tried again with signoff 1.6d with the same stop;
-  the project's grid report stands in. Sign-off's per-macro power
-  (`power/instances.tsv`) is therefore not known; the grid report's Liberty
-  reading is 3.08 to 3.09 mW per SRAM and 4.98 mW per register file half.
-- Stage 6 (bank read to context) passes, but its cause, contexts not placed
-  as units, stands (design review, row R5).
+- Release 1.2 carries 20 `M5.AUX.3` markers in drc draw 3 at bank 3's west
+  edge. The fix is committed and passed on the same ECO database, but the
+  layout of the current commit has not been through a release run.
+- ECO 1's layout: `make eco1-synth` and the cone comparison run, but copying
+  the resynthesized cones gives a 7,462-cell patch (the whole netlist is
+  mapped afresh) whose routing did not finish. A hand-made patch of 13 cells
+  is prototyped outside the repository and not yet proved at gate level.
+  There is no ECO database, no ECO sign-off and no release 1.3.
+- Synthesis merged the flags' group copies into one register each despite
+  the keep attribute (plan, As built). Timing passes.
+- Stage 6 (bank read to context) passes with +66.9 ps, but its cause,
+  contexts not placed as units, stands (design review, row R5).
 - The hand-off's Liberty, SDC and SPEF rest on typical-only SRAM views.
 - The flow's estimates of wire parasitics (placement and global routing)
-  read some long nets well below their extracted values (265 against
-  356 ps of slew on one net); the ECO's second round mends what the
-  extracted routing shows, but the estimates themselves were not corrected.
+  read some long nets well below their extracted values; the ECO's second
+  round mends what the extracted routing shows, but the estimates themselves
+  were not corrected.
 
 ## Layout of the repository
 
@@ -138,6 +136,7 @@ Open (each in `signoff/pending` with its figure):
 | `scripts/` | The project's own measurements, target checks, pin table and pictures |
 | `signoff/` | Sign-off configuration, the specification's limits and the pending list |
 | `doc/` | Plan, interface specification, design review, integration notes, pin order |
+| `eco/` | Patches of ECO 1 (NOT EXISTS) to the frozen RTL and to the bench, model and cases |
 | `runs/` | Run table, run records, layout and pin-density pictures |
 
 ## Tools
@@ -158,7 +157,8 @@ command (version 1.6d), which the project needs and does not include. Only
 | `make platform` | Derives the seven-layer platform under `build/platform/` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | Flow stages, each saving a database under `build/mandola/`; `route` runs the router to convergence, `eco` repairs the routed database, `final` writes the database, DEF, netlist and GDS |
 | `make signoff` | Rebuilds what changed up to GDS, runs `signoff run signoff/mandola.toml` and the project's checks and their planted-fault targets; `SIGNOFF_ARGS=--record` makes the run write `runs/signoff.csv` |
-| `make handoff` | Builds the hand-off views under `build/handoff/` from the final database, sign-off's outputs and the grid report, and reads each back; `make handoff-fault` must see planted faults rejected |
+| `make handoff` | Builds the hand-off views under `build/handoff/` from the final database and sign-off's outputs (parasitics, timing, power and drop reports), and reads each back; `make handoff-fault` must see planted faults rejected |
+| `make eco1-sources` | Copies the RTL, bench, model and cases under `build/eco1/src` and applies the ECO 1 patches in `eco/eco1/`; `signoff/mandola_eco1.toml` reads that copy. `make eco1-synth`, `eco1-layout`, `eco1-final` and `eco1-checks` are the ECO's layout stages, not yet complete |
 | `make pin-order`, `make runs/layout.png` | The pin table of the integration notes and the layout pictures, from the final database |
 
 `build/` is a scratch folder and may be a link to a cache folder. Every
