@@ -672,13 +672,25 @@ kept as a patch outside the frozen tree:
 - ECO 1 (release 1.3), the NOT EXISTS anti-join, asked for by the query
   planner. ``BUILD_START`` ``[1:0]`` = ``10`` sets a ``not_exists`` register
   beside ``left_outer`` in ``mandola_flags``, with group copies that reach
-  the contexts as the null flags do. In ``STATE_ALLOCATED`` a context in
-  that mode gives a survivor unless its probe walks and matches, so a null
-  probe survives without walking and the held-null flag suppresses nothing.
-  The trailer carries the mode in bit 53. Three registers are added (one if
-  synthesis merges the copies, as it did the null flags' copies), and the
-  next-state logic of each context's state, result, emit and request
-  registers changes. The patch was proved equal to release 1.2 with the new
-  bit at 0 for the context, the flags, the dispatcher and the context array.
-  The layout change is made on release 1.2's final database by a script
-  (``make`` target ``eco1``), not by a new run of the flow.
+  the contexts as the null flags do. In ``STATE_ALLOCATED`` the held-null
+  and probe-null flags give an empty result only outside NOT EXISTS
+  (``!not_exists && (build_null || load_null)``). The probe engine already
+  holds ``load_head_valid`` low for a null probe, so in NOT EXISTS a null
+  probe survives without walking, and a probe with a key walks its chain
+  as in NOT IN. The trailer carries the mode in bit 53. The next-state
+  logic of the registers that the decision feeds changes, and nothing
+  else in the context. ``make eco1-context-equiv`` proves the patched
+  context equal to the frozen one with ``not_exists`` at 0, and sees the
+  same proof fail with it at 1.
+- The layout change is made on release 1.2's final database by a
+  hand-written netlist patch (``eco/eco1/netlist.patch``): three registers
+  (``not_exists``, one group copy, as synthesis left one copy of each null
+  flag, and the trailer's copy), fourteen gates, one gate removed. The
+  decision changes at the five input pins where the release's merged
+  decision logic reads the held-null and probe-null flags, and at the two
+  raw head-valid terms that synthesis folded into some contexts' decision
+  under the probe null (a null probe in NOT EXISTS sees no bucket head
+  there). Sign-off's ``equiv`` check of the ECO configuration proves the
+  patched database's netlist equal to the resynthesized patched RTL; the
+  first form of the patch, without the head-valid terms, failed it on
+  context 0. ``make eco1`` builds the ECO, not a new run of the flow.

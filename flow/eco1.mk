@@ -6,7 +6,7 @@ ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/bench.patch
 ECO1_CONFIG := signoff/mandola_eco1.toml
 
-.PHONY: eco1-sources eco1-ci-signoff eco1-synth eco1-layout eco1-final
+.PHONY: eco1-sources eco1-ci-signoff eco1-synth eco1-layout eco1-final eco1-cones
 
 eco1-sources: $(ECO1)/design.json
 
@@ -20,6 +20,20 @@ $(ECO1)/design.json: $(ECO1_PATCHES) design.json $(RTL_FILES) $(wildcard tb/*.sv
 
 eco1-ci-signoff: $(ECO1)/design.json
 	signoff run $(ECO1_CONFIG) --only design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci_eco1
+	$(MAKE) --no-print-directory eco1-context-equiv
+
+# The patched context with not_exists at 0 equals the frozen context; with not_exists at 1 the same proof must fail.
+.PHONY: eco1-context-equiv
+eco1-context-equiv: $(ECO1)/design.json
+	mkdir -p $(ECO1)/context_equiv
+	BASE=rtl PATCHED=$(ECO1_SRC)/rtl NOT_EXISTS=0 yosys -q -c flow/eco1/context.tcl \
+	  > $(ECO1)/context_equiv/not_exists_0.log 2>&1
+	@echo "PASS  context equals the frozen context with not_exists at 0"
+	if BASE=rtl PATCHED=$(ECO1_SRC)/rtl NOT_EXISTS=1 yosys -q -c flow/eco1/context.tcl \
+	  > $(ECO1)/context_equiv/not_exists_1.log 2>&1; then \
+	  echo "FAIL  the proof passed with not_exists at 1, so it tells nothing apart"; exit 1; fi
+	grep -q "unproven" $(ECO1)/context_equiv/not_exists_1.log
+	@echo "PASS  with not_exists at 1 the proof fails, as it must"
 
 # SYNTHESIS
 # The patched copy goes through the flow's own synthesis with the flow's settings, in a work folder of its own, so that
@@ -32,21 +46,26 @@ ECO1_RTL = $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO1)/
 ECO1_ORFS = $(ORFS) WORK_HOME=$(CURDIR)/$(ECO1_ORFS_HOME) \
 	VERILOG_FILES="$$($(PYTHON) -c 'import json, os; print(" ".join(os.path.abspath(path) for path in json.load(open("$(ECO1)/design.json"))["files"]))')"
 
-$(ECO1_STAMPS)/synth.sha: $(ECO1)/design.json $(STAMPS)/platform.sha FORCE
-	@flow/stamp.sh $@ $(ECO1_RTL) $(ECO1)/design.json flow/mandola/config.mk $(CONSTRAINTS) $(STAMPS)/platform.sha -- "$(DONT_USE)"
+$(ECO1_STAMPS)/synth.sha: $(ECO1)/design.json $(STAMPS)/platform.sha $(STAMPS)/synth.sha FORCE
+	@flow/stamp.sh $@ $(ECO1_RTL) $(ECO1)/design.json flow/mandola/config.mk $(CONSTRAINTS) $(STAMPS)/platform.sha \
+	  $(STAMPS)/synth.sha flow/eco1/rename_registers.py -- "$(DONT_USE)"
 
-$(ECO1_STAMPS)/synth.done: $(ECO1_STAMPS)/synth.sha $(STAMPS)/platform.done
+$(ECO1_STAMPS)/synth.done: $(ECO1_STAMPS)/synth.sha $(STAMPS)/platform.done $(STAMPS)/synth.done
 	$(ECO1_ORFS) clean_synth
 	$(ECO1_ORFS) do-yosys-canonicalize do-yosys do-1_synth
-	cp $(ECO1_RESULTS)/1_2_yosys.v $(ECO1)/synth.v
+	$(PYTHON) flow/eco1/rename_registers.py --netlist $(ECO1_RESULTS)/1_2_yosys.v --reference $(WORK)/synth.v \
+	  --out $(ECO1)/synth.v
 	sed -n '/Chip area/p;/cells$$/p' $(ECO1_REPORTS)/synth_stat.txt | head -4
 	touch $@
 
 eco1-synth: $(ECO1_STAMPS)/synth.done
 
 # LAYOUT
-# The changed cones are found by comparing the two syntheses and are copied into the release's final database, and
-# the ECO's repair and routing run on the changed nets only.
+# The patch (eco/eco1/netlist.patch) is written against release 1.2's final netlist and checked against it by
+# flow/eco1/patch.py, which stops on any name, cell or connection that differs. The layout script applies it to the
+# release's final database with every other cell locked, joins the new registers to a leaf of their clock and to a
+# scan chain, routes the changed nets and runs the ECO's repair. Copying cones from the resynthesis instead
+# (flow/eco1/cones.py, make eco1-cones) gave 7,462 cells, since synthesis maps the whole netlist anew.
 ECO1_LAYOUT := $(ECO1)/layout
 # Empty, the changed nets are routed first and the whole block only if that leaves violations.
 ECO1_WHOLE_ROUTE ?=
@@ -56,20 +75,26 @@ ECO1_LEF := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asa
 ECO1_LIBERTY := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)
 
-$(ECO1_STAMPS)/layout.sha: $(ECO1_STAMPS)/synth.sha $(STAMPS)/final.sha FORCE
-	@flow/stamp.sh $@ flow/eco1/cones.py flow/eco1/layout.tcl flow/mandola/eco.tcl $(ECO1_STAMPS)/synth.sha \
-	  $(STAMPS)/final.sha -- "$(NUM_CORES)" "$(ECO1_WHOLE_ROUTE)"
+$(ECO1_STAMPS)/layout.sha: $(STAMPS)/final.sha FORCE
+	@flow/stamp.sh $@ eco/eco1/netlist.patch flow/eco1/patch.py flow/eco1/cones.py flow/eco1/layout.tcl \
+	  flow/mandola/eco.tcl $(STAMPS)/final.sha -- "$(NUM_CORES)" "$(ECO1_WHOLE_ROUTE)"
 
-$(ECO1_STAMPS)/layout.done: $(ECO1_STAMPS)/layout.sha $(ECO1_STAMPS)/synth.done $(STAMPS)/final.done
+$(ECO1_STAMPS)/layout.done: $(ECO1_STAMPS)/layout.sha $(STAMPS)/final.done $(ECO1)/design.json
 	rm -rf $(ECO1_LAYOUT)
 	mkdir -p $(ECO1_LAYOUT)
-	$(PYTHON) flow/eco1/cones.py --before $(WORK)/synth.v --after $(ECO1)/synth.v --layout $(WORK)/final.v \
-	  --lef $(ECO1_LEF) --liberty $(ECO1_LIBERTY) --work $(ECO1_LAYOUT) --patch $(ECO1_LAYOUT)/patch.tcl \
-	  --report $(ECO1_LAYOUT)/cones.txt
+	$(PYTHON) flow/eco1/patch.py --patch eco/eco1/netlist.patch --netlist $(WORK)/final.v --lef $(ECO1_LEF) \
+	  --out $(ECO1_LAYOUT)/patch.tcl --report $(ECO1_LAYOUT)/patch.txt
 	ECO_DB_IN=$(CURDIR)/$(WORK)/final.odb ECO_DB_OUT=$(CURDIR)/$(ECO1_LAYOUT)/eco.odb \
 	  ECO1_PATCH=$(CURDIR)/$(ECO1_LAYOUT)/patch.tcl ECO1_WHOLE_ROUTE=$(ECO1_WHOLE_ROUTE) \
 	  $(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1/layout.tcl RUN_LOG_NAME_STEM=eco1_layout
 	touch $@
+
+# The comparison of the two syntheses that the cone copy would start from, for the record.
+eco1-cones: $(ECO1_STAMPS)/synth.done $(STAMPS)/final.done
+	mkdir -p $(ECO1)/cones
+	$(PYTHON) flow/eco1/cones.py --before $(WORK)/synth.v --after $(ECO1)/synth.v --layout $(WORK)/final.v \
+	  --lef $(ECO1_LEF) --liberty $(ECO1_LIBERTY) --work $(ECO1)/cones --patch $(ECO1)/cones/patch.tcl \
+	  --report $(ECO1)/cones/cones.txt
 
 eco1-layout: $(ECO1_STAMPS)/layout.done
 
@@ -113,3 +138,32 @@ eco1-checks: $(ECO1_STAMPS)/final.done
 	  else echo "FAIL  $$check, see $(ECO1)/checks/$$check.log"; status=1; fi; \
 	done; \
 	exit $$status
+
+# SIGN-OFF OF THE ECO
+# Sign-off's run on the ECO configuration, with the project's checks on the ECO layout beside it. SIGNOFF_ARGS passes
+# options to the command, as for the release.
+ECO1_SIGNOFF := build/signoff/mandola_eco1
+
+.PHONY: eco1-signoff eco1-handoff eco1
+
+eco1-signoff: $(ECO1_STAMPS)/final.done $(ECO1_STAMPS)/synth.done $(STAMPS)/final.done
+	mkdir -p $(ECO1)/checks
+	status=0; \
+	signoff run $(ECO1_CONFIG) $(SIGNOFF_ARGS) -j $(NUM_CORES) --out $(ECO1_SIGNOFF) > $(ECO1)/signoff.log 2>&1 & \
+	command=$$!; \
+	$(MAKE) --no-print-directory eco1-checks || status=1; \
+	wait $$command || status=1; \
+	cat $(ECO1)/signoff.log; \
+	exit $$status
+
+# The hand-off views of the ECO layout, built and read back as the release's are, from sign-off's run on it.
+eco1-handoff: $(ECO1_STAMPS)/final.done
+	$(MAKE) --no-print-directory handoff HANDOFF=$(ECO1)/handoff HANDOFF_SIGNOFF=$(ECO1_SIGNOFF) \
+	  HANDOFF_FROM=$(ECO1) HANDOFF_DONE=$(ECO1_STAMPS)/final.done
+
+# RELEASE 1.3
+# From a clean checkout: release 1.2's stages to its final database, then the ECO's synthesis, layout and final
+# views, its sign-off with the project's checks, and its hand-off views.
+eco1:
+	$(MAKE) --no-print-directory eco1-signoff
+	$(MAKE) --no-print-directory eco1-handoff

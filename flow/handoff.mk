@@ -2,12 +2,15 @@
 HANDOFF ?= build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_SIGNOFF ?= build/signoff/mandola
+# The folder of the final views and the stamp that makes them: the release's, or an ECO's.
+HANDOFF_FROM ?= $(WORK)
+HANDOFF_DONE ?= $(STAMPS)/final.done
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 PYTHON_EXE ?= python3
 HANDOFF_STA = sta -no_init -no_splash -exit -threads $(NUM_CORES)
 HANDOFF_ENV = HANDOFF_ROOT=$(CURDIR) HANDOFF_PLATFORM=$(abspath $(PLATFORM_DIR)) HANDOFF_LIBERTY=$(abspath $(HANDOFF_WORK)/liberty) \
-	HANDOFF_DB=$(abspath $(WORK)/final.odb) HANDOFF_PARASITICS=$(abspath $(HANDOFF_SIGNOFF)/parasitics) \
+	HANDOFF_DB=$(abspath $(HANDOFF_FROM)/final.odb) HANDOFF_PARASITICS=$(abspath $(HANDOFF_SIGNOFF)/parasitics) \
 	HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_WORK=$(abspath $(HANDOFF_WORK))
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,mandola.gds mandola.lef mandola.v mandola.pg.v \
@@ -26,13 +29,13 @@ HANDOFF_FROM_SIGNOFF := layout/final.odb $(foreach corner,$(HANDOFF_CORNERS),par
 	$(foreach mode,$(HANDOFF_MODES),timing/$(mode)/$(corner)/setup.rpt timing/$(mode)/$(corner)/hold.rpt)) \
 	power/instances.tsv $(foreach rail,VDD VSS,ir/$(rail).log ir/$(rail).voltage.csv)
 
-$(HANDOFF_WORK)/signoff.sha: $(STAMPS)/final.done FORCE
+$(HANDOFF_WORK)/signoff.sha: $(HANDOFF_DONE) FORCE
 	mkdir -p $(@D)
 	@for file in $(HANDOFF_FROM_SIGNOFF); do \
 	  test -s $(HANDOFF_SIGNOFF)/$$file || { echo "handoff: $(HANDOFF_SIGNOFF)/$$file is missing, run make signoff first"; exit 1; }; \
 	done
-	@cmp -s $(WORK)/final.odb $(HANDOFF_SIGNOFF)/layout/final.odb || \
-	  { echo "handoff: sign-off in $(HANDOFF_SIGNOFF) ran on another database than $(WORK)/final.odb, run make signoff again"; exit 1; }
+	@cmp -s $(HANDOFF_FROM)/final.odb $(HANDOFF_SIGNOFF)/layout/final.odb || \
+	  { echo "handoff: sign-off in $(HANDOFF_SIGNOFF) ran on another database than $(HANDOFF_FROM)/final.odb, run make signoff again"; exit 1; }
 	@flow/stamp.sh $@ $(addprefix $(HANDOFF_SIGNOFF)/,$(HANDOFF_FROM_SIGNOFF))
 
 $(HANDOFF)/mandola_%.spef: $(HANDOFF_WORK)/signoff.sha
@@ -62,11 +65,11 @@ $(HANDOFF_WORK)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	test "$$(diff $< $@ | grep -c '^>')" -gt 0 || { echo "handoff: no clock gate condition in $<"; rm $@; exit 1; }
 
 # VIEWS FROM THE DATABASE
-$(HANDOFF)/mandola.gds: $(STAMPS)/final.done
+$(HANDOFF)/mandola.gds: $(HANDOFF_DONE)
 	mkdir -p $(@D)
-	cp $(WORK)/final.gds $@
+	cp $(HANDOFF_FROM)/final.gds $@
 
-$(HANDOFF)/mandola.lef $(HANDOFF)/mandola.v $(HANDOFF)/mandola.pg.v &: $(STAMPS)/final.done flow/handoff/views.tcl
+$(HANDOFF)/mandola.lef $(HANDOFF)/mandola.v $(HANDOFF)/mandola.pg.v &: $(HANDOFF_DONE) flow/handoff/views.tcl
 	mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_ENV) HANDOFF_LEF=$(HANDOFF)/mandola.lef HANDOFF_NETLIST=$(HANDOFF)/mandola.v HANDOFF_PG_NETLIST=$(HANDOFF)/mandola.pg.v \
 	  $(OPENROAD) flow/handoff/views.tcl > $(HANDOFF_WORK)/views.log 2>&1 || { tail -5 $(HANDOFF_WORK)/views.log; exit 1; }
@@ -102,7 +105,7 @@ $(HANDOFF_READ)/gds.log: $(HANDOFF)/mandola.gds flow/handoff/readback_gds.py
 
 $(HANDOFF_READ)/lef.log: $(HANDOFF)/mandola.lef $(HANDOFF)/mandola.v flow/handoff/check_lef.py
 	mkdir -p $(@D)
-	$(PYTHON_EXE) flow/handoff/check_lef.py $< --def $(WORK)/final.def --netlist $(HANDOFF)/mandola.v > $@ 2>&1 || \
+	$(PYTHON_EXE) flow/handoff/check_lef.py $< --def $(HANDOFF_FROM)/final.def --netlist $(HANDOFF)/mandola.v > $@ 2>&1 || \
 	  $(HANDOFF_VERDICT)
 
 $(HANDOFF_READ)/abstract.log $(HANDOFF_READ)/netlist.log $(HANDOFF_READ)/pg_netlist.log: $(HANDOFF_READ)/%.log: \
@@ -158,7 +161,7 @@ handoff-fault: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/reports.done $(HANDOFF_SEQUENTIA
 	    $(HANDOFF)/$$view $(HANDOFF_FAULT)/$$view; \
 	done
 	fault="$(HANDOFF_ENV) HANDOFF_DIR=$(abspath $(HANDOFF_FAULT)) HANDOFF_WORK=$(abspath $(HANDOFF_FAULT))/work"; \
-	$(PYTHON_EXE) flow/handoff/check_lef.py $(HANDOFF_FAULT)/mandola.lef --def $(WORK)/final.def --netlist $(HANDOFF)/mandola.v \
+	$(PYTHON_EXE) flow/handoff/check_lef.py $(HANDOFF_FAULT)/mandola.lef --def $(HANDOFF_FROM)/final.def --netlist $(HANDOFF)/mandola.v \
 	  > $(HANDOFF_FAULT)/lef.log 2>&1 || true; \
 	PYTHONPATH=scripts $(PYTHON_EXE) flow/handoff/readback_gds.py --tech $(HANDOFF_LAYER_MAP) $(HANDOFF_FAULT)/mandola.gds \
 	  > $(HANDOFF_FAULT)/gds.log 2>&1 || true; \

@@ -7,6 +7,44 @@ synth = "build/eco1/synth.v"
 odb = "build/eco1/final.odb"
 gds = "build/eco1/final.gds"
 
+# FROZEN
+# ECO 1 starts from release 1.2's final database. The ports, their shapes and order, the outline, every start cell's
+# place and the clock tree stay as they are. The three new registers are new sinks of the core clock's tree. The one
+# start cell that goes is the gate that drove bit 53 of the row store's write data, since the trailer now carries the
+# mode there (interface specification, Egress beats).
+[frozen]
+start = "build/mandola/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_probe_engine.u_flags.not_exists$_SDFFE_PN0P_", "u_probe_engine.u_flags.group_not_exists[0]$_SDFF_PN0_",
+          "u_probe_engine.u_dispatch.trailer_not_exists$_DFFE_PP_", "_52294_"]
+reason = "new registers of ECO 1 (not_exists, its group copy, the trailer's copy) join the core clock's tree; _52294_ drove bit 53 of the row, now the trailer's NOT EXISTS bit"
+
+# GOALS OF THE ECO
+# No start cell moves. The patch adds 3 registers and 14 gates and removes one gate (eco/eco1/netlist.patch), and the
+# ECO's repair adds buffers for slew and hold on the new nets (6 on the patch's first proof, before routing): at most
+# 30 cells in all. The frozen check reports nets_rerouted (26 on that proof, before routing) with the other figures.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 30
+
+# NOT EXISTS runs at the NOT IN rate and latency (interface specification, Throughput and latency).
+[[goal]]
+figure = "bench_not_exists_probe_rows_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_not_exists_mean_chain_length"
+min = 1.45
+max = 1.55
+
+[[goal]]
+figure = "bench_not_exists_latency_cycles"
+max = 10
+
 [platform]
 lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
        "build/platform/asap7_m7/lef/asap7sc7p5t_28_L_1x_220121a.lef",

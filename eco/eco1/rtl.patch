@@ -1,5 +1,5 @@
 diff --git a/rtl/mandola_context.sv b/rtl/mandola_context.sv
-index ed791ee..703b20a 100644
+index ed791ee..82fc0c2 100644
 --- a/rtl/mandola_context.sv
 +++ b/rtl/mandola_context.sv
 @@ -23,6 +23,7 @@ module mandola_context
@@ -10,18 +10,18 @@ index ed791ee..703b20a 100644
  
    // ENTRY READ
    output logic [NUM_BANKS-1:0]           request_bank,     // one-hot, low when not requesting
-@@ -141,6 +142,11 @@ module mandola_context
+@@ -141,7 +142,10 @@ module mandola_context
              end
            end else if (build_empty) begin
              result_next = RESULT_SURVIVOR;
-+          end else if (not_exists) begin
-+            result_next = RESULT_SURVIVOR;
-+            if (!load_null && load_head_valid) begin
-+              state_next = STATE_REQUEST;
-+            end
-           end else if (build_null || load_null) begin
+-          end else if (build_null || load_null) begin
++          end else if (!not_exists && (build_null || load_null)) begin
++            // In NOT EXISTS neither null suppresses the row: a null probe
++            // arrives with load_head_valid low (the probe engine masks it),
++            // so it survives below without walking.
              result_next = RESULT_EMPTY;
            end else if (load_head_valid) begin
+             state_next = STATE_REQUEST;
 diff --git a/rtl/mandola_context_array.sv b/rtl/mandola_context_array.sv
 index 48fb5a5..fe209f7 100644
 --- a/rtl/mandola_context_array.sv

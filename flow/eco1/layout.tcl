@@ -223,6 +223,33 @@ proc eco1_scan_successor {net} {
     return NULL
 }
 
+# The port that a leaf net's clock comes from, through the tree's buffers and inverters; empty for any other source.
+proc eco1_clock_port {net} {
+    if {[dict exists $::eco1_ports $net]} { return [dict get $::eco1_ports $net] }
+    set port ""
+    set start $net
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            set port [[lindex [$net getBTerms] 0] getName]
+            break
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} break
+        set input NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+        }
+        if {$input eq "NULL"} break
+        set net $input
+    }
+    dict set ::eco1_ports $start $port
+    return $port
+}
+set ::eco1_ports [dict create]
+
 set peers [dict create]
 foreach entry $eco1_clocks {
     lassign $entry name source
@@ -244,7 +271,7 @@ foreach entry $eco1_clocks {
             set length [string length $source_name]
             if {!$gated || [string range $driver_name 0 [expr {$length - 1}]] ne $source_name
                 || ![regexp {^(_copy\d+)?$} [string range $driver_name $length end]]} continue
-        } elseif {$gated} {
+        } elseif {$gated || [eco1_clock_port $leaf] ne $source_name} {
             continue
         }
         lappend candidates $other
@@ -293,29 +320,58 @@ close $channel
 mandola_legalize patch
 
 # REPAIR ON THE RELEASE'S EXTRACTED WIRES
-# As in the release's first ECO round, with its margins. The new nets have no wires yet and are seen without them.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+# As in the release's first ECO round, with two changes that keep the start cells where they are. A start cell is only
+# resized within its footprint and no start buffer is removed, and the setup margin is 10 ps, below the flow's worst
+# setup slack on the release database (14.1 ps), so that repair works on the paths that the patch changed and not on
+# the release's own. On the first trial, with the release's 15 ps, setup repair sized up a start cell (_51735_) on a
+# path that the patch does not touch, and legalization then moved it. The new nets have no wires yet and are seen
+# without them.
+set repair_args {-match_cell_footprint -skip_buffer_removal -verbose}
+repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 {*}$repair_args
+repair_timing -hold -hold_margin 10 {*}$repair_args
 unset_case_analysis [get_ports test_mode]
 set_case_analysis 1 [get_ports test_mode]
-repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 10 -repair_tns 100 {*}$repair_args
 unset_case_analysis [get_ports test_mode]
 set_case_analysis 0 [get_ports test_mode]
 
+# A start cell resized within its footprint stays where it is.
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::mandola_before $name]} continue
+    set before [$db findMaster [lindex [dict get $::mandola_before $name] 0]]
+    set master [$inst getMaster]
+    if {[$master getName] ne [$before getName] && [$master getWidth] == [$before getWidth]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+
 # ROUTING OF THE CHANGED NETS
 mandola_legalize first
+foreach inst $held { $inst setPlacementStatus PLACED }
 if {!$whole} {
     global_route -end_incremental -congestion_report_file [file join $::eco_folder eco_congestion.rpt]
 }
+# The patched, legalized database with its routing guides, before the detailed router runs. ECO1_PATCH_ONLY = 1 stops
+# here, for a proof of the patch before routing.
+write_db [file join $::eco_folder patched.odb]
+if {[env_var_equals ECO1_PATCH_ONLY 1]} {
+    utl::info FLW 954 "ECO 1: stopped after the patch, as ECO1_PATCH_ONLY asks."
+    exit
+}
 
 # WHOLE SIGNAL WIRING
-# With only the changed nets' wires destroyed, the router on the provisional patch stalled at 613 violations from its
-# fifth pass to its 64th (shorts and end-of-line keep-outs, most of them between nets that the patch never touched),
-# as it did at the release's ECO. Every signal and clock wire is then destroyed and the block is routed again from
-# the global routing guides, as the release's ECO does. ECO1_WHOLE_ROUTE = 1 goes there directly and routes the block
-# globally afresh instead of incrementally. With the released patch's 7,462 cells neither global route had ended after
-# 20 minutes on one thread, where the flow's own took about a minute, so the cause is still open.
+# The changed nets are routed first, on the routed block, as the release's second ECO round routes its repeaters. If
+# the router cannot finish them (mandola_route stops on violations left after its last pass), every signal and clock
+# wire is destroyed and the block is routed again from the global routing guides, as the release's first ECO round
+# does; ECO1_WHOLE_ROUTE = 1 goes there directly and routes the block globally afresh. On the first trial of this
+# patch, with the machine's cores shared with a release run, the router's pass 0 over the routed block took about 12
+# minutes and left 1,188 violations, pass 1 brought them to about 640 at 80% of the block, and the trial was stopped
+# there for the patch's first proof (runs record, ECO 1).
 if {!$whole && [catch {mandola_route first} message]} {
     utl::warn FLW 952 "ECO 1 routing of the changed nets stopped ($message), the whole block is routed again."
     set whole 1
