@@ -67,8 +67,10 @@ eco1-synth: $(ECO1_STAMPS)/synth.done
 # scan chain, routes the changed nets and runs the ECO's repair. Copying cones from the resynthesis instead
 # (flow/eco1/cones.py, make eco1-cones) gave 7,462 cells, since synthesis maps the whole netlist anew.
 ECO1_LAYOUT := $(ECO1)/layout
-# Empty, the changed nets are routed first and the whole block only if that leaves violations.
+# The whole block is routed again from the guides; ECO1_CHANGED_FIRST = 1 tries the changed nets alone first, and
+# ECO1_WHOLE_ROUTE = 1 routes the block globally afresh (flow/eco1/layout.tcl, WHOLE SIGNAL WIRING).
 ECO1_WHOLE_ROUTE ?=
+ECO1_CHANGED_FIRST ?=
 ECO1_LEF := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
 	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_DFFHQNV2X.lef asap7sc7p5t_DFFHQNH2V2X.lef asap7sc7p5t_DFFHQNV4X.lef \
 	fakeram_256x64.lef fakeram_256x128.lef fakeregfile_128x64.lef)
@@ -77,7 +79,7 @@ ECO1_LIBERTY := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*
 
 $(ECO1_STAMPS)/layout.sha: $(STAMPS)/final.sha FORCE
 	@flow/stamp.sh $@ eco/eco1/netlist.patch flow/eco1/patch.py flow/eco1/cones.py flow/eco1/layout.tcl \
-	  flow/mandola/eco.tcl $(STAMPS)/final.sha -- "$(NUM_CORES)" "$(ECO1_WHOLE_ROUTE)"
+	  flow/mandola/eco.tcl $(STAMPS)/final.sha -- "$(NUM_CORES)" "$(ECO1_WHOLE_ROUTE)" "$(ECO1_CHANGED_FIRST)"
 
 $(ECO1_STAMPS)/layout.done: $(ECO1_STAMPS)/layout.sha $(STAMPS)/final.done $(ECO1)/design.json
 	rm -rf $(ECO1_LAYOUT)
@@ -86,6 +88,7 @@ $(ECO1_STAMPS)/layout.done: $(ECO1_STAMPS)/layout.sha $(STAMPS)/final.done $(ECO
 	  --out $(ECO1_LAYOUT)/patch.tcl --report $(ECO1_LAYOUT)/patch.txt
 	ECO_DB_IN=$(CURDIR)/$(WORK)/final.odb ECO_DB_OUT=$(CURDIR)/$(ECO1_LAYOUT)/eco.odb \
 	  ECO1_PATCH=$(CURDIR)/$(ECO1_LAYOUT)/patch.tcl ECO1_WHOLE_ROUTE=$(ECO1_WHOLE_ROUTE) \
+	  ECO1_CHANGED_FIRST=$(ECO1_CHANGED_FIRST) \
 	  $(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1/layout.tcl RUN_LOG_NAME_STEM=eco1_layout
 	touch $@
 

@@ -365,18 +365,22 @@ if {[env_var_equals ECO1_PATCH_ONLY 1]} {
 }
 
 # WHOLE SIGNAL WIRING
-# The changed nets are routed first, on the routed block, as the release's second ECO round routes its repeaters. If
-# the router cannot finish them (mandola_route stops on violations left after its last pass), every signal and clock
-# wire is destroyed and the block is routed again from the global routing guides, as the release's first ECO round
-# does; ECO1_WHOLE_ROUTE = 1 goes there directly and routes the block globally afresh. On the first trial of this
-# patch, with the machine's cores shared with a release run, the router's pass 0 over the routed block took about 12
-# minutes and left 1,188 violations, pass 1 brought them to about 640 at 80% of the block, and the trial was stopped
-# there for the patch's first proof (runs record, ECO 1).
-if {!$whole && [catch {mandola_route first} message]} {
-    utl::warn FLW 952 "ECO 1 routing of the changed nets stopped ($message), the whole block is routed again."
-    set whole 1
+# Every signal and clock wire is destroyed and the block is routed again from the global routing guides, which keep
+# the unchanged nets' paths, as the release's first ECO round does. Routing only the changed nets on the routed block
+# (ECO1_CHANGED_FIRST = 1, with the whole route as its fallback) did not converge on this patch: the router's pass 0
+# over the block left 971 violations, pass 4 300, and passes 5 to 64 stayed at 300 (shorts and spacing on M2 to M6
+# between the changed nets, such as net6047, net6015 and net6662 that the patch reads, and unchanged wires beside
+# them), as the release's first ECO round stalled at 415 (runs record, ECO 1). ECO1_WHOLE_ROUTE = 1 also routes the
+# block globally afresh instead of incrementally.
+set routed 0
+if {!$whole && [env_var_equals ECO1_CHANGED_FIRST 1]} {
+    if {[catch {mandola_route first} message]} {
+        utl::warn FLW 952 "ECO 1 routing of the changed nets stopped ($message), the whole block is routed again."
+    } else {
+        set routed 1
+    }
 }
-if {$whole} {
+if {!$routed} {
     set destroyed 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -384,7 +388,7 @@ if {$whole} {
         incr destroyed
     }
     utl::info FLW 953 "ECO 1: $destroyed signal and clock wires destroyed for the whole route."
-    if {[env_var_equals ECO1_WHOLE_ROUTE 1]} {
+    if {$whole} {
         global_route -congestion_report_file [file join $::eco_folder eco_congestion.rpt]
     }
     mandola_route whole
