@@ -153,12 +153,14 @@ command (version 1.6d), which the project needs and does not include. Only
 | Command | What it does |
 |---|---|
 | `.ci/run` | The test command: installs what it needs and runs `make ci` |
-| `make ci` | Sign-off's lock, design, bench, coverage and mutant checks, then its design, bench, coverage and mutant checks of the ECO 1 copy (`make eco1-sources`), beside the flow through global placement; that database's constraint, macro and supply checks; `signoff run --early` on it; the floorplan and scan target check and the four-state reset simulation, each with its planted-fault test. The parts after placement run side by side, each into `build/ci/PART.log`, and every log is printed at the end with the part's start and end time |
+| `make ci` | Sign-off's lock, design, bench, coverage and mutant checks, then its design, bench, coverage and mutant checks of the ECO 1 copy (`make eco1-sources`) and the ECO's context proof (`make eco1-context-equiv`), beside the flow through global placement; that database's constraint, macro and supply checks; `signoff run --early` on it; the floorplan and scan target check and the four-state reset simulation, each with its planted-fault test. The parts after placement run side by side, each into `build/ci/PART.log`, and every log is printed at the end with the part's start and end time |
 | `make platform` | Derives the seven-layer platform under `build/platform/` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | Flow stages, each saving a database under `build/mandola/`; `route` runs the router to convergence, `eco` repairs the routed database, `final` writes the database, DEF, netlist and GDS |
 | `make signoff` | Rebuilds what changed up to GDS, runs `signoff run signoff/mandola.toml` and the project's checks and their planted-fault targets; `SIGNOFF_ARGS=--record` makes the run write `runs/signoff.csv` |
 | `make handoff` | Builds the hand-off views under `build/handoff/` from the final database and sign-off's outputs (parasitics, timing, power and drop reports), and reads each back; `make handoff-fault` must see planted faults rejected |
-| `make eco1-sources` | Copies the RTL, bench, model and cases under `build/eco1/src` and applies the ECO 1 patches in `eco/eco1/`; `signoff/mandola_eco1.toml` reads that copy. `make eco1-synth`, `eco1-layout`, `eco1-final` and `eco1-checks` are the ECO's layout stages, not yet complete |
+| `make eco1-sources` | Copies the RTL, bench, model and cases under `build/eco1/src` and applies the ECO 1 patches in `eco/eco1/`; `signoff/mandola_eco1.toml` reads that copy |
+| `make eco1` | Release 1.3: builds release 1.2 up to its final database if needed, then ECO 1's synthesis of the patched copy (`eco1-synth`), the netlist patch on the release's final database with placement, clock and scan joins, repair and routing (`eco1-layout`), the final views (`eco1-final`), sign-off on `signoff/mandola_eco1.toml` beside the project's checks on the ECO views (`eco1-signoff`, `eco1-checks`) and the hand-off views (`eco1-handoff`), all under `build/eco1/` |
+| `make eco1-context-equiv` | Proves the patched context equal to the frozen one with `not_exists` at 0, and sees the proof fail with it at 1 |
 | `make pin-order`, `make runs/layout.png` | The pin table of the integration notes and the layout pictures, from the final database |
 
 `build/` is a scratch folder and may be a link to a cache folder. Every
