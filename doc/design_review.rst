@@ -316,7 +316,9 @@ hazards of the layout change.
      - low
      - The layout ECO buffers the bit as the flow buffers the null flags,
        and the ECO's own sign-off times it.
-     - sign-off ``slack`` on the ECO 1 layout (not yet run)
+     - sign-off ``slack`` on the ECO 1 layout (release 1.3 run: passes,
+       42 of 42; ``electrical`` misses on the new mode net, see the runs
+       record, ECO 1)
    * - E4
      - The ECO adds registers to chains 0 to 6, but the specification's
        revision table gave one reference for both chain lengths, and it had
@@ -324,8 +326,9 @@ hazards of the layout change.
      - low
      - The revision table names the README's column for each release and
        states the rate for both anti-joins.
-     - ``make scan-sim`` on the ECO 1 layout (not yet run); ``test=workload``
-       on the ECO 1 copy, ``FIGURE not_exists_probe_rows_per_cycle``
+     - ``make scan-sim`` on the ECO 1 layout (release 1.3 run: 8 chains,
+       6,636 flops, chain 4 at 895); ``test=workload`` on the ECO 1 copy,
+       ``FIGURE not_exists_probe_rows_per_cycle``
    * - E5
      - The plan listed no change after RTL freeze and gave no figures after
        release 1.1.

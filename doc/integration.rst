@@ -293,9 +293,11 @@ entry stay as they are. What a top sees change:
   from release 1.3 on, where it got NOT IN before.
 - Trailer bit ``[53]`` is 1 in NOT EXISTS mode and zero otherwise. It was
   always zero before.
-- The ECO adds registers, which join the chains of their clock, so the chain
-  lengths change. The lengths of each release stand in the README's targets
-  table.
+- The ECO adds three registers of the core clock (the mode, its group copy
+  and the trailer's copy), which join scan chain 4 beside their neighbours:
+  chains 0 to 6 hold 891, 892, 892, 892, 895, 892 and 892 flops and chain 7
+  (NoC) 390, 6,636 in all, against 891 and 892 in chains 0 to 6 before.
+  The README's targets table gives the lengths of each release.
 
 The interface specification gives the full rules of both revisions (sections
 Join modes, Null-aware evaluation and Revisions).

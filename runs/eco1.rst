@@ -141,3 +141,119 @@ release's first ECO round stalled at 415. The stage therefore routes the
 whole block again from the guides by default (``ECO1_CHANGED_FIRST=1``
 keeps the first attempt), as the release's ECO does, and
 ``nets_rerouted`` counts every net.
+
+ECO run on the fourth release run's database
+--------------------------------------------
+
+The fourth release run (commit c132744, runs record Release run) wrote its
+final database at 09:01; its build folder was copied once that stage was
+done, without the sign-off outputs, into a folder of its own beside a clean
+checkout of commit 31a6dd0, and ``make eco1 NUM_CORES=12`` ran there. Every
+content stamp of the release's stages matched, so make went straight to the
+ECO. The release run's own sign-off, its ``--release`` run, hand-off and
+the four DRC draws shared the machine with it.
+
+=====================  ==========  ================================================================
+Step                   Time        Result
+=====================  ==========  ================================================================
+patch, placement,      12 min      3 registers and 14 gates added, 1 gate removed, 0 start cells
+repair                             moved; clock leaves and scan neighbours as on the proof
+                                   before routing; repair: 1 slew buffer, 5 hold buffers (the
+                                   row store's write data bit 53, -29.3 ps at FF before)
+whole detailed route   85 min      49,386 wires destroyed; 36,208 / 9,679 / 8,508 / 484 / 32 / 7
+                                   / 5 / 5 / 0 violations
+=====================  ==========  ================================================================
+
+The flow's reading before and after, on extracted parasitics with both
+corners loaded (its own constraints, pessimistic against sign-off's by about
+16 ps on the release):
+
+=====================================  ==========  ==========
+Figure                                 Release     ECO 1
+=====================================  ==========  ==========
+Pins over the slew limit (320 ps)      0           3
+Setup WNS (ps)                         +14.1       -3.4 (1 endpoint)
+Hold WNS (ps)                          +10.7       +9.2
+=====================================  ==========  ==========
+
+The three slew pins are one net. ``eco1_cell_not_exists_q``, an INVx1 at
+(86.8, 55.4) um beside the mode register (67.4, 55.4), drives the mode
+register's own next-state gate at (46.0, 82.1) and the trailer copy's at
+(160.7, 55.4), about 140 um of wire, and reads 355 to 359 ps at its pins.
+Repair before routing saw the new nets without wires (EST-0027) and so did
+not buffer it, and the stage has no round on the routed wires, as the
+release's second ECO round is. The cause is in the stage (and the patch's
+choice of an INVx1 for a net that crosses the block), not in the patch's
+logic: the trailer's copy needs its own driver of the mode, or the stage a
+repeater round on the extracted wires.
+
+Sign-off and checks on the ECO layout
+-------------------------------------
+
+``make eco1`` then wrote the final views (``eco1-final``: the flow's
+``do-finish`` and ``do-gds`` on the ECO database, with the release's
+constraints), synthesized the patched copy (``eco1-synth``), and ran
+``signoff run signoff/mandola_eco1.toml -j 12`` beside the project's checks
+on the ECO views (``eco1-checks``).
+
+Sign-off: **SIGNOFF FAIL, 28 passed**; failed: electrical, and record, since
+``runs/signoff.csv`` holds no row for the ECO configuration yet (a first
+run is made with ``--record``); not applicable: antenna, rebuilt, levels,
+faults.
+
+=============================  ==================================================================
+Check                          ECO 1 layout (release 1.2 figure in brackets)
+=============================  ==================================================================
+slack                          pass, 42 of 42: func setup +22.2 ps at SS (+30.5), shift setup
+                               +30.2 ps (+27.7), hold +10.6 ps at FF (+12.1)
+electrical                     fail: 3 pins over 0.32 ns at SS in func and shift, worst
+                               ``eco1_cell_not_exists_d/A1`` 0.3502 ns and
+                               ``eco1_cell_trailer_d/A1`` 0.3479 ns (release: 0 pins, worst
+                               0.284 ns); none at TT or FF
+power, ir                      pass: 35.11 mW at SS on ``test=workload`` (35.02), macros 25.58 mW;
+                               drop VDD 16.7 mV, VSS 15.2 mV, as the release
+frozen                         pass, 7 of 7: ports, pins, pin order, outline, placement and
+                               clock tree; cells_added 23, cells_removed 1,
+                               cells_resized 0, cells_moved 0, nets_rerouted 28,526
+equiv, rtl, gatesim            pass; equiv against the resynthesized patched RTL
+bench, coverage, mutants       pass; NOT EXISTS at 1.000 probe row per cycle, mean chain 1.500,
+                               latency 8 cycles; mutants 28 of 30 and 19 of 20 caught
+routing, drc, lvs              pass: 0 router violations, 0 markers in the judged rules of the
+                               default draw, LVS clean
+goals                          pass, 12 of 12: cells_moved 0 (at most 0), cells_added 23 (at most
+                               30), the NOT EXISTS rate, chain length and latency
+                               goals, and the specification's goals
+=============================  ==================================================================
+
+The project's checks on the ECO views all pass: check-targets, scan-sim (8
+chains, 6,636 flops: chain 4 has 895 with the three new registers, the
+others 891 and 892 as before, chain 7 390), reset-sim on the patched RTL,
+measure-clocks (``clk_core`` skew 67.7 ps and insertion 319.6 ps, ``clk_noc``
+skew 31.0 ps at SS; release 67.0, 318.6 and 30.6 ps), measure-vt (SLVT
+7.69%), gds-layers (no shape above M7) and grid-report (VDD 17.5 mV, VSS
+17.9 mV at SS, as the release). Their planted-fault variants were not run
+on the ECO views; they ran on the release views in the release run.
+
+The electrical miss stands in ``signoff/pending`` with its cause. ``make
+eco1`` stops after a failed sign-off, so ``eco1-handoff`` did not run and
+release 1.3 has no hand-off views.
+
+Time
+----
+
+The ECO took 138 minutes of wall clock on the shared machine, from the
+copied release folder (09:01) to sign-off's verdict (11:19): 99 for the
+layout stage (about 12 for the patch, placement and repair, 85 for the whole
+route), 11 for the final views and the resynthesis, and about 28 for
+sign-off and the project's checks beside it.
+
+Open
+----
+
+- The electrical miss: the next run needs a repair round on the extracted
+  wiring of the changed nets (the release's second ECO round inserts
+  repeaters there), or a driver sized for the distance in the patch.
+- Routing only the changed nets stalls on this block, so every net is
+  rerouted; the cause of the stall (300 violations that the router does not
+  clear between changed nets and unchanged wires) is not known.
+- No hand-off views of the ECO layout, and release 1.3 is not marked.

@@ -289,3 +289,7 @@ spacing margin, and bank 3 keeps its stacks on every other strap over it. The
 final stage applies trial 4 (``flow/mandola/grid_bars.tcl``). Release 1.2 was
 built at commit b099dfc, which holds trial 1, so its final database carries
 the 20 bend markers of draw 3 (section Release 1.2 of the release record).
+The fourth release run, of commit c132744, built trial 4 from a clean
+checkout; its drc passed in the default draw and in draws 1 to 4, and its ir
+read VSS 15.2 mV, as this trial did (section Release 1.2: fourth release run
+of the release record).

@@ -392,3 +392,89 @@ order equals the committed one.
 CI (``.ci/run`` with an empty home folder) passed on a clean checkout of
 ce749b4 in 16 minutes, with the release run's sign-off and DRC draws running
 beside it.
+
+Release 1.2: fourth release run (session 7)
+-------------------------------------------
+
+One ``make signoff SIGNOFF_ARGS=--record`` at commit c132744, on a clean
+checkout beside the specification's lock, with an empty build folder and the
+default thread counts (8, and 12 for the router and the ECO), without
+stopping or changing commits. Against b099dfc the commit holds the fourth
+trial of the bank 3 stacks in the final stage (``flow/mandola/grid_bars.tcl``
+leaves the 72 partial stacks out) and documents. Every content stamp up to
+the ECO equalled the third run's, and the ECO database equals it byte for
+byte. The machine was shared with the ECO 1 work and, from the final stage
+on, with ECO 1's run and the DRC draws, so the times are long.
+
+=====================  ==========  ================================================================
+Stage                  Time        Result
+=====================  ==========  ================================================================
+platform, synthesis,   18 min      46,632 cells after synthesis
+floorplan, placement
+clock tree and repair  4 min
+global route           12 min      no overflow
+detailed route         64 min      35,885 / 9,747 / 8,526 / 523 / 49 / 13 / 9 / 9 / 0 violations,
+                                   as in the third run
+ECO, two rounds        98 min      ECO database equal to the third run's byte for byte
+final and GDS          6 min       the 72 partial stacks at bank 3 left out (trial 4); the final
+                                   database equals the one that trial 4 was judged on
+sign-off and project   59 min      ``make signoff SIGNOFF_ARGS=--record`` (-j 8)
+checks
+=====================  ==========  ================================================================
+
+The run took 261 minutes.
+
+Sign-off: **SIGNOFF PASS, 28 passed**; not applicable: frozen, antenna,
+rebuilt, levels, faults and record (the record check wrote 20 figures to
+``runs/signoff.csv``, equal to the committed ones). Every figure equals the
+third run's but the VSS drop: func setup +30.5 ps at SS (register paths
++41.3 ps), shift setup +27.7 ps, hold +12.1 ps at FF; clock-pin slew 46.1 ps
+at TT, port skew 23.1 ps; power 35.02 mW at SS on ``test=workload`` (macros
+25.57 mW); drop VDD 16.7 mV (2.66%) at ``u_row_store.u_ram_lo`` and VSS
+15.2 mV (2.41%) at ``u_row_store.u_ram_hi`` (15.1 mV in the third run, with
+the stacks); 0 router violations, 563,512 um of wire, LVS clean, 0 markers in
+the judged rules of the default drc draw.
+
+The project's checks and their planted-fault tests all pass: check-targets-final,
+scan-sim (8 chains, 6,633 flops), reset-sim, measure-clocks (``clk_core``
+skew 67.0 ps, insertion 318.6 ps, ``clk_noc`` skew 30.6 ps at SS),
+measure-vt (SLVT 7.70%), gds-layers (no shape above M7) and grid-report
+(VDD 17.5 mV, VSS 17.9 mV at SS; fed at the north and south edges VDD
+35.7 mV, VSS 36.8 mV).
+
+
+DRC draws on the release database, each ``signoff run signoff/mandola.toml
+--only drc --seed N -j 1`` from the release checkout with its own output
+folder, run beside the release's other checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - Verdict
+   * - default (in the release run)
+     - 63 of 315
+     - pass
+   * - ``--seed 1``
+     - 63 of 315
+     - pass
+   * - ``--seed 2``
+     - 63 of 315
+     - pass
+   * - ``--seed 3``
+     - 63 of 315
+     - pass: the 20 ``M5.AUX.3`` markers of the third run are gone
+   * - ``--seed 4``
+     - 63 of 315
+     - pass
+
+``signoff run signoff/mandola.toml --release`` on the same database, with its
+own output folder: **SIGNOFF PASS, 29 passed** (the record check compared
+the run's figures with ``runs/signoff.csv`` and passed).
+
+``make handoff``: READBACK PASS. Every view loaded, flat timing from the
+views matched sign-off within 0.04 ps in all six mode and corner pairs, and
+the hand-off carries sign-off's own drop reports and per-instance power.
+``make handoff-fault`` saw its planted faults rejected. ``make
+runs/layout.png`` wrote the same pictures as the third run.

@@ -16,22 +16,37 @@ named, the standard cells coloured by unit, the grid and routing hidden
 (`make runs/layout.png`, which also writes the pin-density picture
 `runs/congestion.png`).
 
-**Release 1.2, commit b099dfc.** The release run is one `make signoff
-SIGNOFF_ARGS=--record` of commit b099dfc from a clean checkout in an empty
+**Release 1.2, commit c132744.** The release run is one `make signoff
+SIGNOFF_ARGS=--record` of commit c132744 from a clean checkout in an empty
 build folder, with no stop and no change of commit (runs record, Release
-run, section Release 1.2). Its verdict: **SIGNOFF PASS**, 28 checks passed. Every
-project check passes. `signoff run --release` on that database: **SIGNOFF PASS**, 29 passed (record compared with `runs/signoff.csv`).
-`make handoff`: READBACK PASS, every view loaded and flat timing from the views within 0.04 ps of sign-off, with sign-off's own IR reports and per-instance power in the hand-off; `make handoff-fault` saw its planted faults rejected. The figures below come from that run.
+run, section Release 1.2: fourth release run). Its verdict: **SIGNOFF PASS**,
+28 checks passed. Every project check passes. `signoff run --release` on that database: **SIGNOFF PASS**, 29 passed
+(record compared with `runs/signoff.csv`). `make handoff`: READBACK PASS,
+every view loaded and flat timing from the views within 0.04 ps of
+sign-off, with sign-off's own IR reports and per-instance power in the
+hand-off; `make handoff-fault` saw its planted faults rejected. Sign-off's
+drc passes in its default draw and in draws 1 to 4 (`--seed N`), 63 of the
+die's 315 windows each. The figures below
+come from that run. It replaces the release run of commit b099dfc, whose
+layout kept 20 `M5.AUX.3` markers in drc draw 3 at bank 3's west edge; this
+commit leaves those 72 partial grid stacks out in the final stage, and every
+figure is the same but the VSS drop (15.2 mV against 15.1 mV). The RTL is
+frozen at commit 4b5c1fd and the outline with it.
 
-Sign-off's drc judges 63 of the die's 315 windows in each draw. Draw 3
-(`--seed 3`) finds 20 markers on this layout: the grid's M5 bars where bank
-3's west pin edge cuts an M7 strap, as the release's final stage left them
-(the first of four trials). Later commits leave those 72 partial stacks out
-in the final stage, which passes draw 3, routing, LVS and ir on the same ECO
-database, but no release run has been made from them yet. Draws 1, 2 and 4
-pass. The command's verdict is SIGNOFF PASS, but with these markers known,
-release 1.2 is not clean for hand-off until the fixed commit has had its own
-release run. The RTL is frozen at commit 4b5c1fd and the outline with it.
+**Release 1.3 (release 1.2 with ECO 1, NOT EXISTS): not signed off.**
+`make eco1 NUM_CORES=12` at commit 31a6dd0 ran on a copy of the release 1.2
+run's build folder (runs record, ECO 1). The netlist patch passes sign-off's
+equiv against the resynthesized patched RTL, and frozen (no start cell
+moved, pins, outline and clock tree kept); the block routed clean. Sign-off
+on `signoff/mandola_eco1.toml`: **SIGNOFF FAIL**, 28 passed. Slack passes
+(func setup +22.2 ps at SS, shift +30.2 ps, hold +10.6 ps at FF), and so do
+equiv, rtl, gatesim, frozen, power (35.1 mW), ir (VDD 16.7 mV, VSS 15.2 mV),
+drc, LVS and the goals (cells_moved 0, cells_added 23). Two checks fail, each
+listed in `signoff/pending`: `electrical`, 3 pins of the new mode net at SS,
+worst 0.350 ns against 0.32 ns, and `record`, since `runs/signoff.csv` has no
+row for the ECO configuration until a run is made with `--record`. The
+project's checks pass on the ECO views (scan-sim: 8 chains, 6,636 flops). The hand-off views of the ECO layout were
+not built, since `make eco1` stops at the failed sign-off.
 
 ## Targets and results
 
@@ -56,12 +71,12 @@ check on the RTL in that run.
 | Core insertion delay at SS | at most 350 ps | 318.6 ps | `make measure-clocks` |
 | Signal slew | at most 0.32 ns (sign-off) | 0 pins over; worst 0.284 ns at SS, 0.266 ns at TT | sign-off `electrical` |
 | SLVT share | at most 32% of cells | 7.70% | `make measure-vt` |
-| Static IR drop per rail at SS, bump feed | at most 3% (18.9 mV) | VDD 16.7 mV, VSS 15.1 mV (sign-off); grid report VDD 17.5 mV, VSS 17.8 mV | sign-off `ir`, `make grid-report` |
+| Static IR drop per rail at SS, bump feed | at most 3% (18.9 mV) | VDD 16.7 mV, VSS 15.2 mV (sign-off); grid report VDD 17.5 mV, VSS 17.9 mV | sign-off `ir`, `make grid-report` |
 | Power at SS on the workload (no bound) | | 35.0 mW (macros 25.6 mW) | sign-off `power` |
-| Drop fed at the north and south edges, for comparison | | VDD 35.7 mV, VSS 36.3 mV | `make grid-report` |
+| Drop fed at the north and south edges, for comparison | | VDD 35.7 mV, VSS 36.8 mV | `make grid-report` |
 | Grid's share of M6 and M7 tracks | reported | M6 49.7% of tracks (34.1% of track length, the east strip's doubled straps), M7 30.1% | `make grid-report` |
 | Layer count on the final GDS | no shape above M7 | 38 layers with shapes, none above M7 | `make gds-layers` |
-| Routing on M2 to M7, DRC and LVS | clean | 0 router violations, LVS clean; DRC: 0 markers in the judged rules of the default draw and of draws 1, 2 and 4, 20 `M5.AUX.3` markers in draw 3 (63 of 315 windows each) | sign-off `routing`, `drc`, `lvs` |
+| Routing on M2 to M7, DRC and LVS | clean | 0 router violations, LVS clean; DRC: 0 markers in the judged rules of the default draw and of draws 1 to 4 (63 of 315 windows each) | sign-off `routing`, `drc`, `lvs` |
 | Outline | 1.4:1, 46% at first synthesis, fixed die 30,140 um2 | 200.88 x 142.56 um core (1.409:1), fixed at RTL freeze; 6,866 um2 of cells at the end | sign-off `goals`, `size` |
 | Pin edges, macro places, keep-outs, scan chains | as planned | all 37 pass | `make check-targets-final` |
 | Scan shift through every chain | all chains | 8 of 8 pass (7 x 891 to 892 core flops, 390 NoC) | `make scan-sim` |
@@ -87,31 +102,41 @@ Closed:
   restitched by leaf, a scan enable tree, the router run to convergence, a
   scripted ECO stage in two rounds and a final stage that mends the grid's
   partial macro stacks.
-- Release 1.2 (commit b099dfc): SIGNOFF PASS (28 checks passed), power 35.0 mW and drop
-  VDD 16.7 mV, VSS 15.1 mV by sign-off, every project check passing, and the
+- Release 1.2 (commit c132744): SIGNOFF PASS (28 checks passed), power 35.0
+  mW and drop VDD 16.7 mV, VSS 15.2 mV by sign-off, every project check
+  passing, the grid's partial stacks at bank 3 left out in the final stage.
+  `--release` SIGNOFF PASS (29 passed), drc draws 1 to 4 clean, and the
   hand-off views built and read back with sign-off's own IR report. The
-  limits file's register-file entry of 0.0 mW, which had stopped power and
-  ir on every release before, was invalid and is corrected.
+  limits file's register-file entry of 0.0 mW, which had
+  stopped power and ir on every release before, was invalid and is
+  corrected.
 - The paths that limit each mode and corner, and why, are in the plan's As
   built section.
 - CI runs its parts side by side on pinned thread counts; it passed on a
-  clean checkout of ce749b4 in 16 minutes on a loaded machine (later commits change documents only).
+  clean checkout of 477efe6 in 25.5 minutes with an empty home folder, on a
+  machine loaded with the release and ECO runs (later commits change
+  documents only).
 - ECO 1 (NOT EXISTS): the specification and integration notes for release
-  1.3, the RTL patch (proved equal to release 1.2 with the new mode bit at
-  0), the bench and model patch written from the specification, and the
-  review of the change (design review, Review of ECO 1). Design, bench,
-  coverage and mutants pass on the patched copy, in CI too.
-
+  1.3, the RTL patch in its gated form (the context proved equal to the
+  frozen one with the new mode bit at 0, `make eco1-context-equiv`), the
+  bench and model patch written from the specification, and the review of
+  the change (design review, Review of ECO 1). Design, bench, coverage and
+  mutants pass on the patched copy, in CI too. The netlist patch (3
+  registers, 14 gates, one gate removed) passes sign-off's equiv against
+  the resynthesis, frozen, gatesim, structure and crossings on the patched
+  database before routing (runs record, ECO 1).
 Open:
 
-- Release 1.2 carries 20 `M5.AUX.3` markers in drc draw 3 at bank 3's west
-  edge. The fix is committed and passed on the same ECO database, but the
-  layout of the current commit has not been through a release run.
-- ECO 1's layout: `make eco1-synth` and the cone comparison run, but copying
-  the resynthesized cones gives a 7,462-cell patch (the whole netlist is
-  mapped afresh) whose routing did not finish. A hand-made patch of 13 cells
-  is prototyped outside the repository and not yet proved at gate level.
-  There is no ECO database, no ECO sign-off and no release 1.3.
+- Release 1.3 is not signed off: on the ECO layout, 3 pins of the net that
+  carries the new mode bit (an INVx1 driving about 140 um of wire to the
+  mode register's and the trailer copy's next-state gates) read up to 0.350
+  ns at SS against 0.32 ns. The ECO stage repairs before routing, when the
+  new nets have no wires, and has no repair round on the routed wires. The
+  ECO's hand-off views and the README column for release 1.3 wait for a
+  signed-off ECO layout.
+- Routing only the changed nets of the ECO on the routed block stalls (300
+  violations for 60 passes), so the ECO reroutes the whole block from the
+  guides and `nets_rerouted` counts every net.
 - Synthesis merged the flags' group copies into one register each despite
   the keep attribute (plan, As built). Timing passes.
 - Stage 6 (bank read to context) passes with +66.9 ps, but its cause,
