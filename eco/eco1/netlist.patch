@@ -29,7 +29,10 @@
 #   _05459_ is the ingress head's key bit 1 inverted (QN of entry_0[1]); u_probe_engine.build_start_left_outer is bit 0.
 cell mode_mask           OR2x2_ASAP7_75t_L    Y  A=_05459_ B=u_probe_engine.build_start_left_outer
 cell mode_keep           NAND2x1_ASAP7_75t_L  Y  A=mode_mask B=_40819_
-cell not_exists_q        INVx1_ASAP7_75t_L    Y  A=u_probe_engine.u_flags.not_exists$_SDFFE_PN0P_.QN
+# not_exists_q drives the mode register's and the trailer copy's next-state gates, which lie about 140 um apart on the
+# layout. As an INVx1 it read 0.350 ns at its far pin at sign-off's slow corner (limit 0.32 ns) on the first ECO 1
+# run's wires, an INVx3 0.145 ns with the same wires (runs record, ECO 1).
+cell not_exists_q        INVx3_ASAP7_75t_L    Y  A=u_probe_engine.u_flags.not_exists$_SDFFE_PN0P_.QN
 cell not_exists_d        OA211x2_ASAP7_75t_L  Y  A1=not_exists_q A2=_40819_ B=mode_keep C=net6015
 register u_probe_engine.u_flags.not_exists$_SDFFE_PN0P_ DFFHQNx1_ASAP7_75t_L clk_core D=not_exists_d
 

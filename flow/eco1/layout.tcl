@@ -18,7 +18,9 @@ close $channel
 # DESIGN AND CORNERS
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_DB_IN)
+# A development run may start at the second round, from a database that the first round wrote.
+set resume [env_var_exists_and_non_empty ECO1_RESUME_SECOND]
+read_db [expr {$resume ? $::env(ECO1_RESUME_SECOND) : $::env(ECO_DB_IN)}]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,6 +30,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
 set_routing_layers -clock M4-M6
+
+if {!$resume} {
 
 mandola_extract $::env(ECO_DB_IN) [file join $::eco_folder release.spef]
 mandola_report before
@@ -395,9 +399,110 @@ if {!$routed} {
 }
 write_db [file join $::eco_folder first.odb]
 
-mandola_extract [file join $::eco_folder first.odb] [file join $::eco_folder first.spef]
+}
+set first_db [expr {$resume ? $::env(ECO1_RESUME_SECOND) : [file join $::eco_folder first.odb]}]
+mandola_extract $first_db [file join $::eco_folder first.spef]
 mandola_report "after the first round"
 report_check_types -max_slew -max_capacitance -violators
+
+# SECOND ROUND: DRIVERS SIZED ON THE ROUTED WIRES
+# The first round repairs before the new nets have wires (EST-0027). On the first ECO 1 run the INVx1 that drove the
+# mode register's value to the mode and trailer next-state gates, about 140 um apart, read 0.350 ns at its far pin at
+# sign-off's slow corner (limit 0.32 ns), and the stage had no round on the routed wires (runs record, ECO 1). With the
+# wires of that run, an INVx2 read 0.192 ns there and an INVx3 0.145 ns. So each net whose driver is a gate of the
+# patch and which has a load pin over 90% of the slew limit on the extracted routing gets that driver sized up within
+# its family: the smallest size that brings every pin of the net under 90% with the same wires. A net driven by a
+# start cell or a register is not changed here, and is named. Only the changed nets are routed again, as in the
+# release's second ECO round.
+set slew_limit 320.0                                ;# ps, the slew limit that the flow and sign-off apply
+set slew_aim [expr {0.9 * $slew_limit}]
+set_max_transition $slew_aim [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set_max_transition $slew_limit [current_design]
+set far_nets [dict create]
+foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+        set pin [get_pins [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+        set net [get_nets -of_objects $pin]
+        dict set far_nets [get_full_name $net] $net
+    }
+}
+proc eco1_net_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+proc eco1_dont_use {name} {
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+mandola_snapshot
+global_route -start_incremental
+set sized 0
+dict for {name net} $far_nets {
+    set driver ""
+    foreach pin [get_pins -of_objects $net] {
+        if {[sta::pin_direction $pin] eq "output"} { set driver [sta::sta_to_db_pin $pin] }
+    }
+    set before [eco1_net_slew $net]
+    if {$driver eq "" || ![string match eco1_cell_* [[$driver getInst] getName]]} {
+        utl::warn FLW 955 [format "ECO 1 second round: %s (%.1f ps) has no driver that the patch added and is\
+            not changed." $name $before]
+        continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*x)(\d+)(p(\d+))?(_ASAP7_75t_\w+)$} $master -> family whole - tenth flavour]} {
+        utl::warn FLW 956 "ECO 1 second round: $name is driven by $master, which has no drive strengths."
+        continue
+    }
+    set strength [expr {$whole + ($tenth eq "" ? 0 : $tenth / 10.0)}]
+    set sizes {}
+    foreach other [[ord::get_db] getLibs] {
+        foreach candidate [$other getMasters] {
+            set candidate_name [$candidate getName]
+            if {[regexp "^$family\\d+(p\\d+)?$flavour\$" $candidate_name]
+                && [regexp {x(\d+)(p(\d+))?_ASAP7} $candidate_name -> w - t] && ![eco1_dont_use $candidate_name]} {
+                set s [expr {$w + ($t eq "" ? 0 : $t / 10.0)}]
+                if {$s > $strength} { lappend sizes [list $s $candidate_name] }
+            }
+        }
+    }
+    set chosen ""
+    foreach size [lsort -real -index 0 $sizes] {
+        replace_cell [$inst getName] [lindex $size 1]
+        if {[eco1_net_slew $net] < $slew_aim} {
+            set chosen [lindex $size 1]
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        replace_cell [$inst getName] $master
+        utl::warn FLW 957 [format "ECO 1 second round: %s (%.1f ps) stays over 90%% of the limit at every size of\
+            %s." $name $before $master]
+        continue
+    }
+    utl::info FLW 958 [format "ECO 1 second round: %s driver %s from %s to %s, %.1f ps to %.1f ps on the routed\
+        wires." $name [$inst getName] $master $chosen $before [eco1_net_slew $net]]
+    incr sized
+}
+set changed [mandola_legalize second]
+global_route -end_incremental -congestion_report_file [file join $::eco_folder eco_congestion_second.rpt]
+if {$changed} {
+    mandola_route second
+    write_db [file join $::eco_folder second.odb]
+    mandola_extract [file join $::eco_folder second.odb] [file join $::eco_folder second.spef]
+    mandola_report "after the second round"
+    report_check_types -max_slew -max_capacitance -violators
+} else {
+    utl::info FLW 959 "ECO 1 second round: no patch net over 90% of the slew limit, no net changed."
+}
 
 # FILL AND SUPPLY
 filler_placement $::env(FILL_CELLS)
