@@ -19,3 +19,26 @@ mandola,setup_slack_ns,0.027728
 mandola,synth_cells,46632
 mandola,timed_endpoints,37116
 mandola,wire_length_um,563512
+mandola_eco1,bench_cycles,6644
+mandola_eco1,bench_egress_valid_fraction,0.634
+mandola_eco1,bench_ingress_ready_fraction,1
+mandola_eco1,bench_latency_cycles,8
+mandola_eco1,bench_left_outer_probe_rows_per_cycle,1
+mandola_eco1,bench_mean_chain_length,1.5
+mandola_eco1,bench_not_exists_latency_cycles,8
+mandola_eco1,bench_not_exists_mean_chain_length,1.5
+mandola_eco1,bench_not_exists_probe_rows_per_cycle,1
+mandola_eco1,bench_probe_rows_per_cycle,1
+mandola_eco1,cell_area_um2,6869.09
+mandola_eco1,core_area_um2,28637.5
+mandola_eco1,die_area_um2,30139.8
+mandola_eco1,excepted_endpoints,18882
+mandola_eco1,exceptions,12
+mandola_eco1,hold_slack_ns,0.01096
+mandola_eco1,max_delays_ns,1
+mandola_eco1,period_ns,1.25
+mandola_eco1,power_mw,35.1051
+mandola_eco1,setup_slack_ns,0.013436
+mandola_eco1,synth_cells,47045
+mandola_eco1,timed_endpoints,37131
+mandola_eco1,wire_length_um,564044
