@@ -316,9 +316,11 @@ hazards of the layout change.
      - low
      - The layout ECO buffers the bit as the flow buffers the null flags,
        and the ECO's own sign-off times it.
-     - sign-off ``slack`` on the ECO 1 layout (release 1.3 run: passes,
-       42 of 42; ``electrical`` misses on the new mode net, see the runs
-       record, ECO 1)
+     - sign-off ``slack`` and ``electrical`` on the ECO 1 layout (release
+       1.3 run at ccae823: slack passes, 42 of 42, +13.4 ps at SS;
+       electrical passes, the mode net 0.134 ns at its worst pin at SS
+       behind an INVx3; the first run's INVx1 gave 0.350 ns, runs record,
+       ECO 1)
    * - E4
      - The ECO adds registers to chains 0 to 6, but the specification's
        revision table gave one reference for both chain lengths, and it had

@@ -547,9 +547,11 @@ and the README.
 As built
 --------
 
-Figures of the release 1.2 layout, from its release run at commit b099dfc
-(runs record, Release run, section Release 1.2). Up to the ECO it is the
-release 1.1 layout byte for byte, so the figures below equal release 1.1's.
+Figures of the release 1.2 layout, from its release run at commit c132744
+(runs record, Release run, section Release 1.2: fourth release run). Up to
+the ECO stage it is the release 1.1 layout byte for byte; the final stage
+leaves out bank 3's partial grid stacks. Release 1.3 (ECO 1) follows in its
+own subsection below.
 
 - Floorplan: die 205.20 x 146.88 um and core 200.88 x 142.56 um as frozen;
   seven macros where the section Floorplan puts them; 48,706 cells with
@@ -567,10 +569,10 @@ release 1.1 layout byte for byte, so the figures below equal release 1.1's.
   10 ps in the ECO, whose second round puts repeaters on the nets that the
   extracted routing reads over 90% of the slew limit.
 - Power grid, the first stack-change result: sign-off's ir drops VDD
-  16.7 mV and VSS 15.1 mV at SS fed at the bumps, against 18.9 mV, with
+  16.7 mV and VSS 15.2 mV at SS fed at the bumps, against 18.9 mV, with
   35.0 mW on the workload. The grid report on the final database with power
-  on M6 and M7 only drops VDD 17.5 mV and VSS 17.8 mV (2.8%), and 35.7 and 36.3 mV fed at
-  the north and south edges only. The straps take 49.7% of the M6 tracks
+  on M6 and M7 only drops VDD 17.5 mV and VSS 17.9 mV (2.8%), and 35.7 and
+  36.8 mV fed at the north and south edges only. The straps take 49.7% of the M6 tracks
   (34.1% of their length, the east strip's doubled straps being counted on
   every track they touch) and 30.1% of the M7 tracks. The tile model above
   gave 10.9 mV for a bank tile; the row store at the east edge, outside that
@@ -659,6 +661,38 @@ Manhattan distances between pin centres, not routed lengths.
 The next closure work starts from these: placing the reset bypass gates
 next to their synchronizers, the row store's write clock taken from a
 later leaf, and the stage-6 cause in row R5.
+
+Release 1.3 (ECO 1)
+~~~~~~~~~~~~~~~~~~~
+
+Figures of the ECO layout from its run at commit ccae823 (runs record,
+ECO 1, section Second ECO run), on release 1.2's final database. No start
+cell moved, and the clock tree, pins and outline are release 1.2's.
+
+- Cells: 23 added (the patch's 3 registers and 14 gates, one slew buffer
+  and five hold buffers), one removed; 48,721 cells with 6,869 um2 of cell
+  area. The new registers joined leaves 5, 6 and 14 of ``clk_core_regs`` and
+  scan chain 4 (895 flops).
+- Clocks: at SS, ``clk_core`` insertion 319.6 ps and skew 67.8 ps,
+  ``clk_noc`` skew 30.5 ps; port skew 24.1 and 9.2 ps; clock-pin slew 47.0
+  ps at TT.
+- Timing at sign-off: ``func`` setup +13.4 ps at SS, ``shift`` setup
+  +32.1 ps, hold +11.0 ps at FF. The limiting setup path is the ECO's own:
+  from the completion unit's ``row_mask_q[5]`` through the row store's
+  write-data select to ``u_row_store.u_ram_lo/wdata_in[53]``, where the
+  patch's OAI22 for bit 53 and two of the five hold buffers on that pin sit
+  in series. The hold buffers are needed there: the new path from the
+  trailer's copy to that pin is short, and it read -29.3 ps of hold at FF
+  before repair. Of the paths in the table above, the NoC reset path to
+  ``m_axis_tdata[127]`` reads +28.3 ps and the ``shift`` reset path
+  +32.1 ps; the worst hold, +11.0 ps at FF, is now from the loader's
+  ``sweeping`` register to the head table's write data. The other rows of
+  the table were not read again on the ECO layout.
+- Slew: the worst pin reads 0.284 ns at SS, as in release 1.2; the mode
+  net, which crosses about 140 um from the mode register to the trailer
+  copy, reads 0.134 ns behind its INVx3.
+- Power and drop: 35.1 mW on the workload; sign-off's drop VDD 16.7 mV and
+  VSS 15.2 mV, and the grid report's 17.5 and 17.9 mV, as release 1.2.
 
 RTL freeze
 ----------

@@ -54,7 +54,8 @@ flavour). It adds:
 =====================================  ==============================  =====
 Part                                   Cells                           Count
 =====================================  ==============================  =====
-``not_exists`` and its load logic      SDFHx1, OR2, NAND2, INV, OA211  5
+``not_exists`` and its load logic      SDFHx1, OR2, NAND2, INVx3,      5
+                                       OA211
 Group copy (one, as the release's      SDFHx1, NOR2, INVx2             3
 null flags have one)
 Held-null and probe-null gates         OR2, OR2                        2
@@ -142,8 +143,8 @@ whole block again from the guides by default (``ECO1_CHANGED_FIRST=1``
 keeps the first attempt), as the release's ECO does, and
 ``nets_rerouted`` counts every net.
 
-ECO run on the fourth release run's database
---------------------------------------------
+First ECO run (commit 31a6dd0)
+------------------------------
 
 The fourth release run (commit c132744, runs record Release run) wrote its
 final database at 09:01; its build folder was copied once that stage was
@@ -187,8 +188,8 @@ choice of an INVx1 for a net that crosses the block), not in the patch's
 logic: the trailer's copy needs its own driver of the mode, or the stage a
 repeater round on the extracted wires.
 
-Sign-off and checks on the ECO layout
--------------------------------------
+First ECO run: sign-off and checks
+----------------------------------
 
 ``make eco1`` then wrote the final views (``eco1-final``: the flow's
 ``do-finish`` and ``do-gds`` on the ECO database, with the release's
@@ -238,22 +239,174 @@ The electrical miss stands in ``signoff/pending`` with its cause. ``make
 eco1`` stops after a failed sign-off, so ``eco1-handoff`` did not run and
 release 1.3 has no hand-off views.
 
+
+Second round on the routed wires
+--------------------------------
+
+Two changes followed the first run (commit ccae823):
+
+- The netlist patch makes ``not_exists_q`` an INVx3. Measured on the first
+  run's routed database with its sign-off parasitics at SS (OpenSTA with
+  the cell swapped and the same wires): INVx1 0.350 ns at its worst pin,
+  INVx2 0.192 ns, INVx3 0.145 ns, INVx4 0.124 ns. INVx3 is the smallest
+  with about half the limit to spare, since the second run's wires would
+  differ.
+- The layout stage gets a second round after the whole route, in the place
+  of the release ECO's second round. It extracts the routed block, and each
+  net over 90% of the slew limit (288 ps) whose driver is a gate of the
+  patch gets that gate sized up within its family, to the smallest size
+  that brings every pin of the net under 90% on the same wires. Nets driven
+  by a start cell or a register are named and left alone, since resizing a
+  start cell is a change to the frozen layout that the patch does not need.
+  The resized gate is legalized with every other cell locked and only the
+  changed nets are routed again, as in the release's second round.
+
+The round was tried on the first run's routed database
+(``ECO1_RESUME_SECOND``, three threads, beside the second run): it sized
+``eco1_cell_not_exists_q`` from INVx1 to INVx2 (359.0 ps to 196.9 ps in the
+flow's reading), named one net of the release (``_01639_``, 288.6 ps, with
+a start cell as driver), moved no unchanged cell, and routed the 2 changed nets
+in 4 passes (62 / 29 / 28 / 0 violations; 28 minutes of detailed routing on
+three threads). The flow then read 0 pins over the limit. Unlike the first
+round's 48 changed nets, two changed nets route incrementally on this
+block, as the release's 12 did.
+
+Second ECO run: release 1.3 (commit ccae823)
+--------------------------------------------
+
+The fourth release run's build folder (commit c132744) was copied without
+its sign-off outputs beside a clean checkout of commit ccae823, and ``make
+eco1 NUM_CORES=12 SIGNOFF_ARGS=--record`` ran there. Every content stamp of
+the release's stages matched, so make went straight to the ECO. Up to its
+first verdict the run shared the machine only with the trial above.
+
+=====================  ==========  ================================================================
+Step                   Time        Result
+=====================  ==========  ================================================================
+patch, placement,      5 min       3 registers and 14 gates added, 1 gate removed, 0 start cells
+repair                             moved; the new registers on ``clknet_leaf_6``, ``_5`` and
+                                   ``_14`` of ``clk_core_regs``, each after its nearest register
+                                   in the scan chain (2.0 to 14.6 um away); repair: 1 slew
+                                   buffer, 5 hold buffers; 48 nets changed
+whole detailed route   42 min      49,386 wires destroyed; 36,135 / 9,867 / 8,305 / 479 / 54 / 14
+                                   / 14 / 0 violations
+second round           3 min       no patch net over 90% of the slew limit, nothing changed; two
+                                   release nets at 288.2 and 290.9 ps with start-cell drivers
+                                   named
+final views            6 min       ``do-finish``, ``do-gds``
+resynthesis            4 min       ``eco1-synth``, 47,045 cells
+sign-off and checks    24 min      ``signoff run signoff/mandola_eco1.toml -j 12`` beside the
+                                   project's checks
+=====================  ==========  ================================================================
+
+That sign-off gave SIGNOFF FAIL with 28 passed, and its only two failures
+were the pending list's own rows: "nothing fails under the pending row" for
+``electrical`` and for ``record``. The rows were removed (commit 8ec0e8a,
+which changes nothing else), that commit was checked out in the same
+folder and ``make eco1 NUM_CORES=12 SIGNOFF_ARGS=--record`` was run again;
+make found every ECO stage current and ran sign-off, the checks and the
+hand-off only. That sign-off wrote the ``mandola_eco1`` rows of
+``runs/signoff.csv``.
+
+The flow's reading after the route, on extracted parasitics with both
+corners loaded (its constraints read about 16 ps pessimistic against
+sign-off's on the release):
+
+=====================================  ==========  ==========  ==========
+Figure                                 Release     First run   Second run
+=====================================  ==========  ==========  ==========
+Pins over the slew limit (320 ps)      0           3           0
+Setup WNS (ps)                         +14.1       -3.4        -13.2
+                                                   (1 endp.)   (1 endp.)
+Hold WNS (ps)                          +10.7       +9.2        +9.0
+=====================================  ==========  ==========  ==========
+
+Sign-off: **SIGNOFF PASS, 29 passed**; not applicable: antenna, rebuilt,
+levels, faults, and record (the figures were written, not compared).
+
+=============================  ==================================================================
+Check                          Second run (release 1.2; first run)
+=============================  ==================================================================
+slack                          pass, 42 of 42: func setup +13.4 ps at SS (+30.5; +22.2), shift
+                               +32.1 ps (+27.7; +30.2), hold +11.0 ps at FF (+12.1; +10.6)
+electrical                     pass: 0 pins over 0.32 ns; worst ``_76108_/A`` 0.284 ns at SS,
+                               0.271 ns at TT (release 0.284 and 0.266 ns); the mode net
+                               now reads 0.134 ns at its worst pin at SS (0.350 ns as an INVx1)
+clocks                         pass: port skew 24.1 ps ``clk_core``, 9.2 ps ``clk_noc`` at SS;
+                               clock-pin slew 47.0 ps at TT
+power, ir                      pass: 35.11 mW at SS on ``test=workload`` (35.02), macros 25.58
+                               mW; drop VDD 16.7 mV, VSS 15.2 mV, as the release
+frozen                         pass, 7 of 7: ports, pins, pin order, outline, placement and
+                               clock tree; cells_added 23, cells_removed 1, cells_resized 0,
+                               cells_moved 0, nets_rerouted 28,513
+equiv, rtl, gatesim            pass; equiv against the resynthesized patched RTL
+bench, coverage, mutants       pass; NOT EXISTS at 1.000 probe row per cycle, mean chain 1.500,
+                               latency 8 cycles; mutants 28 of 30 and 19 of 20 caught
+routing, drc, lvs              pass: 0 router violations, 0 markers in the judged rules of the
+                               default draw (63 of 315 windows), LVS clean
+goals                          pass, 12 of 12: cells_moved 0 (at most 0), cells_added 23 (at most
+                               30), NOT EXISTS rate 1.000, chain length 1.500 and latency 8
+=============================  ==================================================================
+
+The limiting setup path at SS is now the ECO's own: from the completion
+unit's ``row_mask_q[5]`` through the row store's write-data select to
+``u_row_store.u_ram_lo/wdata_in[53]``, where the patch's OAI22
+(``eco1_cell_row_data_53``) and two of the five hold buffers that repair
+put on that pin sit in series (+13.4 ps; the first run read +22.2 ps on its
+worst path). The hold buffers are needed: on the database of the proof
+before routing that pin read -29.3 ps of hold at FF before repair, since
+the SRAM's write data needs about 50 ps of hold, and in this run repair
+again found that one hold endpoint and put five buffers on it. The stage
+does not print the endpoint of the flow's -13.2 ps; sign-off's reading,
+which judges, is the +13.4 ps above.
+
+The project's checks on the ECO views all pass: check-targets (37 of 37),
+scan-sim (8 chains, 6,636 flops: chain 4 has 895 with the three new
+registers, chains 0 to 3, 5 and 6 have 891 to 892, chain 7 has 390),
+reset-sim on the patched RTL, measure-clocks (``clk_core`` skew 67.8 ps and
+insertion 319.6 ps, ``clk_noc`` skew 30.5 ps at SS; release 67.0, 318.6 and
+30.6 ps), measure-vt (SLVT 7.69% of 48,721 cells), gds-layers (38 layers,
+none above M7) and grid-report (VDD 17.5 mV, VSS 17.9 mV at SS with bump
+feed, as the release). Their planted-fault variants were not run on the
+ECO views; they ran on the release views in the release run.
+
+``make eco1`` then built the ECO's hand-off views (``eco1-handoff``:
+GDS, LEF, netlists, Liberty, SDC and SPEF at SS, TT and FF, from the ECO
+layout and its sign-off outputs) and read each back: READBACK PASS. Flat
+timing from the views equals sign-off's in every mode and corner within
+0.1 ps, the rounding of sign-off's reports (``func`` setup at SS 13.44 ps
+against 13.40 ps). ``make handoff-fault`` was not run on the ECO's views.
+
+``signoff run signoff/mandola_eco1.toml --release`` on the same layout
+(its own ``--out``, six threads): **SIGNOFF PASS, 30 passed**, record
+included (25 of 25 figures equal to the ``mandola_eco1`` rows). Sign-off's
+drc in draws 1 to 4 (``--only drc --seed N``, own ``--out`` each, four
+threads): each passes, 0 markers in the judged rules, 63 of the die's 315
+windows each.
+
 Time
 ----
 
-The ECO took 138 minutes of wall clock on the shared machine, from the
-copied release folder (09:01) to sign-off's verdict (11:19): 99 for the
-layout stage (about 12 for the patch, placement and repair, 85 for the whole
-route), 11 for the final views and the resynthesis, and about 28 for
-sign-off and the project's checks beside it.
+The first run took 138 minutes of wall clock on a machine shared with the
+release run's sign-off and DRC draws: 99 for the layout stage (about 12 for
+the patch, placement and repair, 85 for the whole route), 11 for the final
+views and the resynthesis, and about 28 for sign-off and the project's
+checks. The second run took 84 minutes to its first verdict (50 for the
+layout stage, 42 of them for the whole route on twelve threads, 10 for the
+final views and the resynthesis, 24 for sign-off and the checks), and
+37 more for the sign-off run after the pending rows were removed and
+the hand-off views (13:12 to 13:49).
 
 Open
 ----
 
-- The electrical miss: the next run needs a repair round on the extracted
-  wiring of the changed nets (the release's second ECO round inserts
-  repeaters there), or a driver sized for the distance in the patch.
-- Routing only the changed nets stalls on this block, so every net is
-  rerouted; the cause of the stall (300 violations that the router does not
-  clear between changed nets and unchanged wires) is not known.
-- No hand-off views of the ECO layout, and release 1.3 is not marked.
+- Routing only the changed nets of the first round (48 nets) stalls on
+  this block at 300 violations, so the stage reroutes every net from the
+  guides and ``nets_rerouted`` is 28,513; only the second round routes its
+  changed nets alone. Why the router does not clear the first round's
+  violations between changed nets and unchanged wires is not known.
+- The ECO's limiting setup path (+13.4 ps at SS) runs through its own
+  patch and hold buffers into the row store; there is no margin kept for a
+  further ECO on that pin.
+- The planted-fault variants of the project's checks were not rerun on the
+  ECO views.

@@ -33,58 +33,70 @@ commit leaves those 72 partial grid stacks out in the final stage, and every
 figure is the same but the VSS drop (15.2 mV against 15.1 mV). The RTL is
 frozen at commit 4b5c1fd and the outline with it.
 
-**Release 1.3 (release 1.2 with ECO 1, NOT EXISTS): not signed off.**
-`make eco1 NUM_CORES=12` at commit 31a6dd0 ran on a copy of the release 1.2
-run's build folder (runs record, ECO 1). The netlist patch passes sign-off's
-equiv against the resynthesized patched RTL, and frozen (no start cell
-moved, pins, outline and clock tree kept); the block routed clean. Sign-off
-on `signoff/mandola_eco1.toml`: **SIGNOFF FAIL**, 28 passed. Slack passes
-(func setup +22.2 ps at SS, shift +30.2 ps, hold +10.6 ps at FF), and so do
-equiv, rtl, gatesim, frozen, power (35.1 mW), ir (VDD 16.7 mV, VSS 15.2 mV),
-drc, LVS and the goals (cells_moved 0, cells_added 23). Two checks fail, each
-listed in `signoff/pending`: `electrical`, 3 pins of the new mode net at SS,
-worst 0.350 ns against 0.32 ns, and `record`, since `runs/signoff.csv` has no
-row for the ECO configuration until a run is made with `--record`. The
-project's checks pass on the ECO views (scan-sim: 8 chains, 6,636 flops). The hand-off views of the ECO layout were
-not built, since `make eco1` stops at the failed sign-off.
+**Release 1.3 (release 1.2 with ECO 1, NOT EXISTS), commit 8ec0e8a, ECO
+layout built at ccae823.** The ECO run is `make eco1 NUM_CORES=12
+SIGNOFF_ARGS=--record` of commit ccae823 on a copy of the release 1.2 run's
+build folder (every release stamp matched). Its sign-off failed only on the
+pending list's two ECO rows, which no longer had a miss under them; commit
+8ec0e8a removes them and changes nothing else, and the same command at that
+commit found every ECO stage current and ran sign-off, the project's checks
+and the hand-off again (runs record, ECO 1, section Second ECO run).
+Commit 8d13369 holds the `mandola_eco1` rows that this run wrote. Sign-off on
+`signoff/mandola_eco1.toml`: **SIGNOFF PASS**, 29 checks passed, frozen
+included (no start cell moved; ports, pins, pin order, outline and clock
+tree kept; 23 cells added, 1 removed). Every project check passes on the ECO
+views. `signoff run --release` on the ECO
+configuration: **SIGNOFF PASS**, 30 passed (record compared with
+`runs/signoff.csv`). Sign-off's drc passes in the default draw and in
+draws 1 to 4 (`--seed N`), 63 of the die's 315 windows each. `make eco1`'s hand-off views of the ECO layout read
+back: READBACK PASS, flat timing within 0.1 ps of sign-off's reports. The
+layout picture above is release 1.2's; the ECO's 23 cells do not show at
+its scale.
 
 ## Targets and results
 
 Figures rest on typical-only SRAM views, so paths, power and drop that touch
-the macros are estimates. "Release" means the release run's final database
-and sign-off's run on it; the bench figures come from sign-off's `bench`
-check on the RTL in that run.
+the macros are estimates. "Release 1.2" means the release run's final
+database (commit c132744) and sign-off's run on it; "Release 1.3" the ECO
+run's final database (commit ccae823) and sign-off's run of
+`signoff/mandola_eco1.toml` on it, with the project's checks on the ECO
+views. The bench figures come from sign-off's `bench` check in each run, on
+the frozen RTL and on the patched copy.
 
-| Target (specification) | Limit | Measured (release run) | Source |
-|---|---|---|---|
-| Sustained probe rate, NOT IN, mean chain 1.5 | at least 1.000 row per core cycle | 1.000 | bench `test=workload` |
-| Mean entries read per probe in that run | 1.45 to 1.55 | 1.500 | bench `test=workload` |
-| Latency, single-entry chain | at most 10 core cycles | 8 | bench `test=latency` |
-| Left outer join rate (no bound) | | 1.000 | bench `test=workload` |
-| Setup at SS, `func`, 800 MHz and 1.0 GHz | slack at least 0 | +30.5 ps (register paths +41.3 ps) | sign-off `slack` |
-| Setup at SS, `shift`, 100 MHz | slack at least 0 | +27.7 ps | sign-off `slack` |
-| Hold at FF, both modes | slack at least 0 | +12.1 ps | sign-off `slack` |
-| Port budgets (680 ps in, 400 ps out), crossings within 1.0 ns | as written in the SDC | sdc, exceptions and constrained pass | sign-off |
-| Port skew at SS | clk_core 62.5 ps, clk_noc 50 ps | 23.1 ps, 9.9 ps | sign-off `clocks` |
-| Clock-pin slew at TT | at most 60 ps (sign-off) | 46.1 ps | sign-off `clocks` |
-| Clock skew per domain at SS | at most 80 ps | clk_core 67.0 ps, clk_noc 30.6 ps | `make measure-clocks` |
-| Core insertion delay at SS | at most 350 ps | 318.6 ps | `make measure-clocks` |
-| Signal slew | at most 0.32 ns (sign-off) | 0 pins over; worst 0.284 ns at SS, 0.266 ns at TT | sign-off `electrical` |
-| SLVT share | at most 32% of cells | 7.70% | `make measure-vt` |
-| Static IR drop per rail at SS, bump feed | at most 3% (18.9 mV) | VDD 16.7 mV, VSS 15.2 mV (sign-off); grid report VDD 17.5 mV, VSS 17.9 mV | sign-off `ir`, `make grid-report` |
-| Power at SS on the workload (no bound) | | 35.0 mW (macros 25.6 mW) | sign-off `power` |
-| Drop fed at the north and south edges, for comparison | | VDD 35.7 mV, VSS 36.8 mV | `make grid-report` |
-| Grid's share of M6 and M7 tracks | reported | M6 49.7% of tracks (34.1% of track length, the east strip's doubled straps), M7 30.1% | `make grid-report` |
-| Layer count on the final GDS | no shape above M7 | 38 layers with shapes, none above M7 | `make gds-layers` |
-| Routing on M2 to M7, DRC and LVS | clean | 0 router violations, LVS clean; DRC: 0 markers in the judged rules of the default draw and of draws 1 to 4 (63 of 315 windows each) | sign-off `routing`, `drc`, `lvs` |
-| Outline | 1.4:1, 46% at first synthesis, fixed die 30,140 um2 | 200.88 x 142.56 um core (1.409:1), fixed at RTL freeze; 6,866 um2 of cells at the end | sign-off `goals`, `size` |
-| Pin edges, macro places, keep-outs, scan chains | as planned | all 37 pass | `make check-targets-final` |
-| Scan shift through every chain | all chains | 8 of 8 pass (7 x 891 to 892 core flops, 390 NoC) | `make scan-sim` |
-| Control outputs known after reset, four-state | no X | pass in six reset orders (RTL) | `make reset-sim` |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 caught | sign-off `mutants` |
-| Equivalence of the final netlist with synthesis and RTL | proved | pass, both | sign-off `equiv`, `rtl` |
-| Gate-level bench | all runs pass | pass on the synthesized and the final netlist | sign-off `gatesim` |
-| Line and branch coverage | 90% | pass | sign-off `coverage` |
+| Target (specification) | Limit | Release 1.2 (release run) | Release 1.3 (ECO run) | Source |
+|---|---|---|---|---|
+| Sustained probe rate, NOT IN, mean chain 1.5 | at least 1.000 row per core cycle | 1.000 | 1.000 | bench `test=workload` |
+| Mean entries read per probe in that run | 1.45 to 1.55 | 1.500 | 1.500 | bench `test=workload` |
+| Latency, single-entry chain | at most 10 core cycles | 8 | 8 | bench `test=latency` |
+| Left outer join rate (no bound) | | 1.000 | 1.000 | bench `test=workload` |
+| Sustained probe rate, NOT EXISTS, mean chain 1.5 (release 1.3) | at least 1.000 row per core cycle | (no such mode) | 1.000 (mean chain 1.500) | bench `test=workload` |
+| Latency, NOT EXISTS, single-entry chain (release 1.3) | at most 10 core cycles | (no such mode) | 8 | bench `test=latency` |
+| Setup at SS, `func`, 800 MHz and 1.0 GHz | slack at least 0 | +30.5 ps (register paths +41.3 ps) | +13.4 ps (into the row store's write data bit 53, through the patch) | sign-off `slack` |
+| Setup at SS, `shift`, 100 MHz | slack at least 0 | +27.7 ps | +32.1 ps | sign-off `slack` |
+| Hold at FF, both modes | slack at least 0 | +12.1 ps | +11.0 ps | sign-off `slack` |
+| Port budgets (680 ps in, 400 ps out), crossings within 1.0 ns | as written in the SDC | sdc, exceptions and constrained pass | sdc, exceptions and constrained pass | sign-off |
+| Port skew at SS | clk_core 62.5 ps, clk_noc 50 ps | 23.1 ps, 9.9 ps | 24.1 ps, 9.2 ps | sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps (sign-off) | 46.1 ps | 47.0 ps | sign-off `clocks` |
+| Clock skew per domain at SS | at most 80 ps | clk_core 67.0 ps, clk_noc 30.6 ps | clk_core 67.8 ps, clk_noc 30.5 ps | `make measure-clocks` |
+| Core insertion delay at SS | at most 350 ps | 318.6 ps | 319.6 ps | `make measure-clocks` |
+| Signal slew | at most 0.32 ns (sign-off) | 0 pins over; worst 0.284 ns at SS, 0.266 ns at TT | 0 pins over; worst 0.284 ns at SS, 0.271 ns at TT | sign-off `electrical` |
+| SLVT share | at most 32% of cells | 7.70% | 7.69% | `make measure-vt` |
+| Static IR drop per rail at SS, bump feed | at most 3% (18.9 mV) | VDD 16.7 mV, VSS 15.2 mV (sign-off); grid report VDD 17.5 mV, VSS 17.9 mV | VDD 16.7 mV, VSS 15.2 mV (sign-off); grid report VDD 17.5 mV, VSS 17.9 mV | sign-off `ir`, `make grid-report` |
+| Power at SS on the workload (no bound) | | 35.0 mW (macros 25.6 mW) | 35.1 mW (macros 25.6 mW) | sign-off `power` |
+| Drop fed at the north and south edges, for comparison | | VDD 35.7 mV, VSS 36.8 mV | VDD 35.7 mV, VSS 36.9 mV | `make grid-report` |
+| Grid's share of M6 and M7 tracks | reported | M6 49.7% of tracks (34.1% of track length, the east strip's doubled straps), M7 30.1% | unchanged: M6 49.7% of tracks, M7 30.1% | `make grid-report` |
+| Layer count on the final GDS | no shape above M7 | 38 layers with shapes, none above M7 | 38 layers with shapes, none above M7 | `make gds-layers` |
+| Routing on M2 to M7, DRC and LVS | clean | 0 router violations, LVS clean; DRC: 0 markers in the judged rules of the default draw and of draws 1 to 4 (63 of 315 windows each) | 0 router violations, LVS clean; DRC: 0 markers in the judged rules of the default draw and of draws 1 to 4 | sign-off `routing`, `drc`, `lvs` |
+| Outline | 1.4:1, 46% at first synthesis, fixed die 30,140 um2 | 200.88 x 142.56 um core (1.409:1), fixed at RTL freeze; 6,866 um2 of cells at the end | unchanged; 6,869 um2 of cells (48,721) | sign-off `goals`, `size` |
+| Pin edges, macro places, keep-outs, scan chains | as planned | all 37 pass | all 37 pass | `make check-targets-final` |
+| Scan shift through every chain | all chains | 8 of 8 pass (7 x 891 to 892 core flops, 390 NoC) | 8 of 8 pass (891, 892, 892, 892, 895, 892, 892 core flops, 390 NoC; chain 4 holds the three new registers) | `make scan-sim` |
+| Control outputs known after reset, four-state | no X | pass in six reset orders (RTL) | pass in six reset orders (patched RTL) | `make reset-sim` |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 caught | 28 of 30 and 19 of 20 caught (patched RTL) | sign-off `mutants` |
+| Equivalence of the final netlist with synthesis and RTL | proved | pass, both | pass, both (against the resynthesized patched RTL) | sign-off `equiv`, `rtl` |
+| Gate-level bench | all runs pass | pass on the synthesized and the final netlist | pass on the resynthesized and the ECO netlist | sign-off `gatesim` |
+| Line and branch coverage | 90% | pass | pass | sign-off `coverage` |
+| ECO: start cells moved, cells added (release 1.3) | 0; at most 30 | | 0; 23 (17 of the patch, 1 slew and 5 hold buffers), 1 removed | sign-off `frozen`, `goals` |
+| ECO: ports, pins, pin order, outline, placement, clock tree kept (release 1.3) | no change but those listed | | 7 of 7 pass; 28,513 nets rerouted | sign-off `frozen` |
 
 ## What is closed and what is open
 
@@ -113,30 +125,38 @@ Closed:
 - The paths that limit each mode and corner, and why, are in the plan's As
   built section.
 - CI runs its parts side by side on pinned thread counts; it passed on a
-  clean checkout of 477efe6 in 25.5 minutes with an empty home folder, on a
-  machine loaded with the release and ECO runs (later commits change
-  documents only).
+  clean checkout of 8d13369 in 17.7 minutes with an empty home folder, on a
+  machine shared with the ECO's hand-off, `--release` and DRC draw runs
+  (later commits change documents only).
 - ECO 1 (NOT EXISTS): the specification and integration notes for release
   1.3, the RTL patch in its gated form (the context proved equal to the
   frozen one with the new mode bit at 0, `make eco1-context-equiv`), the
   bench and model patch written from the specification, and the review of
   the change (design review, Review of ECO 1). Design, bench, coverage and
   mutants pass on the patched copy, in CI too. The netlist patch (3
-  registers, 14 gates, one gate removed) passes sign-off's equiv against
-  the resynthesis, frozen, gatesim, structure and crossings on the patched
-  database before routing (runs record, ECO 1).
+  registers, 14 gates, one gate removed) is checked name by name against
+  release 1.2's netlist.
+- Release 1.3 (commit 8ec0e8a, ECO layout from ccae823): SIGNOFF PASS on
+  the ECO configuration (29 checks passed, `--release` 30, frozen and the
+  ECO's goals included), every project check passing on the ECO views, the
+  `mandola_eco1` rows of `runs/signoff.csv` written by that run, and the
+  ECO's hand-off views read back. The first ECO run's slew miss on the new mode net
+  (0.350 ns) is gone: the patch drives that net with an INVx3 (0.134 ns),
+  and the ECO stage has a second round that sizes a patch gate on the
+  routed wires (runs record, ECO 1).
+
 Open:
 
-- Release 1.3 is not signed off: on the ECO layout, 3 pins of the net that
-  carries the new mode bit (an INVx1 driving about 140 um of wire to the
-  mode register's and the trailer copy's next-state gates) read up to 0.350
-  ns at SS against 0.32 ns. The ECO stage repairs before routing, when the
-  new nets have no wires, and has no repair round on the routed wires. The
-  ECO's hand-off views and the README column for release 1.3 wait for a
-  signed-off ECO layout.
-- Routing only the changed nets of the ECO on the routed block stalls (300
-  violations for 60 passes), so the ECO reroutes the whole block from the
-  guides and `nets_rerouted` counts every net.
+- ECO 1 reroutes every net: routing only the first round's 48 changed nets
+  on the routed block stalls (300 violations for 60 passes), so the stage
+  routes the whole block again from the guides (`nets_rerouted` 28,513).
+  The second round's incremental route of 2 changed nets converged, in its
+  trial on the first ECO run's database.
+- Release 1.3's limiting setup path (+13.4 ps at SS) is the ECO's own: the
+  row store's write data bit 53 through the patch's gate and two hold
+  buffers. There is little margin left there for a further ECO.
+- The planted-fault variants of the project's checks ran on the release
+  1.2 views, not on the ECO views.
 - Synthesis merged the flags' group copies into one register each despite
   the keep attribute (plan, As built). Timing passes.
 - Stage 6 (bank read to context) passes with +66.9 ps, but its cause,
@@ -184,7 +204,7 @@ command (version 1.6d), which the project needs and does not include. Only
 | `make signoff` | Rebuilds what changed up to GDS, runs `signoff run signoff/mandola.toml` and the project's checks and their planted-fault targets; `SIGNOFF_ARGS=--record` makes the run write `runs/signoff.csv` |
 | `make handoff` | Builds the hand-off views under `build/handoff/` from the final database and sign-off's outputs (parasitics, timing, power and drop reports), and reads each back; `make handoff-fault` must see planted faults rejected |
 | `make eco1-sources` | Copies the RTL, bench, model and cases under `build/eco1/src` and applies the ECO 1 patches in `eco/eco1/`; `signoff/mandola_eco1.toml` reads that copy |
-| `make eco1` | Release 1.3: builds release 1.2 up to its final database if needed, then ECO 1's synthesis of the patched copy (`eco1-synth`), the netlist patch on the release's final database with placement, clock and scan joins, repair and routing (`eco1-layout`), the final views (`eco1-final`), sign-off on `signoff/mandola_eco1.toml` beside the project's checks on the ECO views (`eco1-signoff`, `eco1-checks`) and the hand-off views (`eco1-handoff`), all under `build/eco1/` |
+| `make eco1` | Release 1.3: builds release 1.2 up to its final database if needed, then ECO 1's synthesis of the patched copy (`eco1-synth`), the netlist patch on the release's final database with placement, clock and scan joins, repair, routing and a second round that sizes the patch's gates on the routed wires (`eco1-layout`), the final views (`eco1-final`), sign-off on `signoff/mandola_eco1.toml` beside the project's checks on the ECO views (`eco1-signoff`, `eco1-checks`) and the hand-off views (`eco1-handoff`), all under `build/eco1/` |
 | `make eco1-context-equiv` | Proves the patched context equal to the frozen one with `not_exists` at 0, and sees the proof fail with it at 1 |
 | `make pin-order`, `make runs/layout.png` | The pin table of the integration notes and the layout pictures, from the final database |
 
