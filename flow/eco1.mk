@@ -126,16 +126,31 @@ ECO1_CHECK_VIEWS = NETLIST=$(ECO1)/final.v SIM_WORK=$(ECO1)/scan_sim RESET_RTL=$
 	FINAL_DB=$(ECO1)/final.odb FINAL_GDS=$(ECO1)/final.gds MEASURE=$(ECO1)/measure \
 	GRID_DB=$(ECO1)/final.odb GRID_WORK=$(ECO1)/grid
 
-.PHONY: eco1-check-targets eco1-checks
+.PHONY: eco1-check-targets eco1-check-targets-fault eco1-checks
+
+ECO1_TARGETS_ENV = TARGETS_SYNTH_DB=$(ECO1_RESULTS)/1_synth.odb TARGETS_PLATFORM=$(PLATFORM_DIR) TARGETS_STAGE=final
 
 eco1-check-targets: $(ECO1_STAMPS)/final.done
-	TARGETS_SYNTH_DB=$(ECO1_RESULTS)/1_synth.odb TARGETS_PLATFORM=$(PLATFORM_DIR) TARGETS_STAGE=final \
-	  TARGETS_DB=$(ECO1)/final.odb $(OPENROAD) scripts/check_targets.tcl
+	$(ECO1_TARGETS_ENV) TARGETS_DB=$(ECO1)/final.odb $(OPENROAD) scripts/check_targets.tcl
+
+# Each check must also fail on a copy of the ECO's views with a planted fault, as on the release's: the same fault
+# targets run with the ECO's views, and the floorplan faults are planted in a copy of the ECO's database.
+ECO1_FAULTS := eco1-check-targets-fault scan-sim-fault reset-sim-fault measure-clocks-fault measure-vt-fault \
+	gds-layers-fault grid-report-fault
+
+eco1-check-targets-fault: $(ECO1_STAMPS)/final.done
+	mkdir -p $(ECO1)/checks
+	FAULT_DB_IN=$(ECO1)/final.odb FAULT_DB_OUT=$(ECO1)/checks/faulty.odb $(OPENROAD) scripts/plant_floorplan_faults.tcl
+	if $(ECO1_TARGETS_ENV) TARGETS_DB=$(ECO1)/checks/faulty.odb $(OPENROAD) scripts/check_targets.tcl \
+	  > $(ECO1)/checks/faulty.log 2>&1; then echo "check_targets passed a database with planted faults"; exit 1; fi
+	for target in orientation/bank_1 pin_sides chains_cover keepout_rows; do \
+	  grep -q "^FAIL  $$target" $(ECO1)/checks/faulty.log || { echo "check_targets missed the planted fault in $$target"; exit 1; }; done
+	echo "check_targets failed on the planted faults as it must"
 
 eco1-checks: $(ECO1_STAMPS)/final.done
 	mkdir -p $(ECO1)/checks
 	status=0; \
-	for check in eco1-check-targets $(ECO1_CHECKS); do \
+	for check in eco1-check-targets $(ECO1_CHECKS) $(ECO1_FAULTS); do \
 	  if $(MAKE) --no-print-directory $$check $(ECO1_CHECK_VIEWS) > $(ECO1)/checks/$$check.log 2>&1; then \
 	    echo "PASS  $$check"; \
 	  else echo "FAIL  $$check, see $(ECO1)/checks/$$check.log"; status=1; fi; \
