@@ -367,8 +367,15 @@ reset-sim on the patched RTL, measure-clocks (``clk_core`` skew 67.8 ps and
 insertion 319.6 ps, ``clk_noc`` skew 30.5 ps at SS; release 67.0, 318.6 and
 30.6 ps), measure-vt (SLVT 7.69% of 48,721 cells), gds-layers (38 layers,
 none above M7) and grid-report (VDD 17.5 mV, VSS 17.9 mV at SS with bump
-feed, as the release). Their planted-fault variants were not run on the
-ECO views; they ran on the release views in the release run.
+feed, as the release). Their planted-fault variants, which ``make
+eco1-checks`` runs from commit 4c50e43 on, were then run on the same ECO
+views (``make eco1-checks`` at 4c50e43 in the same folder, 19 minutes):
+each of the seven failed on its planted fault as it must (floorplan faults
+in a copy of the ECO database, a scan enable and a scan input tied low in
+chains 2 and 5 of the ECO netlist, the output register behind
+``m_axis_tvalid`` without its reset value in the patched RTL, a clock
+detour, SLVT cells, an M8 shape, and a grid report with a moved feed point
+and raised macro power).
 
 ``make eco1`` then built the ECO's hand-off views (``eco1-handoff``:
 GDS, LEF, netlists, Liberty, SDC and SPEF at SS, TT and FF, from the ECO
@@ -408,5 +415,3 @@ Open
 - The ECO's limiting setup path (+13.4 ps at SS) runs through its own
   patch and hold buffers into the row store; there is no margin kept for a
   further ECO on that pin.
-- The planted-fault variants of the project's checks were not rerun on the
-  ECO views.

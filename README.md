@@ -40,18 +40,19 @@ build folder (every release stamp matched). Its sign-off failed only on the
 pending list's two ECO rows, which no longer had a miss under them; commit
 8ec0e8a removes them and changes nothing else, and the same command at that
 commit found every ECO stage current and ran sign-off, the project's checks
-and the hand-off again (runs record, ECO 1, section Second ECO run).
-Commit 8d13369 holds the `mandola_eco1` rows that this run wrote. Sign-off on
+and the hand-off again (runs record, ECO 1, section Second ECO run). Commit
+8d13369 holds the `mandola_eco1` rows that this run wrote. Sign-off on
 `signoff/mandola_eco1.toml`: **SIGNOFF PASS**, 29 checks passed, frozen
 included (no start cell moved; ports, pins, pin order, outline and clock
 tree kept; 23 cells added, 1 removed). Every project check passes on the ECO
-views. `signoff run --release` on the ECO
-configuration: **SIGNOFF PASS**, 30 passed (record compared with
-`runs/signoff.csv`). Sign-off's drc passes in the default draw and in
-draws 1 to 4 (`--seed N`), 63 of the die's 315 windows each. `make eco1`'s hand-off views of the ECO layout read
-back: READBACK PASS, flat timing within 0.1 ps of sign-off's reports. The
-layout picture above is release 1.2's; the ECO's 23 cells do not show at
-its scale.
+views, and each fails on its planted fault there (`make eco1-checks` at
+4c50e43).
+`signoff run --release` on the ECO configuration: **SIGNOFF PASS**, 30
+passed (record compared with `runs/signoff.csv`). Sign-off's drc passes in
+the default draw and in draws 1 to 4 (`--seed N`), 63 of the die's 315
+windows each. `make eco1`'s hand-off views of the ECO layout read back:
+READBACK PASS, flat timing within 0.1 ps of sign-off's reports. The layout
+picture above is release 1.2's; the ECO's 23 cells do not show at its scale.
 
 ## Targets and results
 
@@ -138,7 +139,8 @@ Closed:
   release 1.2's netlist.
 - Release 1.3 (commit 8ec0e8a, ECO layout from ccae823): SIGNOFF PASS on
   the ECO configuration (29 checks passed, `--release` 30, frozen and the
-  ECO's goals included), every project check passing on the ECO views, the
+  ECO's goals included), every project check passing on the ECO views and
+  failing on its planted fault, the
   `mandola_eco1` rows of `runs/signoff.csv` written by that run, and the
   ECO's hand-off views read back. The first ECO run's slew miss on the new mode net
   (0.350 ns) is gone: the patch drives that net with an INVx3 (0.134 ns),
@@ -155,8 +157,6 @@ Open:
 - Release 1.3's limiting setup path (+13.4 ps at SS) is the ECO's own: the
   row store's write data bit 53 through the patch's gate and two hold
   buffers. There is little margin left there for a further ECO.
-- The planted-fault variants of the project's checks ran on the release
-  1.2 views, not on the ECO views.
 - Synthesis merged the flags' group copies into one register each despite
   the keep attribute (plan, As built). Timing passes.
 - Stage 6 (bank read to context) passes with +66.9 ps, but its cause,
