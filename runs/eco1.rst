@@ -382,7 +382,13 @@ GDS, LEF, netlists, Liberty, SDC and SPEF at SS, TT and FF, from the ECO
 layout and its sign-off outputs) and read each back: READBACK PASS. Flat
 timing from the views equals sign-off's in every mode and corner within
 0.1 ps, the rounding of sign-off's reports (``func`` setup at SS 13.44 ps
-against 13.40 ps). ``make handoff-fault`` was not run on the ECO's views.
+against 13.40 ps). The hand-off's planted-fault test then ran on those
+views (``make handoff-fault`` with the ECO's hand-off variables as
+``eco1-handoff`` sets them, and ``HANDOFF_DONE`` naming the ECO's final
+database, at commit 2d791e0): the readback failed on each planted fault as
+it must (an M8 layer and an off-edge clock pin in the LEF, an M3
+obstruction taken out and an M7 one over pins, no V3 vias in the GDS, a
+port missing from the SS model, SDC warnings).
 
 ``signoff run signoff/mandola_eco1.toml --release`` on the same layout
 (its own ``--out``, six threads): **SIGNOFF PASS, 30 passed**, record
