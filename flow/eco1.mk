@@ -162,7 +162,7 @@ eco1-checks: $(ECO1_STAMPS)/final.done
 # options to the command, as for the release.
 ECO1_SIGNOFF := build/signoff/mandola_eco1
 
-.PHONY: eco1-signoff eco1-handoff eco1
+.PHONY: eco1-signoff eco1-handoff eco1-handoff-fault eco1
 
 eco1-signoff: $(ECO1_STAMPS)/final.done $(ECO1_STAMPS)/synth.done $(STAMPS)/final.done
 	mkdir -p $(ECO1)/checks
@@ -179,9 +179,15 @@ eco1-handoff: $(ECO1_STAMPS)/final.done
 	$(MAKE) --no-print-directory handoff HANDOFF=$(ECO1)/handoff HANDOFF_SIGNOFF=$(ECO1_SIGNOFF) \
 	  HANDOFF_FROM=$(ECO1) HANDOFF_DONE=$(ECO1_STAMPS)/final.done
 
+# The hand-off's planted-fault test on the ECO's views.
+eco1-handoff-fault: $(ECO1_STAMPS)/final.done
+	$(MAKE) --no-print-directory handoff-fault HANDOFF=$(ECO1)/handoff HANDOFF_SIGNOFF=$(ECO1_SIGNOFF) \
+	  HANDOFF_FROM=$(ECO1) HANDOFF_DONE=$(ECO1_STAMPS)/final.done
+
 # RELEASE 1.3
 # From a clean checkout: release 1.2's stages to its final database, then the ECO's synthesis, layout and final
 # views, its sign-off with the project's checks, and its hand-off views.
 eco1:
 	$(MAKE) --no-print-directory eco1-signoff
 	$(MAKE) --no-print-directory eco1-handoff
+	$(MAKE) --no-print-directory eco1-handoff-fault

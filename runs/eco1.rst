@@ -385,7 +385,8 @@ timing from the views equals sign-off's in every mode and corner within
 against 13.40 ps). The hand-off's planted-fault test then ran on those
 views (``make handoff-fault`` with the ECO's hand-off variables as
 ``eco1-handoff`` sets them, and ``HANDOFF_DONE`` naming the ECO's final
-database, at commit 2d791e0): the readback failed on each planted fault as
+database, at commit 2d791e0; ``make eco1-handoff-fault`` runs the same test
+and ``make eco1`` ends with it from the next commit on): the readback failed on each planted fault as
 it must (an M8 layer and an off-edge clock pin in the LEF, an M3
 obstruction taken out and an M7 one over pins, no V3 vias in the GDS, a
 port missing from the SS model, SDC warnings).

@@ -205,7 +205,7 @@ command (version 1.6d), which the project needs and does not include. Only
 | `make signoff` | Rebuilds what changed up to GDS, runs `signoff run signoff/mandola.toml` and the project's checks and their planted-fault targets; `SIGNOFF_ARGS=--record` makes the run write `runs/signoff.csv` |
 | `make handoff` | Builds the hand-off views under `build/handoff/` from the final database and sign-off's outputs (parasitics, timing, power and drop reports), and reads each back; `make handoff-fault` must see planted faults rejected |
 | `make eco1-sources` | Copies the RTL, bench, model and cases under `build/eco1/src` and applies the ECO 1 patches in `eco/eco1/`; `signoff/mandola_eco1.toml` reads that copy |
-| `make eco1` | Release 1.3: builds release 1.2 up to its final database if needed, then ECO 1's synthesis of the patched copy (`eco1-synth`), the netlist patch on the release's final database with placement, clock and scan joins, repair, routing and a second round that sizes the patch's gates on the routed wires (`eco1-layout`), the final views (`eco1-final`), sign-off on `signoff/mandola_eco1.toml` beside the project's checks on the ECO views (`eco1-signoff`, `eco1-checks`) and the hand-off views (`eco1-handoff`), all under `build/eco1/`. `NUM_CORES` is part of the ECO layout's stamp, since the router's result depends on the thread count: a later ECO target with another `NUM_CORES` builds the layout again |
+| `make eco1` | Release 1.3: builds release 1.2 up to its final database if needed, then ECO 1's synthesis of the patched copy (`eco1-synth`), the netlist patch on the release's final database with placement, clock and scan joins, repair, routing and a second round that sizes the patch's gates on the routed wires (`eco1-layout`), the final views (`eco1-final`), sign-off on `signoff/mandola_eco1.toml` beside the project's checks on the ECO views (`eco1-signoff`, `eco1-checks`) and the hand-off views with their planted-fault test (`eco1-handoff`, `eco1-handoff-fault`), all under `build/eco1/`. `NUM_CORES` is part of the ECO layout's stamp, since the router's result depends on the thread count: a later ECO target with another `NUM_CORES` builds the layout again |
 | `make eco1-context-equiv` | Proves the patched context equal to the frozen one with `not_exists` at 0, and sees the proof fail with it at 1 |
 | `make pin-order`, `make runs/layout.png` | The pin table of the integration notes and the layout pictures, from the final database |
 
