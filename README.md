@@ -127,9 +127,9 @@ Closed:
 - The paths that limit each mode and corner, and why, are in the plan's As
   built section.
 - CI runs its parts side by side on pinned thread counts; it passed on a
-  clean checkout of 8d13369 in 17.7 minutes with an empty home folder, on a
-  machine shared with the ECO's hand-off, `--release` and DRC draw runs
-  (later commits change documents only).
+  clean checkout of 3efcd4e in 17.9 minutes with an empty home folder (and
+  of 8d13369 in 17.7 minutes, on a machine shared with the ECO's hand-off,
+  `--release` and DRC draw runs); later commits change documents only.
 - ECO 1 (NOT EXISTS): the specification and integration notes for release
   1.3, the RTL patch in its gated form (the context proved equal to the
   frozen one with the new mode bit at 0, `make eco1-context-equiv`), the
