@@ -27,8 +27,10 @@ MATCH = 2
 NULL_PADDED = 3
 TRAILER = 15
 
+# BUILD_START [1:0]; 3 is also a left outer join
 ANTI_JOIN = 0
 LEFT_OUTER = 1
+NOT_EXISTS = 2
 
 
 def bucket(key):
@@ -62,7 +64,8 @@ def null_padded(probe_row):
 
 
 def trailer(probes, results, overflow, held_null, empty, mode, abort=0):
-    return ((TRAILER << 124) | (abort << 52) | (mode << 51) | (empty << 50)
+    return ((TRAILER << 124) | (int(mode == NOT_EXISTS) << 53) | (abort << 52)
+            | (int(mode == LEFT_OUTER) << 51) | (empty << 50)
             | (held_null << 49) | (overflow << 48)
             | ((results & COUNT_MASK) << 24) | (probes & COUNT_MASK))
 
@@ -119,12 +122,16 @@ class Engine:
                 read += 1
                 if self.keys[entry] == key:
                     matches.append(self.rows[entry])
-                    if self.mode == ANTI_JOIN:
+                    if self.mode != LEFT_OUTER:
                         break
         if self.mode == LEFT_OUTER:
             if matches:
                 return [match(row, build) for build in matches], read
             return [null_padded(row)], read
+        if self.mode == NOT_EXISTS:
+            if matches:
+                return [], read
+            return [survivor(key, row, null)], read
         if self.empty:
             return [survivor(key, row, null)], read
         if self.held_null or null or matches:
@@ -135,7 +142,8 @@ class Engine:
         """Execute one ingress beat: returns its output beats and entries read."""
         code = opcode(beat)
         if code == BUILD_START:
-            self.mode = beat & 1
+            field = beat & 3
+            self.mode = LEFT_OUTER if field & 1 else field
             self.clear_table()
             return [], 0
         if code == BUILD_ROW:

@@ -23,6 +23,7 @@ module mandola_context
   input  logic                           build_empty,
   input  logic                           build_null,
   input  logic                           left_outer,
+  input  logic                           not_exists,
 
   // ENTRY READ
   output logic [NUM_BANKS-1:0]           request_bank,     // one-hot, low when not requesting
@@ -141,7 +142,10 @@ module mandola_context
             end
           end else if (build_empty) begin
             result_next = RESULT_SURVIVOR;
-          end else if (build_null || load_null) begin
+          end else if (!not_exists && (build_null || load_null)) begin
+            // In NOT EXISTS neither null suppresses the row: a null probe
+            // arrives with load_head_valid low (the probe engine masks it),
+            // so it survives below without walking.
             result_next = RESULT_EMPTY;
           end else if (load_head_valid) begin
             state_next = STATE_REQUEST;

@@ -30,6 +30,7 @@ module mandola_context_array
   input  logic [NUM_CONTEXTS/4-1:0]            group_build_empty,
   input  logic [NUM_CONTEXTS/4-1:0]            group_build_null,
   input  logic [NUM_CONTEXTS/4-1:0]            group_left_outer,
+  input  logic [NUM_CONTEXTS/4-1:0]            group_not_exists,
 
   // ENTRY BANKS
   output logic [NUM_BANKS-1:0]                 bank_read,
@@ -140,6 +141,7 @@ module mandola_context_array
       .build_empty     (group_build_empty[i/4]),
       .build_null      (group_build_null[i/4]),
       .left_outer      (group_left_outer[i/4]),
+      .not_exists      (group_not_exists[i/4]),
       .request_bank    (request_bank[i]),
       .request_address (request_address[i]),
       .granted         (granted[i]),

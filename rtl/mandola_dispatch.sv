@@ -32,10 +32,12 @@ module mandola_dispatch
   input  logic                sweeping,
   output logic                build_start,
   output logic                build_start_left_outer,
+  output logic                build_start_not_exists,
   input  logic                build_empty,
   input  logic                build_null,
   input  logic                overflow,
   input  logic                left_outer,
+  input  logic                not_exists,
   input  logic                insert,
   input  logic [ENTRY_W-1:0]  entry_index,
 
@@ -100,6 +102,7 @@ module mandola_dispatch
   logic                trailer_build_null;
   logic                trailer_build_empty;
   logic                trailer_left_outer;
+  logic                trailer_not_exists;
   logic                trailer_abort;
 
   // DECODE
@@ -126,7 +129,9 @@ module mandola_dispatch
   assign slot_reserve = probe_go | trailer_issue;
 
   assign build_start            = build_start_go;
+  // Bit 0 selects left outer join whatever bit 1 holds.
   assign build_start_left_outer = head_key[MODE_BIT];
+  assign build_start_not_exists = head_key[NOT_EXISTS_MODE_BIT] & ~head_key[MODE_BIT];
 
   // PROBE PHASE
   always_ff @(posedge clk) begin
@@ -256,6 +261,7 @@ module mandola_dispatch
       trailer_build_null  <= build_null;
       trailer_build_empty <= build_empty;
       trailer_left_outer  <= left_outer;
+      trailer_not_exists  <= not_exists;
       trailer_abort       <= abort_pending | abort_go;
     end
   end
@@ -269,6 +275,7 @@ module mandola_dispatch
     trailer_row[BUILD_EMPTY_BIT]                = trailer_build_empty;
     trailer_row[JOIN_MODE_BIT]                  = trailer_left_outer;
     trailer_row[ABORT_BIT]                      = trailer_abort;
+    trailer_row[NOT_EXISTS_BIT]                 = trailer_not_exists;
   end
 
 endmodule

@@ -11,6 +11,7 @@ module mandola_flags
   // COMMANDS
   input  logic                  start,
   input  logic                  start_left_outer,
+  input  logic                  start_not_exists,
   input  logic                  row,
   input  logic                  row_null,
 
@@ -23,9 +24,11 @@ module mandola_flags
   output logic                  build_null,
   output logic                  overflow,
   output logic                  left_outer,
+  output logic                  not_exists,
   output logic [NUM_GROUPS-1:0] group_build_empty,
   output logic [NUM_GROUPS-1:0] group_build_null,
-  output logic [NUM_GROUPS-1:0] group_left_outer
+  output logic [NUM_GROUPS-1:0] group_left_outer,
+  output logic [NUM_GROUPS-1:0] group_not_exists
 );
 
   logic [ENTRY_W:0] entries_used;
@@ -34,6 +37,7 @@ module mandola_flags
   (* keep *) logic [NUM_GROUPS-1:0] group_build_empty_q;
   (* keep *) logic [NUM_GROUPS-1:0] group_build_null_q;
   (* keep *) logic [NUM_GROUPS-1:0] group_left_outer_q;
+  (* keep *) logic [NUM_GROUPS-1:0] group_not_exists_q;
 
   // INSERT DECISION
   assign table_full  = entries_used[ENTRY_W];
@@ -62,8 +66,10 @@ module mandola_flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       left_outer <= 1'b0;
+      not_exists <= 1'b0;
     end else if (start) begin
       left_outer <= start_left_outer;
+      not_exists <= start_not_exists;
     end
   end
 
@@ -73,15 +79,18 @@ module mandola_flags
       group_build_empty_q <= '1;
       group_build_null_q  <= '0;
       group_left_outer_q  <= '0;
+      group_not_exists_q  <= '0;
     end else begin
       group_build_empty_q <= {NUM_GROUPS{build_empty}};
       group_build_null_q  <= {NUM_GROUPS{build_null}};
       group_left_outer_q  <= {NUM_GROUPS{left_outer}};
+      group_not_exists_q  <= {NUM_GROUPS{not_exists}};
     end
   end
 
   assign group_build_empty = group_build_empty_q;
   assign group_build_null  = group_build_null_q;
   assign group_left_outer  = group_left_outer_q;
+  assign group_not_exists  = group_not_exists_q;
 
 endmodule

@@ -22,11 +22,12 @@ package mandola_pkg;
   localparam logic [3:0] OP_PROBE_END   = 4'd4;
 
   // INGRESS FIELDS
-  localparam int OPCODE_LSB = 124;
-  localparam int KEY_LSB    = 0;
-  localparam int ROW_ID_LSB = 64;
-  localparam int NULL_BIT   = 104;
-  localparam int MODE_BIT   = 0;
+  localparam int OPCODE_LSB          = 124;
+  localparam int KEY_LSB             = 0;
+  localparam int ROW_ID_LSB          = 64;
+  localparam int NULL_BIT            = 104;
+  localparam int MODE_BIT            = 0;
+  localparam int NOT_EXISTS_MODE_BIT = 1;
 
   // EGRESS ROW KINDS
   localparam logic [3:0] KIND_SURVIVOR    = 4'd1;
@@ -47,6 +48,7 @@ package mandola_pkg;
   localparam int BUILD_EMPTY_BIT   = 50;
   localparam int JOIN_MODE_BIT     = 51;
   localparam int ABORT_BIT         = 52;
+  localparam int NOT_EXISTS_BIT    = 53;
 
   // ENTRY WORD
   localparam int ENTRY_KEY_LSB    = 0;

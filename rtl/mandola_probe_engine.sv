@@ -66,13 +66,16 @@ module mandola_probe_engine
   logic                           sweep_hold;
   logic                           build_start;
   logic                           build_start_left_outer;
+  logic                           build_start_not_exists;
   logic                           build_empty;
   logic                           build_null;
   logic                           overflow;
   logic                           left_outer;
+  logic                           not_exists;
   logic [NUM_GROUPS-1:0]          group_build_empty;
   logic [NUM_GROUPS-1:0]          group_build_null;
   logic [NUM_GROUPS-1:0]          group_left_outer;
+  logic [NUM_GROUPS-1:0]          group_not_exists;
   logic                           insert;
   logic [ENTRY_W-1:0]             entry_index;
 
@@ -157,10 +160,12 @@ module mandola_probe_engine
     .sweeping               (sweeping),
     .build_start            (build_start),
     .build_start_left_outer (build_start_left_outer),
+    .build_start_not_exists (build_start_not_exists),
     .build_empty            (build_empty),
     .build_null             (build_null),
     .overflow               (overflow),
     .left_outer             (left_outer),
+    .not_exists             (not_exists),
     .insert                 (insert),
     .entry_index            (entry_index),
     .stage2_build           (stage2_build),
@@ -190,6 +195,7 @@ module mandola_probe_engine
     .rst_n             (rst_n),
     .start             (build_start),
     .start_left_outer  (build_start_left_outer),
+    .start_not_exists  (build_start_not_exists),
     .row               (stage2_build),
     .row_null          (stage2_null),
     .insert            (insert),
@@ -198,9 +204,11 @@ module mandola_probe_engine
     .build_null        (build_null),
     .overflow          (overflow),
     .left_outer        (left_outer),
+    .not_exists        (not_exists),
     .group_build_empty (group_build_empty),
     .group_build_null  (group_build_null),
-    .group_left_outer  (group_left_outer)
+    .group_left_outer  (group_left_outer),
+    .group_not_exists  (group_not_exists)
   );
 
   mandola_loader u_loader (
@@ -299,6 +307,7 @@ module mandola_probe_engine
     .group_build_empty (group_build_empty),
     .group_build_null  (group_build_null),
     .group_left_outer  (group_left_outer),
+    .group_not_exists  (group_not_exists),
     .bank_read         (bank_read),
     .bank_read_address (bank_read_address),
     .bank_read_data    (bank_read_data),

@@ -21,6 +21,9 @@ module mandola_tb;
   localparam logic [3:0] LATENCY = 4'd7;
   localparam logic [3:0] MARK = 4'd8;
   localparam logic [3:0] WATCH = 4'd9;
+  localparam logic [3:0] NOT_EXISTS_START = 4'd10;
+  localparam logic [3:0] NOT_EXISTS_END = 4'd11;
+  localparam logic [3:0] NOT_EXISTS_LATENCY = 4'd12;
 
   // opcodes and kinds
   localparam logic [3:0] BUILD_START = 4'd1;
@@ -62,8 +65,8 @@ module mandola_tb;
     logic       core;
     logic       active;
     int         reset_index;
-    logic [3:0] flags_assert;
-    logic [3:0] flags_release;
+    logic [5:0] flags_assert;    // trailer [53:48], abort bit clear
+    logic [5:0] flags_release;
   } credit_t;
 
   // CLOCKS AND RESETS
@@ -76,6 +79,7 @@ module mandola_tb;
   real  min_reset;
   string test;
   int   seed;
+  string cases = "tests/cases";
 
   // PORTS
   logic [127:0] s_axis_tdata;
@@ -170,6 +174,7 @@ module mandola_tb;
 
   bit in_window = 0;
   bit in_outer = 0;
+  bit in_not_exists = 0;
   longint window_edge = 0;
   longint window_noc_edge = 0;
   longint window_probes = 0;
@@ -179,6 +184,9 @@ module mandola_tb;
   bit latency_armed = 0;
   longint latency_edge = 0;
   int latency_cycles = NONE;
+  bit not_exists_latency_armed = 0;
+  int not_exists_latency_cycles = NONE;
+  bit all_modes = 0;          // random BUILD_START beats also select NOT EXISTS
   bit mark_seen = 0;
   longint mark_ps = 0;
 
@@ -264,6 +272,7 @@ module mandola_tb;
   int          table_head [BUCKETS];
   int          table_used = 0;
   logic        model_mode = 0;
+  logic        model_not_exists = 0;
   logic        model_empty = 1;
   logic        model_null = 0;
   logic        model_overflow = 0;
@@ -282,13 +291,14 @@ module mandola_tb;
   function automatic void model_reset();
     clear_table();
     model_mode = 0;
+    model_not_exists = 0;
     model_probes = 0;
     model_results = 0;
     phase_ps = NEVER;
   endfunction
 
-  function automatic logic [3:0] model_flags();
-    return {model_mode, model_empty, model_null, model_overflow};
+  function automatic logic [5:0] model_flags();
+    return {model_not_exists, 1'b0, model_mode, model_empty, model_null, model_overflow};
   endfunction
 
   function automatic void expect_beat(logic [127:0] data);
@@ -324,6 +334,7 @@ module mandola_tb;
     case (beat[127:124])
       BUILD_START: begin
         model_mode = beat[0];
+        model_not_exists = beat[1:0] == 2'b10;
         clear_table();
       end
 
@@ -352,12 +363,14 @@ module mandola_tb;
             end
         if (model_mode) begin
           if (match_count == 0) expect_beat({NULL_PADDED, 84'd0, row});
+        end else if (model_not_exists) begin
+          if (match_count == 0) expect_beat({SURVIVOR, 19'd0, null_key, key, row});
         end else if (model_empty || !(model_null || null_key || match_count > 0))
           expect_beat({SURVIVOR, 19'd0, null_key, key, row});
       end
 
       PROBE_END: begin
-        expect_beat({TRAILER, 71'd0, 1'b0, model_flags(), 24'(model_results), 24'(model_probes)});
+        expect_beat({TRAILER, 70'd0, model_flags(), 24'(model_results), 24'(model_probes)});
         model_probes = 0;
         model_results = 0;
         phase_ps = NEVER;
@@ -526,6 +539,7 @@ module mandola_tb;
     bit may_abort = 0;
     longint start = item.phase_ps == NEVER ? item.taken_ps : item.phase_ps;
 
+    if (data[53] != item.data[53]) return "NOT EXISTS bit";
     if (data[127:53] != item.data[127:53]) return "kind or unused bits";
     if (data[51:48] != item.data[51:48]) return "flags or join mode";
     if (data[23:0] != item.data[23:0]) return "probe count";
@@ -541,10 +555,11 @@ module mandola_tb;
     return "";
   endfunction
 
-  function automatic bit abort_form(logic [127:0] data, bit core, logic [3:0] flags_a, logic [3:0] flags_b);
-    if (data[127:124] != TRAILER || data[123:53] != '0 || !data[52] || data[23:0] != '0) return 0;
-    if (core && data[51:48] != 4'd0) return 0;
-    if (!core && data[51:48] != flags_a && data[51:48] != flags_b && data[51:48] != model_flags()) return 0;
+  function automatic bit abort_form(logic [127:0] data, bit core, logic [5:0] flags_a, logic [5:0] flags_b);
+    logic [5:0] flags = {data[53], 1'b0, data[51:48]};
+    if (data[127:124] != TRAILER || data[123:54] != '0 || !data[52] || data[23:0] != '0) return 0;
+    if (core && flags != 6'd0) return 0;
+    if (!core && flags != flags_a && flags != flags_b && flags != model_flags()) return 0;
     return count_fits(data[47:24]);
   endfunction
 
@@ -685,7 +700,7 @@ module mandola_tb;
   // INGRESS DRIVER
   function automatic bit offer_allowed(offer_t item);
     if (item.marker == DRAIN) return quiet_edges >= 8;
-    if (item.marker == LATENCY) return quiet_edges >= 64 && ready_run >= 32;
+    if (item.marker == LATENCY || item.marker == NOT_EXISTS_LATENCY) return quiet_edges >= 64 && ready_run >= 32;
     return 1;
   endfunction
 
@@ -744,9 +759,29 @@ module mandola_tb;
         in_outer = 0;
         $display("FIGURE left_outer_probe_rows_per_cycle %0.3f", real'(window_probes) / real'(core_edges - window_edge));
       end
+      NOT_EXISTS_START: begin
+        in_not_exists = 1;
+        window_edge = core_edges;
+        window_probes = 0;
+        window_reads = 0;
+      end
+      NOT_EXISTS_END: begin
+        in_not_exists = 0;
+        $display("FIGURE not_exists_probe_rows_per_cycle %0.3f", real'(window_probes) / real'(core_edges - window_edge));
+        $display("FIGURE not_exists_mean_chain_length %0.3f", real'(window_reads) / real'(window_probes));
+        if (window_reads * 100 < window_probes * 145 || window_reads * 100 > window_probes * 155)
+          fail("mean chain length of the NOT EXISTS window is outside 1.45 to 1.55");
+        if (window_probes * 2000 < (core_edges - window_edge) * 1999)
+          fail("NOT EXISTS window below one probe row per core cycle");
+      end
       // Keep the latency probe's row on m_axis until a core edge has seen it.
       LATENCY: begin
         latency_armed = 1;
+        latency_edge = core_edges;
+        stall_left = 1000;
+      end
+      NOT_EXISTS_LATENCY: begin
+        not_exists_latency_armed = 1;
         latency_edge = core_edges;
         stall_left = 1000;
       end
@@ -764,7 +799,7 @@ module mandola_tb;
       default: ;
     endcase
 
-    if (code == PROBE_ROW && (in_window || in_outer)) begin
+    if (code == PROBE_ROW && (in_window || in_outer || in_not_exists)) begin
       window_probes++;
       window_reads += longint'(item.reads);
     end
@@ -791,6 +826,14 @@ module mandola_tb;
       latency_cycles = int'(core_edges - latency_edge);
       latency_armed = 0;
       $display("FIGURE latency_cycles %0d", latency_cycles);
+    end
+
+    if (not_exists_latency_armed && m_axis_tvalid && m_axis_tdata[127:124] != TRAILER) begin
+      not_exists_latency_cycles = int'(core_edges - latency_edge);
+      not_exists_latency_armed = 0;
+      $display("FIGURE not_exists_latency_cycles %0d", not_exists_latency_cycles);
+      if (not_exists_latency_cycles > FIRST_ENTRY_CYCLES)
+        fail($sformatf("NOT EXISTS latency %0d core cycles, bound %0d", not_exists_latency_cycles, FIRST_ENTRY_CYCLES));
     end
 
     if (checks_armed) begin
@@ -916,9 +959,9 @@ module mandola_tb;
     return beat;
   endfunction
 
-  function automatic logic [127:0] start_beat(logic mode);
+  function automatic logic [127:0] start_beat(logic [1:0] mode);
     logic [127:0] beat = command_beat(BUILD_START);
-    beat[0] = mode;
+    beat[1:0] = mode;
     return beat;
   endfunction
 
@@ -937,7 +980,7 @@ module mandola_tb;
       logic [63:0] key = chance(85) ? pool[$urandom_range(63, 0)] : {$urandom, $urandom};
       logic null_key = 1'(chance(7));
       next_row++;
-      if (choice < 5) offer(start_beat(1'($urandom)));
+      if (choice < 5) offer(start_beat(all_modes ? 2'($urandom) : 2'(1'($urandom))));
       else if (choice < 300) offer(row_beat(BUILD_ROW, key, next_row, null_key));
       else if (choice < 930) offer(row_beat(PROBE_ROW, key, next_row, null_key));
       else if (choice < 975) offer(command_beat(PROBE_END));
@@ -985,8 +1028,8 @@ module mandola_tb;
   endtask
 
   task automatic play_file(string name);
-    string path_in = {"tests/cases/", name, "_in.hex"};
-    string path_out = {"tests/cases/", name, "_out.hex"};
+    string path_in = {cases, "/", name, "_in.hex"};
+    string path_out = {cases, "/", name, "_out.hex"};
 
     foreach (file_stimulus[i]) file_stimulus[i] = '0;
     foreach (file_expected[i]) file_expected[i] = '0;
@@ -1175,11 +1218,11 @@ module mandola_tb;
   endtask
 
   // NoC reset on a trailer that waited behind two rows
-  task automatic reset_on_held_trailer();
+  task automatic reset_on_held_trailer(logic [1:0] mode = 2'b00);
     longint trailers_before;
     longint aborts_before;
 
-    offer(start_beat(0));
+    offer(start_beat(mode));
     wait_idle();
     stall_left = 100000;
     offer(row_beat(PROBE_ROW, {$urandom, $urandom}, 40'hb001, 0));
@@ -1332,10 +1375,85 @@ module mandola_tb;
     else $display("context wait: row presented %0d core cycles after the handshake, bound %0d", watch_cycles, watch_bound);
   endtask
 
+  // reset in an open NOT EXISTS phase
+  task automatic reset_in_not_exists(bit core);
+    logic [9:0] slot = 10'($urandom);
+    logic [63:0] built = key_in_bucket(slot);
+    longint trailers_before;
+    longint aborts_before;
+
+    offer(start_beat(2'b10), 0, DRAIN);
+    offer(row_beat(BUILD_ROW, built, 40'h9000, 0));
+    offer(row_beat(BUILD_ROW, key_in_bucket(slot), 40'h9001, 1));
+    offer(row_beat(BUILD_ROW, key_in_bucket(slot), 40'h9002, 0));
+    offer(row_beat(PROBE_ROW, built, 40'h9003, 0));
+    offer(row_beat(PROBE_ROW, built, 40'h9004, 1));
+    offer(row_beat(PROBE_ROW, key_in_bucket(slot), 40'h9005, 0));
+    wait_idle();
+
+    // rows of the open phase held on m_axis
+    stall_left = 100000;
+    for (int i = 0; i < 6; i++) offer(row_beat(PROBE_ROW, key_in_bucket(slot), 40'h9010 + 40'(i), 1'(i % 2)));
+    wait_taken();
+    repeat (60) @(posedge clk_noc);
+    if (m_axis_tvalid !== 1'b1 || m_axis_tdata[127:124] != SURVIVOR) fail("NOT EXISTS row not held on m_axis");
+    trailers_before = trailers_seen;
+    aborts_before = aborts_seen;
+    #0.23;
+    pulse_reset(core, !core, min_reset);
+    repeat (40) @(posedge clk_noc);
+    stall_left = 0;
+
+    // A core reset leaves NOT IN on an empty table, a NoC reset keeps NOT EXISTS and the table.
+    offer(row_beat(PROBE_ROW, built, 40'h9020, 0));
+    offer(row_beat(PROBE_ROW, built, 40'h9021, 1));
+    offer(row_beat(PROBE_ROW, key_in_bucket(slot), 40'h9022, 0));
+    offer(command_beat(PROBE_END));
+    wait_idle();
+    if (core && (trailers_seen != trailers_before + 2 || aborts_seen != aborts_before + 1))
+      fail($sformatf("core reset in a NOT EXISTS phase: %0d trailers and %0d abort flags after it, expected an abort trailer and one clean trailer",
+                     trailers_seen - trailers_before, aborts_seen - aborts_before));
+    if (!core && (trailers_seen != trailers_before + 1 || aborts_seen != aborts_before + 1))
+      fail($sformatf("NoC reset in a NOT EXISTS phase: %0d trailers and %0d abort flags after it, expected one trailer with the abort flag",
+                     trailers_seen - trailers_before, aborts_seen - aborts_before));
+
+    // a null key added without BUILD_START
+    offer(row_beat(BUILD_ROW, built, 40'h9030, 1));
+    offer(row_beat(PROBE_ROW, key_in_bucket(slot), 40'h9031, 0));
+    offer(row_beat(PROBE_ROW, built, 40'h9032, 1));
+    offer(command_beat(PROBE_END));
+    offer(start_beat(2'b10));
+    offer(row_beat(BUILD_ROW, built, 40'h9033, 1));
+    offer(row_beat(PROBE_ROW, built, 40'h9034, 0));
+    offer(row_beat(PROBE_ROW, built, 40'h9035, 1));
+    offer(command_beat(PROBE_END));
+    wait_idle();
+
+    // resets at random points, every join mode
+    all_modes = 1;
+    ready_percent = 70;
+    gap_percent = 10;
+    gap_longest = 3;
+    fork
+      offer_random(1500);
+      random_resets(4, core ? 1 : 2, 800);
+    join
+    wait_idle();
+    all_modes = 0;
+    ready_percent = 100;
+    gap_percent = 0;
+  endtask
+
+  function automatic void start_not_exists();
+    $display("NOT EXISTS cases from %0.3f ns, %0d errors before them", $realtime, errors);
+  endfunction
+
   // TESTS
   task automatic test_workload();
     play_file("workload");
     $display("FIGURE cycles %0d", core_edges);
+    start_not_exists();
+    play_file("not_exists_workload");
   endtask
 
   task automatic test_latency();
@@ -1343,6 +1461,9 @@ module mandola_tb;
     if (latency_cycles == NONE) fail("latency probe gave no row");
     bank_wait();
     context_wait();
+    start_not_exists();
+    play_file("not_exists_latency");
+    if (not_exists_latency_cycles == NONE) fail("NOT EXISTS latency probe gave no row");
   endtask
 
   task automatic test_nulls_modes();
@@ -1350,6 +1471,11 @@ module mandola_tb;
     gap_percent = 10;
     gap_longest = 3;
     play_file("nulls_modes");
+    start_not_exists();
+    play_file("not_exists");
+    all_modes = 1;
+    offer_random(2000);
+    wait_idle();
   endtask
 
   task automatic test_duplicates_overflow();
@@ -1425,6 +1551,9 @@ module mandola_tb;
     reset_during_emission(0, 3);
     reset_during_emission(0, 40);
     reset_during_emission(0, 200);
+
+    start_not_exists();
+    reset_in_not_exists(1);
   endtask
 
   task automatic test_reset_noc();
@@ -1479,6 +1608,10 @@ module mandola_tb;
     // no phase open
     reset_between_phases(0);
     reset_on_held_trailer();
+
+    start_not_exists();
+    reset_in_not_exists(0);
+    reset_on_held_trailer(2'b10);
   endtask
 
   // both resets with beats waiting
@@ -1552,6 +1685,7 @@ module mandola_tb;
     core_period = 1.25;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($urandom(seed));
     noc_period = test == "latency" ? 0.1 : 1.0;

@@ -18,6 +18,9 @@ OUTER_END = 4
 DRAIN = 5
 STALL = 6
 LATENCY = 7
+NOT_EXISTS_START = 10
+NOT_EXISTS_END = 11
+NOT_EXISTS_LATENCY = 12
 
 KEY_MASK = (1 << 64) - 1
 ROW_MASK = (1 << 40) - 1
@@ -73,7 +76,7 @@ class Case:
         return value
 
     def build_start(self, mode, **options):
-        beat = (model.BUILD_START << 124) | self.garbage(123, 1) & ~1 | mode
+        beat = (model.BUILD_START << 124) | self.garbage(123, 1) & ~3 | mode
         self.add(beat, **options)
 
     def row(self, code, key, row=None, null=0, **options):
@@ -539,6 +542,169 @@ def occupancy():
     case.write()
 
 
+# NOT EXISTS
+def not_exists():
+    case = Case("not_exists", 19)
+    keys = case.keys
+    slot = case.rng.randrange(model.BUCKETS)
+    shared = [keys.in_bucket(slot) for _ in range(3)]
+    alone = [keys.fresh() for _ in range(4)]
+    table = shared + alone + [0, KEY_MASK]
+    duplicate = shared[1]
+
+    # empty build
+    case.build_start(model.NOT_EXISTS, marker=DRAIN)
+    case.probe(shared[0])
+    case.probe(shared[0], null=1)
+    case.probe(0, row=0, null=1)
+    case.probe(KEY_MASK, row=ROW_MASK)
+    case.probe_end()
+    case.probe_end()
+
+    def load(with_null):
+        for index, key in enumerate(table):
+            case.build(key)
+            if key == duplicate:
+                case.build(key)
+                case.build(key)
+            if with_null and index == 4:
+                case.build(key, null=1)
+
+    def probe_all():
+        for key in table:
+            case.probe(key)
+            case.probe(key, null=1)
+        case.probe(keys.in_bucket(slot))
+        case.probe(keys.fresh())
+        case.probe(keys.fresh(), null=1)
+        case.ignored(0)
+        case.probe(duplicate, row=ROW_MASK)
+        case.ignored(7)
+        case.probe(keys.in_bucket(slot), gap=3)
+        case.probe(0, null=1)
+        case.probe_end()
+
+    # builds with and without a null key
+    for with_null in (False, True):
+        case.build_start(model.NOT_EXISTS)
+        load(with_null)
+        probe_all()
+
+    # only null rows
+    case.build_start(model.NOT_EXISTS)
+    case.build(shared[0], null=1)
+    case.build(keys.fresh(), null=1)
+    case.probe(shared[0])
+    case.probe(shared[0], null=1)
+    case.probe_end()
+
+    # rows added without BUILD_START
+    case.build(shared[0])
+    case.probe(shared[0])
+    case.probe(shared[1])
+    case.probe(shared[0], null=1)
+    case.probe_end()
+
+    # mode changes between phases, 3 selecting left outer
+    for mode, with_null in ((model.ANTI_JOIN, True), (model.NOT_EXISTS, True), (3, True),
+                            (model.NOT_EXISTS, False), (model.ANTI_JOIN, False), (model.NOT_EXISTS, True),
+                            (model.LEFT_OUTER, False), (model.NOT_EXISTS, True)):
+        case.build_start(mode)
+        load(with_null)
+        probe_all()
+
+    # BUILD_START right behind probes in flight
+    case.build_start(model.NOT_EXISTS)
+    load(True)
+    for key in table:
+        case.probe(key, null=1)
+        case.probe(keys.in_bucket(slot))
+    case.build_start(model.ANTI_JOIN)
+    case.build(shared[0], null=1)
+    case.probe(keys.fresh())
+    case.probe(keys.fresh(), null=1)
+    case.build_start(model.NOT_EXISTS)
+    case.probe(keys.fresh())
+    case.probe(keys.fresh(), null=1)
+    case.build_start(3)
+    case.probe(keys.fresh(), null=1)
+    case.build_start(model.NOT_EXISTS)
+    case.build(shared[0], null=1)
+    case.probe(keys.fresh(), null=1)
+    case.probe_end()
+
+    # full table, a dropped row, then a null row
+    case.build_start(model.NOT_EXISTS)
+    filled = [keys.fresh() for _ in range(1024)]
+    for key in filled:
+        case.build(key)
+    case.probe(filled[0])
+    case.probe(filled[1023], null=1)
+    case.probe_end()
+    dropped = keys.fresh()
+    case.build(dropped)
+    case.build(dropped, null=1)
+    case.probe(dropped)
+    case.probe(dropped, null=1)
+    case.probe(filled[1023])
+    case.probe(filled[512])
+    case.probe(keys.fresh())
+    case.probe_end()
+    case.write()
+
+
+# SUSTAINED NOT EXISTS WORKLOAD
+def not_exists_workload():
+    case = Case("not_exists_workload", 20)
+    slots = case.rng.sample(range(model.BUCKETS), 400)
+    single = slots[:200]
+    double = slots[200:]
+    table = {}
+    for slot in single:
+        table[slot] = [case.keys.in_bucket(slot)]
+    for slot in double:
+        table[slot] = [case.keys.in_bucket(slot), case.keys.in_bucket(slot)]
+    order = [(slot, key) for slot in slots for key in table[slot]]
+    case.rng.shuffle(order)
+    oldest = {}
+    for slot, key in order:
+        oldest.setdefault(slot, key)
+
+    # The null row makes NOT IN drop every probe, so only NOT EXISTS gives survivors.
+    case.build_start(model.NOT_EXISTS)
+    for index, (slot, key) in enumerate(order):
+        case.build(key)
+        if index == 300:
+            case.build(case.keys.fresh(), null=1)
+    count = 1600
+    for index in range(count):
+        slot = case.rng.choice(single if index % 2 == 0 else double)
+        marker = 0
+        if index == 200:
+            marker = NOT_EXISTS_START
+        elif index == count - 200:
+            marker = NOT_EXISTS_END
+        if case.rng.random() < 0.2:
+            key = oldest[slot]
+        else:
+            key = case.keys.in_bucket(slot)
+        case.probe(key, marker=marker)
+    case.probe_end()
+    case.write()
+
+
+# NOT EXISTS LATENCY
+def not_exists_latency():
+    case = Case("not_exists_latency", 21)
+    slot = case.rng.randrange(model.BUCKETS)
+    case.build_start(model.NOT_EXISTS)
+    case.build(case.keys.in_bucket(slot))
+    case.build(case.keys.fresh(), null=1)
+    case.probe(case.keys.in_bucket(slot), marker=NOT_EXISTS_LATENCY)
+    case.probe_end()
+    case.write()
+
+
 def main():
     workload()
     latency()
@@ -548,6 +714,9 @@ def main():
     banks_order()
     mixed()
     occupancy()
+    not_exists()
+    not_exists_workload()
+    not_exists_latency()
 
 
 if __name__ == "__main__":
