@@ -218,13 +218,12 @@ early: $(GPLACED)
 
 # PARTS OF CI
 # Each part runs in a make of its own on a pinned thread count, into its own log and status file, and every log is
-# printed once all parts have ended. The sign-off checks (the release's, then those of the ECO 1 copy) and the reset
-# simulations need only the sources and start beside the flow, the others as soon as the globally placed database is
-# written. Thread counts add up to 15 at most: 5 for the sign-off checks, 1 for the reset simulations and 8 for the
-# flow, and once the flow and the simulations have ended, 6 for the early run, 3 for the placed checks (one a mode)
-# and 1 for the target checks.
+# printed once all parts have ended. The sign-off checks and the reset simulations need only the sources and start
+# beside the flow, the others as soon as the globally placed database is written. Thread counts add up to 15 at most:
+# 6 for the sign-off checks, 1 for the reset simulations and 8 for the flow, and once the flow and the simulations have
+# ended, 5 for the early run, 3 for the placed checks (one a mode) and 1 for the target checks.
 CI_LOGS := build/ci
-CI_PARTS := ci-signoff eco1-ci-signoff reset-sim reset-sim-fault ci-flow early check-targets check-targets-fault
+CI_PARTS := ci-signoff reset-sim reset-sim-fault ci-flow early check-targets check-targets-fault
 
 ci:
 	rm -rf $(CI_LOGS)
@@ -234,13 +233,13 @@ ci:
 	  $(MAKE) --no-print-directory $$1 NUM_CORES=$$2 > $(CI_LOGS)/$$1.log 2>&1 || status=$$?; \
 	  echo "$$status $$start $$SECONDS" > $(CI_LOGS)/$$1.status; \
 	}; \
-	{ part ci-signoff 5; part eco1-ci-signoff 5; } & \
+	part ci-signoff 6 & \
 	{ part reset-sim 1; part reset-sim-fault 1; } & reset=$$!; \
 	status=0; \
 	if $(MAKE) --no-print-directory $(GPLACED); then \
 	  echo "flow through global placement: $$SECONDS s"; \
 	  wait $$reset || true; \
-	  part early 6 & \
+	  part early 5 & \
 	  part ci-flow 1 & \
 	  { part check-targets 1; part check-targets-fault 1; } & \
 	else \
@@ -265,7 +264,7 @@ clean-flow:
 FORCE:
 
 # PROJECT CHECKS
-include flow/checks.mk flow/measure.mk flow/grid.mk flow/handoff.mk flow/eco1.mk
+include flow/checks.mk flow/measure.mk flow/grid.mk flow/handoff.mk
 
 # FULL SIGN-OFF
 # The command judges the final database, and the project's own checks measure what it leaves out. A failing check whose

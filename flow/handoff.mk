@@ -2,7 +2,7 @@
 HANDOFF ?= build/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_SIGNOFF ?= build/signoff/mandola
-# The folder of the final views and the stamp that makes them: the release's, or an ECO's.
+# The folder of the final views and the stamp that makes them.
 HANDOFF_FROM ?= $(WORK)
 HANDOFF_DONE ?= $(STAMPS)/final.done
 HANDOFF_CORNERS := SS TT FF
