@@ -7,6 +7,21 @@ synth = "build/mandola/synth.v"
 odb = "build/mandola/final.odb"
 gds = "build/mandola/final.gds"
 
+# GOALS
+# NOT EXISTS runs at the NOT IN rate and latency (interface specification, Throughput and latency).
+[[goal]]
+figure = "bench_not_exists_probe_rows_per_cycle"
+min = 1.0
+
+[[goal]]
+figure = "bench_not_exists_mean_chain_length"
+min = 1.45
+max = 1.55
+
+[[goal]]
+figure = "bench_not_exists_latency_cycles"
+max = 10
+
 [platform]
 lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef",
        "build/platform/asap7_m7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
