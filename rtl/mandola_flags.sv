@@ -74,17 +74,21 @@ module mandola_flags
   end
 
   // GROUP COPIES
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      group_build_empty_q <= '1;
-      group_build_null_q  <= '0;
-      group_left_outer_q  <= '0;
-      group_not_exists_q  <= '0;
-    end else begin
-      group_build_empty_q <= {NUM_GROUPS{build_empty}};
-      group_build_null_q  <= {NUM_GROUPS{build_null}};
-      group_left_outer_q  <= {NUM_GROUPS{left_outer}};
-      group_not_exists_q  <= {NUM_GROUPS{not_exists}};
+  // Each copy is a flop of its own, with keep on its process. Synthesis merges flops that share their input (wreduce
+  // within a vector, opt_merge across cells), and only opt_merge honours keep, and only on the cell.
+  for (genvar group = 0; group < NUM_GROUPS; group++) begin : g_group
+    (* keep *) always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        group_build_empty_q[group] <= 1'b1;
+        group_build_null_q[group]  <= 1'b0;
+        group_left_outer_q[group]  <= 1'b0;
+        group_not_exists_q[group]  <= 1'b0;
+      end else begin
+        group_build_empty_q[group] <= build_empty;
+        group_build_null_q[group]  <= build_null;
+        group_left_outer_q[group]  <= left_outer;
+        group_not_exists_q[group]  <= not_exists;
+      end
     end
   end
 
