@@ -9,10 +9,12 @@ probe order. This document gives what is seen at the ports, fully enough to
 verify the block from. The plan (Mandola-HJP plan, sections Data path and
 Floorplan) gives how it is built.
 
-This specification covers two revisions. Release 1.2 is the design as frozen
-at RTL freeze. Release 1.3 is release 1.2 with its first functional ECO,
-which adds the NOT EXISTS anti-join. Where they differ, the text says so, and
-the section Revisions lists every difference.
+This specification covers two revisions of the ports. Release 1.2 is the
+design as first frozen at RTL freeze. Release 1.3 is release 1.2 with its
+first functional ECO, which adds the NOT EXISTS anti-join. Release 1.4 carries
+that change in its RTL and behaves at the ports exactly as release 1.3, so
+"release 1.3" below stands for both. Where release 1.2 and 1.3 differ, the
+text says so, and the section Revisions lists every difference.
 
 Ports
 -----
@@ -204,7 +206,7 @@ Egress beats
      - ``[23:0]`` probe rows in the phase, ``[47:24]`` result rows sent in
        the phase, ``[48]`` overflow, ``[49]`` build held a null key,
        ``[50]`` build empty, ``[51]`` join mode (1 left outer join, 0 either
-       anti-join), ``[52]`` abort, ``[53]`` NOT EXISTS (release 1.3 only, 1
+       anti-join), ``[52]`` abort, ``[53]`` NOT EXISTS (from release 1.3, 1
        in NOT EXISTS mode)
 
 Bits not listed are zero. The key of a survivor is the probe's key bits as
@@ -370,19 +372,19 @@ executed.
      - 0
      - one or more
      - nothing
-   * - NOT EXISTS (release 1.3)
+   * - NOT EXISTS (from release 1.3)
      - any
      - any
      - 1
      - never (a null key matches nothing)
      - one survivor
-   * - NOT EXISTS (release 1.3)
+   * - NOT EXISTS (from release 1.3)
      - any
      - any
      - 0
      - none
      - one survivor
-   * - NOT EXISTS (release 1.3)
+   * - NOT EXISTS (from release 1.3)
      - any
      - any
      - 0
@@ -621,6 +623,7 @@ Revisions
      - the same in NOT IN and in NOT EXISTS
    * - Scan chain lengths
      - README, targets table, release 1.2
-     - README, targets table, release 1.3 (the ECO adds registers)
+     - README, targets table, release 1.3 (the ECO adds registers) and
+       release 1.4
 
 Every other rule, rate and bound is the same in both.

@@ -84,8 +84,9 @@ last head write can be read and the flag copies hold the new values.
 
 The flags "build empty" and "build held a null key" and the join mode are
 registered once in ``mandola_flags`` and copied into one register per group of
-four contexts. The copies carry a keep attribute to stop synthesis from
-merging them into one net across the array.
+four contexts. Each copy is a flop of its own whose process carries a keep
+attribute, to stop synthesis from merging the copies into one net across the
+array.
 
 Throughput
 ----------
@@ -586,7 +587,8 @@ own subsection below.
   ``[1]`` to ``[5]`` through buffers in the synthesized netlist), so each flag
   reaches the 24 contexts from one register through the flow's buffer tree.
   The paths from the flags pass at sign-off, but the copies that the section
-  Data path describes are not in the layout.
+  Data path describes are not in the layout of releases 1.2 and 1.3. The
+  RTL of release 1.4 keeps them (section RTL freeze).
 
 Limiting paths
 ~~~~~~~~~~~~~~
@@ -697,34 +699,37 @@ cell moved, and the clock tree, pins and outline are release 1.2's.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 4b5c1fd. Later RTL changes need a reason from a
-report, a review or a failing test, and each is listed here with that reason.
+The RTL was first frozen at commit 4b5c1fd, and releases 1.2 and 1.3 are
+built from that RTL. Release 1.4 is a base-layer revision, and its RTL is
+frozen at commit 677f91d, where sign-off's lock, design, bench, coverage and
+mutant checks pass on it. Later RTL changes need a reason from a report, a
+review or a failing test, and each is listed here with that reason.
 
-The frozen RTL has not changed. Its one functional change so far is ECO 1,
-kept as a patch outside the frozen tree:
+Release 1.4 changes the first freeze in two ways:
 
-- ECO 1 (release 1.3), the NOT EXISTS anti-join, asked for by the query
-  planner. ``BUILD_START`` ``[1:0]`` = ``10`` sets a ``not_exists`` register
+- ECO 1, the NOT EXISTS anti-join, is now part of the RTL, bench, model and
+  cases. ``BUILD_START`` ``[1:0]`` = ``10`` sets a ``not_exists`` register
   beside ``left_outer`` in ``mandola_flags``, with group copies that reach
   the contexts as the null flags do. In ``STATE_ALLOCATED`` the held-null
   and probe-null flags give an empty result only outside NOT EXISTS
   (``!not_exists && (build_null || load_null)``). The probe engine already
   holds ``load_head_valid`` low for a null probe, so in NOT EXISTS a null
   probe survives without walking, and a probe with a key walks its chain
-  as in NOT IN. The trailer carries the mode in bit 53. The next-state
-  logic of the registers that the decision feeds changes, and nothing
-  else in the context. ``make eco1-context-equiv`` proves the patched
-  context equal to the frozen one with ``not_exists`` at 0, and sees the
-  same proof fail with it at 1.
-- The layout change is made on release 1.2's final database by a
-  hand-written netlist patch (``eco/eco1/netlist.patch``): three registers
-  (``not_exists``, one group copy, as synthesis left one copy of each null
-  flag, and the trailer's copy), fourteen gates, one gate removed. The
-  decision changes at the five input pins where the release's merged
-  decision logic reads the held-null and probe-null flags, and at the two
-  raw head-valid terms that synthesis folded into some contexts' decision
-  under the probe null (a null probe in NOT EXISTS sees no bucket head
-  there). Sign-off's ``equiv`` check of the ECO configuration proves the
-  patched database's netlist equal to the resynthesized patched RTL; the
-  first form of the patch, without the head-valid terms, failed it on
-  context 0. ``make eco1`` builds the ECO, not a new run of the flow.
+  as in NOT IN. The trailer carries the mode in bit 53. The ports behave as
+  release 1.3's: the bench with release 1.3's cases gives the same figures
+  (rate 1.000 at a mean chain of 1.500 and latency 8 in NOT IN, left outer
+  join and NOT EXISTS).
+- The flags' group copies are kept. The synthesized netlist of release 1.2
+  held one register per flag (As built), because Yosys's ``wreduce`` narrows
+  a vector register whose bits share their input and ignores the keep
+  attribute, and ``opt_merge`` merges single flops with one input unless the
+  cell itself has keep. Each copy is now a flop in a process of its own with
+  keep on the process; a Yosys proof of the new ``mandola_flags`` against
+  the old one matches all 76 points. Synthesis then gives 24 group flops, and
+  copy *i* reaches only contexts 4i to 4i+3.
+
+Release 1.3 made the NOT EXISTS change on release 1.2's final database by a
+hand-written netlist patch of three registers and fourteen gates, with the
+RTL, bench and case changes kept as patches outside the frozen tree. Its
+patches, ECO script and sign-off configuration stay at the commits that
+built it (README, section Earlier releases).
