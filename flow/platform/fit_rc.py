@@ -1,5 +1,6 @@
 import argparse
 import gzip
+import os
 import re
 import sys
 
@@ -8,19 +9,25 @@ import numpy
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 CUTS = ["V1", "V2", "V3", "V4", "V5", "V6"]
 
-# Stock platform values, kohm/um and fF/um (via kohm per cut)
-STOCK_LAYER = {
-    "M1": (7.04175e-02, 1e-10),
-    "M2": (4.62311e-02, 1.84542e-01),
-    "M3": (3.63251e-02, 1.53955e-01),
-    "M4": (2.03083e-02, 1.89434e-01),
-    "M5": (1.93005e-02, 1.71593e-01),
-    "M6": (1.18619e-02, 1.76146e-01),
-    "M7": (1.25311e-02, 1.47030e-01),
-}
-STOCK_SIGNAL = (3.23151e-02, 1.73323e-01)
-STOCK_CLOCK = (5.13971e-02, 1.44549e-01)
-STOCK_VIA = {"V1": 1.72e-02, "V2": 1.72e-02, "V3": 1.72e-02, "V4": 1.18e-02, "V5": 1.18e-02, "V6": 8.20e-03}
+
+def read_stock(path):
+    layers, vias, wires = {}, {}, {}
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)", line)
+            if match:
+                layers[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+            match = re.match(r"set_layer_rc -via (\S+) -resistance (\S+)", line)
+            if match:
+                vias[match.group(1)] = float(match.group(2))
+            match = re.match(r"set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)", line)
+            if match:
+                wires[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+    absent = [name for name in LAYERS if name not in layers] + [name for name in CUTS if name not in vias] + \
+        [name for name in ("signal", "clock") if name not in wires]
+    if absent:
+        raise ValueError(f"{path} sets no values for {absent}")
+    return layers, vias, wires
 
 
 def open_text(path):
@@ -190,8 +197,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("spef_file")
+    parser.add_argument("--stock", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                        "platforms", "asap7", "setRC.tcl"))
     parser.add_argument("--min-length", type=float, default=5.0)
     arguments = parser.parse_args()
+    global STOCK_LAYER, STOCK_VIA, STOCK_SIGNAL, STOCK_CLOCK
+    STOCK_LAYER, STOCK_VIA, wires_stock = read_stock(arguments.stock)
+    STOCK_SIGNAL, STOCK_CLOCK = wires_stock["signal"], wires_stock["clock"]
 
     wires = read_def(arguments.def_file)
     extracted = read_spef(arguments.spef_file)
@@ -287,10 +299,17 @@ def main():
         print(f"  stock               R {stock[0]:.4e}  C {stock[1]:.4e}")
         return weighted_r, weighted_c, direct_r, direct_c
 
-    single("signal", signal, STOCK_SIGNAL)
-    single("clock", clock, STOCK_CLOCK)
+    signal_values = single("signal", signal, STOCK_SIGNAL)
+    clock_values = single("clock", clock, STOCK_CLOCK)
     print(f"  clock.tcl's M5      R {layer_res['M5']:.4e}  C {layer_cap['M5']:.4e} (fitted), "
           f"R {STOCK_LAYER['M5'][0]:.4e}  C {STOCK_LAYER['M5'][1]:.4e} (stock)")
+
+    # SETTINGS FOR DERIVE.TCL
+    print("\nfitted values (kohm/um, fF/um)")
+    for layer in LAYERS[1:]:
+        print(f"    {{-layer {layer}}} {layer_res[layer]:.4E} {layer_cap[layer]:.4E}")
+    print(f"    {{-signal}} {signal_values[2]:.4E} {signal_values[3]:.4E}")
+    print(f"    {{-clock}} {clock_values[2]:.4E} {clock_values[3]:.4E}")
 
     # CLOCK NETS UNDER THE SIGNAL FIT
     clock_length, clock_vias, clock_cap, clock_res = table(clock)
