@@ -154,8 +154,12 @@ def read_spef(path):
             if line.startswith("*D_NET"):
                 _, key, total = line.split()
                 name = names.get(key, plain(key))
-                totals[name] = {"cap": float(total) * cap_unit, "node_cap": 0.0, "res": 0.0}
+                totals[name] = {"cap": float(total) * cap_unit, "node_cap": 0.0, "res": 0.0, "pins": 0}
                 section = None
+            elif line.startswith("*CONN"):
+                section = "CONN"
+            elif section == "CONN" and line.startswith(("*I ", "*P ")):
+                totals[name]["pins"] += 1
             elif line.startswith("*CAP"):
                 section = "CAP"
             elif line.startswith("*RES"):
@@ -174,6 +178,16 @@ def read_spef(path):
     return totals
 
 
+# ESTIMATOR LENGTHS
+def read_table(path):
+    with open(path) as stream:
+        rows = [line.rstrip("\n").split("\t") for line in stream]
+    header = rows[0]
+    if len(rows) < 2 or header[:3] != ["net", "use", "pins"]:
+        raise ValueError(f"{path}: not a table of rc_lengths.tcl")
+    return {plain(row[0]): dict(zip(header, row)) for row in rows[1:]}
+
+
 # LEAST SQUARES
 def fit(matrix, target):
     solution, *_ = numpy.linalg.lstsq(matrix, target, rcond=None)
@@ -186,11 +200,10 @@ def fit(matrix, target):
 
 def summary(label, target, predicted):
     residual = target - predicted
-    big = target > numpy.percentile(target, 90)
-    ratio = predicted[big] / target[big]
-    return (f"{label:<34} rms {numpy.sqrt(numpy.mean(residual ** 2)):8.3f}  "
+    longest = predicted > numpy.percentile(predicted, 90)
+    return (f"{label:<34} rms {numpy.sqrt(numpy.mean(residual ** 2)):7.3f}  "
             f"R2 {1 - numpy.sum(residual ** 2) / numpy.sum((target - target.mean()) ** 2):.4f}  "
-            f"largest tenth: mean ratio {ratio.mean():.3f}, 5-95% {numpy.percentile(ratio, 5):.3f}-{numpy.percentile(ratio, 95):.3f}")
+            f"sum ratio {predicted.sum() / target.sum():.3f}, longest tenth {predicted[longest].sum() / target[longest].sum():.3f}")
 
 
 def main():
@@ -199,6 +212,9 @@ def main():
     parser.add_argument("spef_file")
     parser.add_argument("--stock", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                         "platforms", "asap7", "setRC.tcl"))
+    parser.add_argument("--global-route", help="global route lengths (rc_lengths.tcl) with the SPEF of the same routing")
+    parser.add_argument("--global-route-spef")
+    parser.add_argument("--steiner", help="Steiner lengths at placement (rc_lengths.tcl) of the DEF's layout")
     parser.add_argument("--min-length", type=float, default=5.0)
     arguments = parser.parse_args()
     global STOCK_LAYER, STOCK_VIA, STOCK_SIGNAL, STOCK_CLOCK
@@ -304,12 +320,90 @@ def main():
     print(f"  clock.tcl's M5      R {layer_res['M5']:.4e}  C {layer_cap['M5']:.4e} (fitted), "
           f"R {STOCK_LAYER['M5'][0]:.4e}  C {STOCK_LAYER['M5'][1]:.4e} (stock)")
 
+    settings = {f"-layer {layer}": (layer_res[layer], layer_cap[layer]) for layer in LAYERS[1:]}
+    settings["-signal"] = signal_values[2:]
+    settings["-clock"] = clock_values[2:]
+
+    # PER LAYER ON GLOBAL ROUTE LENGTHS
+    # Estimates after global routing take each layer's length and the vias from the router's guides, which are
+    # shorter than the routed wires and have fewer vias. Fitted on those lengths, with the vias held at the
+    # platform's values as the estimate counts them, the layer figures take up the difference.
+    if arguments.global_route:
+        routes = read_table(arguments.global_route)
+        reference = read_spef(arguments.global_route_spef) if arguments.global_route_spef else extracted
+        names = []
+        changed = 0
+        for name, row in routes.items():
+            if row["use"] != "SIGNAL" or name not in reference or name not in wires or wires[name]["ndr"]:
+                continue
+            if int(row["pins"]) != reference[name]["pins"]:
+                changed += 1
+                continue
+            if sum(float(row[layer]) for layer in LAYERS) >= arguments.min_length:
+                names.append(name)
+        route_length = numpy.array([[float(routes[name][layer]) for layer in LAYERS] for name in names])
+        route_vias = numpy.array([[float(routes[name][cut]) for cut in CUTS] for name in names])
+        route_cap = numpy.array([reference[name]["cap"] for name in names])
+        route_res = numpy.array([reference[name]["res"] for name in names])
+        # M1 carries a few um of guide in all and keeps its stock values
+        route_used = [index for index, layer in enumerate(LAYERS) if layer != "M1" and route_length[:, index].sum() > 0]
+        via_total = route_vias @ numpy.array([STOCK_VIA[cut] for cut in CUTS])
+        cap_fit, cap_predicted, _, _ = fit(route_length[:, route_used], route_cap)
+        res_fit, res_predicted, _, _ = fit(route_length[:, route_used], route_res - via_total)
+        res_predicted = res_predicted + via_total
+        route_res_fit = dict.fromkeys(LAYERS, 0.0)
+        route_cap_fit = dict.fromkeys(LAYERS, 0.0)
+        for index, r, c in zip(route_used, res_fit, cap_fit):
+            route_res_fit[LAYERS[index]] = r
+            route_cap_fit[LAYERS[index]] = c
+        stock_cap = route_length @ numpy.array([STOCK_LAYER[layer][1] for layer in LAYERS])
+        stock_res = route_length @ numpy.array([STOCK_LAYER[layer][0] for layer in LAYERS]) + via_total
+        routed = numpy.array([sum(wires[name]["length"].values()) for name in names])
+        print(f"\nglobal route lengths: {len(names)} signal nets ({changed} left out, pins changed after the route); "
+              f"routed length / global route length {routed.sum() / route_length.sum():.3f}")
+        print("layer  share   R fitted   R stock   ratio   C fitted   C stock   ratio")
+        route_share = route_length.sum(axis=0) / route_length.sum()
+        for index, layer in enumerate(LAYERS):
+            stock_r, stock_c = STOCK_LAYER[layer]
+            if layer not in [LAYERS[i] for i in route_used]:
+                continue
+            print(f"{layer:<5} {route_share[index]:6.3f}  {route_res_fit[layer]:.4e} {stock_r:.4e} "
+                  f"{route_res_fit[layer] / stock_r:6.3f}  {route_cap_fit[layer]:.4e} {stock_c:.4e} "
+                  f"{route_cap_fit[layer] / stock_c:6.3f}")
+        print(summary("C fitted on global route", route_cap, cap_predicted))
+        print(summary("C stock on global route", route_cap, stock_cap))
+        print(summary("R fitted on global route", route_res, res_predicted))
+        print(summary("R stock on global route", route_res, stock_res))
+        for layer in LAYERS[1:]:
+            if route_res_fit[layer] > 0:
+                settings[f"-layer {layer}"] = (route_res_fit[layer], route_cap_fit[layer])
+
+    # SINGLE VALUES ON STEINER LENGTHS
+    if arguments.steiner:
+        trees = read_table(arguments.steiner)
+        for use, label in (("SIGNAL", "-signal"), ("CLOCK", "-clock")):
+            names = [name for name, row in trees.items() if row["use"] == use and name in extracted and
+                     name in wires and (use == "CLOCK" or not wires[name]["ndr"]) and
+                     sum(wires[name]["length"].values()) >= arguments.min_length and int(row["pins"]) == extracted[name]["pins"]]
+            steiner = numpy.array([float(trees[name]["steiner"]) for name in names])
+            routed = numpy.array([sum(wires[name]["length"].values()) for name in names])
+            cap = numpy.array([extracted[name]["cap"] for name in names])
+            res = numpy.array([extracted[name]["res"] for name in names])
+            (r,), res_predicted, _, _ = fit(steiner[:, None], res)
+            (c,), cap_predicted, _, _ = fit(steiner[:, None], cap)
+            stock = STOCK_SIGNAL if use == "SIGNAL" else STOCK_CLOCK
+            print(f"\nSteiner lengths, {use.lower()}: {len(names)} nets, routed length / Steiner length "
+                  f"{routed.sum() / steiner.sum():.3f}; fitted R {r:.4e} C {c:.4e}, stock R {stock[0]:.4e} C {stock[1]:.4e}")
+            print(summary("C fitted on Steiner length", cap, cap_predicted))
+            print(summary("C stock on Steiner length", cap, steiner * stock[1]))
+            print(summary("R fitted on Steiner length", res, res_predicted))
+            print(summary("R stock on Steiner length", res, steiner * stock[0]))
+            settings[label] = (r, c)
+
     # SETTINGS FOR DERIVE.TCL
     print("\nfitted values (kohm/um, fF/um)")
-    for layer in LAYERS[1:]:
-        print(f"    {{-layer {layer}}} {layer_res[layer]:.4E} {layer_cap[layer]:.4E}")
-    print(f"    {{-signal}} {signal_values[2]:.4E} {signal_values[3]:.4E}")
-    print(f"    {{-clock}} {clock_values[2]:.4E} {clock_values[3]:.4E}")
+    for target, (r, c) in settings.items():
+        print(f"    {{{target}}} {r:.4E} {c:.4E}")
 
     # CLOCK NETS UNDER THE SIGNAL FIT
     clock_length, clock_vias, clock_cap, clock_res = table(clock)
