@@ -226,3 +226,15 @@ Commands
        RC_OUT=steiner.tsv openroad -exit scripts/rc_lengths.tcl
    python3 flow/platform/fit_rc.py <release 1.3 DEF> <release 1.3 SS SPEF> \
        --global-route guides.tsv --steiner steiner.tsv
+
+   RC_DB=<release 1.2 final database> RC_SPEF=<release 1.2 SS SPEF> RC_LIB_DIR=<platform>/lib/NLDM \
+       RC_OUT=extracted.tsv openroad -exit scripts/rc_correlation.tcl
+   RC_DB=<release 1.2 global-route database> RC_ESTIMATE=global_routing RC_SETRC=<setRC.tcl> \
+       RC_NETS=extracted.tsv.nets RC_LIB_DIR=<platform>/lib/NLDM RC_OUT=route.tsv \
+       openroad -exit scripts/rc_correlation.tcl
+   python3 scripts/rc_correlation.py extracted.tsv set=route.tsv
+
+The first correlation run writes the chosen nets beside its table
+(``extracted.tsv.nets``), and the estimate runs read them from there.
+``RC_ESTIMATE=placement`` gives the placement estimates, and
+``RC_IDEAL_CLOCKS=1`` keeps the clocks ideal on a database without its tree.

@@ -1,6 +1,6 @@
-# Wire delay and load slew of each driver-to-load arc of chosen nets, on extracted or estimated parasitics.
-# RC_DB, RC_LIB_DIR, RC_OUT; RC_SPEF, or RC_ESTIMATE (placement or global_routing) with RC_SETRC; RC_NETS
-# names the nets (one a line), and without it the nets of the worst setup paths are chosen (RC_NET_COUNT).
+set root [file dirname [file dirname [file normalize [info script]]]]
+if {![info exists ::env(RC_CONSTRAINTS)]} { set ::env(RC_CONSTRAINTS) [file join $root constraints] }
+if {![info exists ::env(RC_NET_COUNT)]} { set ::env(RC_NET_COUNT) 200 }
 
 # LIBERTY AT SS
 foreach vt {RVT LVT SLVT} {

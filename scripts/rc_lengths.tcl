@@ -1,7 +1,3 @@
-# Per-net wire length as the flow's estimates see it: the global route's length on each layer and its vias
-# (RC_MODE global_routing), or the Steiner length that estimates at placement use (RC_MODE placement).
-# RC_DB, RC_LIB_DIR and RC_OUT as in rc_correlation.tcl.
-
 # LIBERTY AT SS
 foreach vt {RVT LVT SLVT} {
     foreach name [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \

@@ -325,9 +325,9 @@ def main():
     settings["-clock"] = clock_values[2:]
 
     # PER LAYER ON GLOBAL ROUTE LENGTHS
-    # Estimates after global routing take each layer's length and the vias from the router's guides, which are
-    # shorter than the routed wires and have fewer vias. Fitted on those lengths, with the vias held at the
-    # platform's values as the estimate counts them, the layer figures take up the difference.
+    # Estimates after global routing take each layer's length and the vias from the router's guides, which put
+    # more wire on M2 than the routing does and hold well under half its vias. Fitted on those lengths, with the
+    # guide vias at the platform's values as the estimate counts them, the layer figures take up the difference.
     if arguments.global_route:
         routes = read_table(arguments.global_route)
         reference = read_spef(arguments.global_route_spef) if arguments.global_route_spef else extracted
