@@ -5,3 +5,4 @@ source [file join $flow_dir scan stitch.tcl]
 
 # The new gate copies and buffers join the supply nets
 global_connect
+source [file join $flow_dir mandola spares.tcl]
