@@ -204,7 +204,7 @@ check-targets-fault: $(TARGETS_INPUT)
 	FAULT_DB_IN=$(TARGETS_INPUT) FAULT_DB_OUT=$(WORK)/faulty.odb $(OPENROAD) scripts/plant_floorplan_faults.tcl
 	if $(TARGETS_ENV) TARGETS_DB=$(WORK)/faulty.odb $(OPENROAD) scripts/check_targets.tcl > $(WORK)/faulty.log 2>&1; then \
 	  echo "check_targets passed a database with planted faults"; exit 1; fi
-	for target in orientation/bank_1 pin_sides chains_cover keepout_rows; do \
+	for target in orientation/bank_1 pin_sides chains_cover keepout_rows spare_reach; do \
 	  grep -q "^FAIL  $$target" $(WORK)/faulty.log || { echo "check_targets missed the planted fault in $$target"; exit 1; }; done
 	echo "check_targets failed on the planted faults as it must"
 

@@ -39,7 +39,7 @@ set block [ord::get_db_block]
 set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set register ""
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { set register $inst; break }
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { set register $inst; break }
 }
 if {$register eq "" || $buffer eq "NULL"} { error "no scan flop or no BUFx2 in the database" }
 
@@ -130,3 +130,11 @@ gds-layers-fault: | $(MEASURE)
 	grep -q '^FAIL shapes_above_m7 ' $(MEASURE)/gds_fault.log || { echo "gds_layers missed the M8 shape"; exit 1; }
 	grep -q '^PASS shapes_unnamed' $(MEASURE)/gds_fault.log || { echo "gds_layers failed on another layer"; exit 1; }
 	echo "gds_layers failed on the M8 shape as it must"
+
+# SPARE REACH
+# The wire that each spare cell drives at SS within the repair target, from which the plan derives the spacing of the
+# spare groups.
+.PHONY: spare-reach
+spare-reach: | $(MEASURE)
+	REACH_PLATFORM=$(PLATFORM_DIR) REACH_WORK=$(MEASURE)/reach timeout 600 sta -no_init -exit scripts/spare_reach.tcl 2>&1 | \
+	  tee $(MEASURE)/reach.log | grep '^REACH'

@@ -1,4 +1,5 @@
-# Holds a floorplanned or placed database and the flow's settings to the floorplan and scan targets of the plan.
+# Holds a floorplanned or placed database and the flow's settings to the floorplan, scan and spare-cell targets of the
+# plan.
 # Usage: openroad -no_init -no_splash -exit scripts/check_targets.tcl with TARGETS_DB (the database to judge),
 # TARGETS_SYNTH_DB (the synthesized netlist as a database, for the starting utilization) and TARGETS_PLATFORM (the
 # derived platform folder). Prints one PASS or FAIL line a target and exits 1 on any FAIL or error.
@@ -302,7 +303,7 @@ set flops {}
 set plain {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^SDFH} $master]} { dict set flops [$inst getName] $inst }
+    if {[regexp {^SDFH} $master] && ![string match spare_* [$inst getName]]} { dict set flops [$inst getName] $inst }
     if {[regexp {^DFF} $master] && ![regexp {^DFFASRHQN} $master] && ![regexp $first_stage [$inst getName]]} {
         lappend plain [$inst getName]
     }
@@ -346,6 +347,154 @@ for {set chain 0} {$chain < $core_chains + $noc_chains} {incr chain} {
 }
 set missing [expr {[dict size $flops] - [dict size $on_chain]}]
 verdict chains_cover [expr {$missing == 0}] "$missing scan flops on no chain"
+
+# SPARE CELLS
+# Every point of the standard-cell area (core less macros and halos, sampled every micron) must have a complete
+# group within the reach, measured to the group's farthest cell.
+set spare_reach 38.0
+set spare_sample 1.0
+set spare_kinds {
+    SDFHx1 2
+    NAND2x1 2 NAND2x2 1
+    NOR2x1 2 NOR2x2 1
+    AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 AO21x1 1
+    INVx1 1 INVx3 1
+    BUFx2 2 BUFx4 1
+    TIEHIx1 1 TIELOx1 1
+}
+
+proc is_tie {inst} { regexp {^TIE(HI|LO)x} [[$inst getMaster] getName] }
+
+set groups {}
+set odd {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    if {![regexp {^spare_(\d+)_} $name -> group]} { lappend odd $name; continue }
+    dict lappend groups $group $inst
+}
+
+set incomplete {}
+set not_lvt {}
+set touchable {}
+set untied {}
+set driven {}
+set tie_nets 0
+dict for {group members} $groups {
+    set counts {}
+    foreach inst $members {
+        set master [[$inst getMaster] getName]
+        regexp {^(.*)_ASAP7_75t_(\w+)$} $master -> kind flavour
+        dict incr counts $kind
+        if {$flavour ne "L"} { lappend not_lvt [$inst getName] }
+        set flop [string match SDFH* $kind]
+        if {$flop == [$inst isDoNotTouch]} { lappend touchable "[$inst getName] ([expr {$flop ? "flop set" : "not set"}])" }
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {[$mterm getIoType] eq "INPUT"} {
+                set tie ""
+                if {$net ne "NULL"} {
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal] && [is_tie [$other getInst]] && [string match spare_${group}_* [[$other getInst] getName]]} {
+                            set tie [$other getInst]
+                        }
+                    }
+                }
+                if {$tie eq "" || ![$net isDoNotTouch]} { lappend untied "[$inst getName]/[$mterm getName]" }
+            } elseif {$net ne "NULL"} {
+                if {[is_tie $inst]} {
+                    incr tie_nets
+                    foreach other [$net getITerms] {
+                        if {![string match spare_${group}_* [[$other getInst] getName]]} { lappend driven "[$inst getName] reaches [[$other getInst] getName]" }
+                    }
+                    if {[llength [$net getBTerms]]} { lappend driven "[$inst getName] reaches a port" }
+                } elseif {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+                    lappend driven "[$inst getName]/[$mterm getName]"
+                }
+            }
+        }
+    }
+    set missing {}
+    dict for {kind count} $spare_kinds {
+        set have [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+        if {$have != $count} { lappend missing "$kind $have of $count" }
+    }
+    dict for {kind count} $counts {
+        if {![dict exists $spare_kinds $kind]} { lappend missing "$kind $count of 0" }
+    }
+    if {[llength $missing]} { lappend incomplete "group $group: [join $missing {, }]" }
+}
+set per_group 0
+dict for {kind count} $spare_kinds { incr per_group $count }
+set spare_count 0
+dict for {group members} $groups { incr spare_count [llength $members] }
+
+verdict spare_groups [expr {[dict size $groups] > 0 && ![llength $incomplete] && ![llength $odd]}] \
+    "[dict size $groups] groups, $spare_count cells, $per_group a group planned[expr {[llength $incomplete] ? "; incomplete: [lrange $incomplete 0 4]" : ""}][expr {[llength $odd] ? "; unnamed: [lrange $odd 0 4]" : ""}]"
+verdict spare_lvt [expr {$spare_count > 0 && ![llength $not_lvt]}] \
+    "[llength $not_lvt] spares not LVT[expr {[llength $not_lvt] ? ": [lrange $not_lvt 0 4]" : ""}]"
+verdict spare_dont_touch [expr {$spare_count > 0 && ![llength $touchable]}] \
+    "[llength $touchable] spares off the rule (gates and ties dont_touch, flops not)[expr {[llength $touchable] ? ": [lrange $touchable 0 4]" : ""}]"
+verdict spare_inputs [expr {$spare_count > 0 && ![llength $untied]}] \
+    "[llength $untied] spare inputs not on a dont_touch net of their group's tie cells[expr {[llength $untied] ? ": [lrange $untied 0 4]" : ""}]"
+verdict spare_outputs [expr {$spare_count > 0 && ![llength $driven]}] \
+    "[llength $driven] spare outputs connected, $tie_nets tie nets within their groups[expr {[llength $driven] ? ": [lrange $driven 0 4]" : ""}]"
+
+# Corners of each complete group's reach: the farthest cell in Manhattan distance from a point is found from the
+# extremes of x + y and x - y over the cells' centres.
+set extremes {}
+dict for {group members} $groups {
+    if {[lsearch -glob $incomplete "group $group:*"] >= 0} continue
+    set sums {}
+    set differences {}
+    foreach inst $members {
+        set box [$inst getBBox]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        lappend sums [expr {$x + $y}]
+        lappend differences [expr {$x - $y}]
+    }
+    lappend extremes [list [tcl::mathfunc::min {*}$sums] [tcl::mathfunc::max {*}$sums] \
+        [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
+}
+set keepouts {}
+dict for {name macro} $macros {
+    lassign [box_um [$macro getBBox]] mx0 my0 mx1 my1
+    lappend keepouts [list [expr {$mx0 - $halo}] [expr {$my0 - $halo}] [expr {$mx1 + $halo}] [expr {$my1 + $halo}]]
+}
+set samples 0
+set bare 0
+set worst 0.0
+set worst_at ""
+for {set y [expr {$core_y0 + $spare_sample / 2}]} {$y < $core_y1} {set y [expr {$y + $spare_sample}]} {
+    for {set x [expr {$core_x0 + $spare_sample / 2}]} {$x < $core_x1} {set x [expr {$x + $spare_sample}]} {
+        set inside 0
+        foreach box $keepouts {
+            lassign $box kx0 ky0 kx1 ky1
+            if {$x > $kx0 && $x < $kx1 && $y > $ky0 && $y < $ky1} { set inside 1; break }
+        }
+        if {$inside} continue
+        incr samples
+        set nearest 1e9
+        set sum [expr {$x + $y}]
+        set difference [expr {$x - $y}]
+        foreach corners $extremes {
+            lassign $corners sum_min sum_max difference_min difference_max
+            set far [expr {max($sum - $sum_min, $sum_max - $sum, $difference - $difference_min, $difference_max - $difference)}]
+            if {$far < $nearest} { set nearest $far }
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_at [format "(%.1f, %.1f)" $x $y]
+        }
+        if {$nearest > $spare_reach} { incr bare }
+    }
+}
+verdict spare_reach [expr {$samples > 0 && [llength $extremes] > 0 && $bare == 0}] \
+    [format "%d of %d sample points beyond %.0f um of a complete group; farthest %.1f um at %s" \
+        $bare $samples $spare_reach $worst $worst_at]
 
 if {$failures} {
     puts "TARGETS FAIL: $failures failed"

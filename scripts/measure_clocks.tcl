@@ -60,7 +60,12 @@ proc ps {value} { expr {[sta::time_ui_sta $value] * 1e12} }
 
 # OpenSTA lists one clock pin for each macro, so every Liberty clock pin of a macro is added here.
 set sinks {}
-foreach pin [all_registers -clock_pins] { dict set sinks [get_full_name $pin] $pin }
+# Spare flops have their clock pins tied low and are no sinks.
+set spares 0
+foreach pin [all_registers -clock_pins] {
+    if {[string match spare_* [get_full_name $pin]]} { incr spares; continue }
+    dict set sinks [get_full_name $pin] $pin
+}
 set macro_masters {}
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
@@ -114,7 +119,7 @@ dict for {name pin} $sinks {
     }
     dict lappend arrivals [lindex $clocks 0] [list [ps $arrival] $name]
 }
-puts "sinks: [dict size $sinks] clock pins of registers and macros, $gates clock gates left out"
+puts "sinks: [dict size $sinks] clock pins of registers and macros, $gates clock gates and $spares spare flops left out"
 puts "arrivals: late, at the active edge of each sink, with the derates of the constraints"
 
 # DOMAINS

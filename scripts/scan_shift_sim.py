@@ -171,6 +171,11 @@ def is_scan_flop(master):
     return (base_of(master) or "").startswith("SDFH")
 
 
+# Spare flops are placed for later changes, with their clock tied low, and stay off the chains.
+def is_spare(name):
+    return name.startswith("spare_")
+
+
 def is_buffer(master):
     return re.match(r"^(BUFx|HB\dx)", base_of(master) or "") is not None
 
@@ -282,7 +287,8 @@ def trace_chains(netlist, outputs_of):
             chain["error"] = chain["error"] or "the chain mixes clk_core and clk_noc flops"
         chain["clock"] = clocks.pop() if len(clocks) == 1 else "?"
 
-    unchained = [name for name, master in netlist.cells.items() if is_scan_flop(master) and name not in on_chain]
+    unchained = [name for name, master in netlist.cells.items()
+                 if is_scan_flop(master) and name not in on_chain and not is_spare(name)]
     return chains, unchained
 
 
@@ -415,7 +421,8 @@ def main():
             raise CheckError(f"no model for {', '.join(missing[:5])}")
         chains, unchained = trace_chains(netlist, outputs_of)
         print(f"netlist: {arguments.netlist}, {len(netlist.cells)} cells, "
-              f"{sum(is_scan_flop(master) for master in netlist.cells.values())} scan flops, "
+              f"{sum(is_scan_flop(master) and not is_spare(name) for name, master in netlist.cells.items())} scan flops "
+              f"and {sum(is_scan_flop(master) and is_spare(name) for name, master in netlist.cells.items())} spare flops, "
               f"traced in {time.monotonic() - started:.1f} s")
 
         with open(os.path.join(arguments.work, "chains.txt"), "w") as handle:

@@ -142,9 +142,10 @@ foreach {clock count} $::env(SCAN_CHAINS) {
 }
 set stitched 0
 dict for {index members} $chains { incr stitched [llength $members] }
+# Spare flops stay off the chains
 set flops 0
 foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} { incr flops }
+    if {[is_scan_flop $inst] && ![string match spare_* [$inst getName]]} { incr flops }
 }
 if {$stitched != $flops} { error "restitch.tcl: the chains hold $stitched of $flops scan flops" }
 lassign [measure $chains] crossings_before length_before
