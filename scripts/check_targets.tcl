@@ -349,17 +349,17 @@ set missing [expr {[dict size $flops] - [dict size $on_chain]}]
 verdict chains_cover [expr {$missing == 0}] "$missing scan flops on no chain"
 
 # SPARE CELLS
-# Every point of the standard-cell area (core less macros and halos, sampled every micron) must have a complete
-# group within the reach, measured to the group's farthest cell.
+# Every point of the standard-cell area (the rows, sampled every micron) must have a complete group within the
+# reach, measured to the group's farthest cell.
 set spare_reach 38.0
 set spare_sample 1.0
 set spare_kinds {
-    SDFHx1 2
-    NAND2x1 2 NAND2x2 1
+    SDFHx1 3
+    NAND2x1 3 NAND2x2 1
     NOR2x1 2 NOR2x2 1
-    AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 AO21x1 1
-    INVx1 1 INVx3 1
-    BUFx2 2 BUFx4 1
+    AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 AO21x1 2
+    INVx1 2 INVx3 1
+    BUFx2 4 BUFx4 1
     TIEHIx1 1 TIELOx1 1
 }
 
@@ -459,10 +459,11 @@ dict for {group members} $groups {
     lappend extremes [list [tcl::mathfunc::min {*}$sums] [tcl::mathfunc::max {*}$sums] \
         [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
 }
-set keepouts {}
-dict for {name macro} $macros {
-    lassign [box_um [$macro getBBox]] mx0 my0 mx1 my1
-    lappend keepouts [list [expr {$mx0 - $halo}] [expr {$my0 - $halo}] [expr {$mx1 + $halo}] [expr {$my1 + $halo}]]
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set row_spans {}
+foreach row [$block getRows] {
+    lassign [box_um [$row getBBox]] rx0 ry0 rx1 ry1
+    dict lappend row_spans [expr {round(($ry0 - $core_y0) / $row_height)}] [list $rx0 $rx1]
 }
 set samples 0
 set bare 0
@@ -470,12 +471,13 @@ set worst 0.0
 set worst_at ""
 for {set y [expr {$core_y0 + $spare_sample / 2}]} {$y < $core_y1} {set y [expr {$y + $spare_sample}]} {
     for {set x [expr {$core_x0 + $spare_sample / 2}]} {$x < $core_x1} {set x [expr {$x + $spare_sample}]} {
+        set index [expr {int(floor(($y - $core_y0) / $row_height))}]
+        if {![dict exists $row_spans $index]} continue
         set inside 0
-        foreach box $keepouts {
-            lassign $box kx0 ky0 kx1 ky1
-            if {$x > $kx0 && $x < $kx1 && $y > $ky0 && $y < $ky1} { set inside 1; break }
+        foreach span [dict get $row_spans $index] {
+            if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} { set inside 1; break }
         }
-        if {$inside} continue
+        if {!$inside} continue
         incr samples
         set nearest 1e9
         set sum [expr {$x + $y}]

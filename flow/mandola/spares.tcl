@@ -8,40 +8,47 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # A group must lie within 38 um of every point of the area. The pattern keeps its points within 32 um, which leaves
-# 6 um for the group's own extent and for legalization. A group point keeps 2 um from the edges of the rows, so that
-# a group fits the 5 um of rows in a 15 um crossbar channel.
+# 6 um for the group's own extent and for legalization.
 set spare_reach [expr {32.0 * $dbu}]
-set spare_edge [expr {2.0 * $dbu}]
-set spare_halo [expr {$::env(MACRO_HALO) * $dbu}]
+set spare_edge [expr {2.0 * $dbu}]                  ;# group point inside the edges of the rows
 set spare_sample [expr {1.0 * $dbu}]
 
 # Kinds and count per group. The flops are the flow's scan flop, so that a used one joins a chain by wiring alone.
 set spare_kinds {
-    SDFHx1 2
-    NAND2x1 2 NAND2x2 1
+    SDFHx1 3
+    NAND2x1 3 NAND2x2 1
     NOR2x1 2 NOR2x2 1
-    AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 AO21x1 1
-    INVx1 1 INVx3 1
-    BUFx2 2 BUFx4 1
+    AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 AO21x1 2
+    INVx1 2 INVx3 1
+    BUFx2 4 BUFx4 1
 }
 
 # STANDARD-CELL AREA
+# The area is that of the rows, which stop at every macro's halo. The crossbar channels between the banks have none.
 set core [$block getCoreArea]
-set ::mandola_spare_keepouts {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend ::mandola_spare_keepouts [list [expr {[$box xMin] - $spare_halo}] [expr {[$box yMin] - $spare_halo}] \
-        [expr {[$box xMax] + $spare_halo}] [expr {[$box yMax] + $spare_halo}]]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set ::mandola_spare_rows [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend ::mandola_spare_rows [expr {([$box yMin] - [$core yMin]) / $row_height}] [list [$box xMin] [$box xMax]]
 }
 
-proc mandola_spare_free {x y margin} {
+proc mandola_spare_in_rows {x y} {
     set core [[ord::get_db_block] getCoreArea]
-    if {$x < [$core xMin] + $margin || $x > [$core xMax] - $margin} { return 0 }
-    if {$y < [$core yMin] + $margin || $y > [$core yMax] - $margin} { return 0 }
-    foreach box $::mandola_spare_keepouts {
-        lassign $box x0 y0 x1 y1
-        if {$x > $x0 - $margin && $x < $x1 + $margin && $y > $y0 - $margin && $y < $y1 + $margin} { return 0 }
+    set index [expr {int(floor(($y - [$core yMin]) / $::mandola_spare_row_height))}]
+    if {![dict exists $::mandola_spare_rows $index]} { return 0 }
+    foreach span [dict get $::mandola_spare_rows $index] {
+        if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} { return 1 }
+    }
+    return 0
+}
+set ::mandola_spare_row_height $row_height
+
+proc mandola_spare_free {x y margin} {
+    foreach dx [list -$margin 0 $margin] {
+        foreach dy [list -$margin 0 $margin] {
+            if {![mandola_spare_in_rows [expr {$x + $dx}] [expr {$y + $dy}]]} { return 0 }
+        }
     }
     return 1
 }
@@ -50,7 +57,8 @@ set samples {}
 set places {}
 for {set y [expr {[$core yMin] + $spare_sample / 2}]} {$y < [$core yMax]} {set y [expr {$y + $spare_sample}]} {
     for {set x [expr {[$core xMin] + $spare_sample / 2}]} {$x < [$core xMax]} {set x [expr {$x + $spare_sample}]} {
-        if {[mandola_spare_free $x $y 0]} { lappend samples [list $x $y] }
+        if {![mandola_spare_in_rows $x $y]} continue
+        lappend samples [list $x $y]
         if {[mandola_spare_free $x $y $spare_edge]} { lappend places [list $x $y] }
     }
 }
@@ -71,8 +79,8 @@ proc mandola_spare_uncovered {samples points reach} {
 # GRID POINTS
 # Rows of points, every other row offset by half the column step, so that the Manhattan diamonds of the points tile
 # the area. Such a grid reaches (column step + row step) / 2, and the edge margin more at the edges. The steps are
-# the fewest that divide the area between the edge margins evenly within the reach. Points on a macro or its halo move to the nearest free place,
-# or are dropped within half a reach of another point.
+# the fewest that divide the core evenly within the reach. Points off the rows move to the nearest free place, or
+# are dropped within half a reach of another point.
 proc mandola_spare_nearest {x y places} {
     set best [list $x $y]
     set best_distance -1
@@ -131,8 +139,7 @@ for {set row 0} {$row <= $rows} {incr row} {
     }
 }
 
-# A part of the area that the grid leaves bare, such as the top of a crossbar channel, gets a point of its own
-# where it covers most of what is bare.
+# A part of the area that the grid leaves bare gets a point of its own where it covers most of what is bare.
 set added 0
 while {[llength [set uncovered [mandola_spare_uncovered $samples $points $spare_reach]]]} {
     lassign [lindex $uncovered 0] ux uy
@@ -167,8 +174,6 @@ foreach place $moved {
 # Each group is laid out in rows around its point, flops first, and the legalizer then moves it onto free sites.
 set tie_high [$db findMaster TIEHIx1_ASAP7_75t_L]
 set tie_low [$db findMaster TIELOx1_ASAP7_75t_L]
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
 set group_rows 4                                    ;# about 3 um wide
 
 set group 0
@@ -220,7 +225,7 @@ foreach place [lsort -real -index 1 [lsort -real -index 0 $points]] {
     lappend untouchable $high $low
     incr group
 }
-utl::info FLW 952 [format "Spare cells: %d cells in %d groups. Grid of %.1f um columns and %.1f um rows, %d points moved off macros, %d of them dropped, %d added." \
+utl::info FLW 952 [format "Spare cells: %d cells in %d groups. Grid of %.1f um columns and %.1f um rows, %d points moved onto the rows, %d of them dropped, %d added." \
     $created $group [expr {$column_step / $dbu}] [expr {$row_step / $dbu}] [llength $moved] $dropped $added]
 
 # SUPPLY AND DONT_TOUCH
