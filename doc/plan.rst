@@ -510,6 +510,114 @@ registers would fall under the crossing bound. The flow times it the same
 way. The flow overrides the platform's don't-use list, which holds the scan
 flops and clock gates.
 
+Spare cells
+-----------
+
+The base layout carries groups of spare cells, so that a later functional
+change can be made in metal alone. The flow places them at global placement,
+after the scan stitch, on a regular grid over the standard-cell area. That
+area is the rows, which stop at every macro's 5 um halo. The crossbar
+channels between the banks have no rows and get no spares. Every spare input
+is tied to a tie cell of its group and every output is left open.
+
+Each group holds the kinds below, all LVT and all cells that the flow may use.
+The flops are the flow's scan flop, so that a flop taken into use joins a
+chain by wiring alone. ``BUFx2`` is the cell that the flow's hold repair uses
+(1,809 hold buffers in release 1.3). Inverters, buffers, ``NAND2`` and
+``NOR2`` come in two strengths, since a change may have to drive far: ECO 1
+needed an ``INVx3`` for its 140 um mode net.
+
+================================================================  =========  =======================
+Kind                                                              Per group  Use
+================================================================  =========  =======================
+``SDFHx1``                                                        3          registers
+``NAND2x1``                                                       3          logic
+``NOR2x1``, ``AO21x1``                                            2 each     logic
+``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``                1 each     logic
+``NAND2x2``, ``NOR2x2``                                           1 each     logic driving far
+``INVx1``                                                         2          inversion
+``INVx3``                                                         1          inversion driving far
+``BUFx2``                                                         4          hold repair, short nets
+``BUFx4``                                                         1          long nets
+``TIEHIx1``, ``TIELOx1``                                          1 each     the group's ties
+================================================================  =========  =======================
+
+A group is sized to hold a change of ECO 1's size on its own. ECO 1 added 3
+registers, 14 gates and 6 buffers in one region, and a group has 3 flops, 16
+gates and 5 buffers. With 19 groups there are 494 spare cells of 60.1 um2.
+Release 1.2 has 48,699 cells in 6,866 um2, so the spares are 1.0% of the cells
+and 0.9% of the cell area. We keep to about 1%, since every spare takes sites
+and leakage for a change that may not come, and one group already holds a
+change of ECO 1's size.
+
+Reach
+~~~~~
+
+A spare must drive its new net inside the slew limit at SS. Sign-off holds
+slews to Liberty's ``max_transition`` of 320 ps (the constraints set no lower
+limit), and the flow repairs to a 10% margin, 288 ps. We modelled each spare
+kind at SS with OpenSTA (``make spare-reach``): the cell drives a straight
+wire with four ``NAND2x1`` inputs at its far end, with its own input at
+288 ps. The wire takes the mean of the flow's M3 and M4 RC, 28.3 ohm/um and
+0.172 fF/um, since a route runs on both. The length L at which the far pins
+reach 288 ps:
+
+======================================  =========
+Spare                                   L (um)
+======================================  =========
+``NAND2x1``, ``INVx1``                  78
+``OAI22x1``, ``NOR2x1``                 79 to 80
+``AOI21x1``, ``AOI22x1``, ``OAI21x1``   81
+``AO21x1``, ``SDFHx1``                  99
+``NAND2x2``, ``NOR2x2``                 131 to 132
+``INVx3``, ``BUFx2``                    150 to 155
+``BUFx4``                               181
+======================================  =========
+
+The model errs on the safe side: it gives an ``INVx1`` on 140 um 400 ps,
+where ECO 1's extracted mode net read 350 ps.
+
+A change near a point takes its spare from a group at distance d. The new
+net from the spare runs back to the loads about the point, and the net from
+the source runs out to the spare, so each carries d and the spread of its
+pins. We give d half of the smallest spare's reach: D = L / 2 = 39 um, taken
+as 38 um in Manhattan distance, measured to the farthest cell of the group.
+Every point of the standard-cell area must have a complete group within D.
+
+Pattern
+~~~~~~~
+
+The grid points stand in rows, with every other row offset by half the
+column step, so that the Manhattan diamonds of the points tile the area. Such
+a grid reaches (column step + row step) / 2. The flow keeps every point of
+the rows within 32 um of a grid point, which leaves 6 um of D for the group's
+own extent (four rows about 3 um wide) and for legalization, and keeps the
+points 2 um inside the rows' edges. The fewest steps that divide the core
+evenly are 24.6 um columns and 34.6 um rows, 20 points. A point that falls
+off the rows moves to the nearest free place on them, and is dropped where
+the other points still cover the area. A spot that the grid leaves bare gets
+a point of its own. On this floorplan that gives 19 groups.
+
+Protection
+~~~~~~~~~~
+
+The gates, the tie cells and the tie nets are ``dont_touch``, so no repair
+resizes, buffers or removes them. The flops are not, since a ``dont_touch``
+flop stops the tree builder. Their clock pins, scan enables and data inputs
+are tied low, so no clock reaches them and no timing path passes through
+them. They stay off the scan chains and out of the clock figures: the stitch
+after the tree, the target check, the scan shift simulation and the clock
+measurement leave every ``spare_*`` cell out. Cells are named
+``spare_<group>_<kind>_<index>``, with ``spare_<group>_TIEHI`` and
+``spare_<group>_TIELO``.
+
+The target check holds the pattern on the placed and the final database:
+every group complete, every spare LVT, ``dont_touch`` on the gates and ties and
+not on the flops, every input on a tie net of its group, every output open,
+and every point of the rows, sampled every micron, within D of a complete
+group. Its planted faults include a copy with the group at the south-west
+corner removed, which the check must fail.
+
 Context count
 -------------
 
