@@ -547,8 +547,7 @@ registers, 14 gates and 6 buffers in one region, and a group has 3 flops, 16
 gates and 5 buffers. With 19 groups there are 494 spare cells of 60.1 um2.
 Release 1.2 has 48,699 cells in 6,866 um2, so the spares are 1.0% of the cells
 and 0.9% of the cell area. We keep to about 1%, since every spare takes sites
-and leakage for a change that may not come, and one group already holds a
-change of ECO 1's size.
+and leakage for a change that may not come.
 
 Reach
 ~~~~~
