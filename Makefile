@@ -80,6 +80,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha $(STAMPS)/synth.done
 # PLACEMENT
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
 	@flow/stamp.sh $@ flow/mandola/global_place.tcl flow/mandola/clock_gates.tcl flow/scan/stitch.tcl flow/scan/enable_tree.tcl \
+	  flow/mandola/spares.tcl \
 	  flow/mandola/place_repair.tcl $(STAMPS)/floorplan.sha
 
 $(STAMPS)/place.done: $(STAMPS)/place.sha $(STAMPS)/floorplan.done
@@ -203,7 +204,7 @@ check-targets-fault: $(TARGETS_INPUT)
 	FAULT_DB_IN=$(TARGETS_INPUT) FAULT_DB_OUT=$(WORK)/faulty.odb $(OPENROAD) scripts/plant_floorplan_faults.tcl
 	if $(TARGETS_ENV) TARGETS_DB=$(WORK)/faulty.odb $(OPENROAD) scripts/check_targets.tcl > $(WORK)/faulty.log 2>&1; then \
 	  echo "check_targets passed a database with planted faults"; exit 1; fi
-	for target in orientation/bank_1 pin_sides chains_cover keepout_rows; do \
+	for target in orientation/bank_1 pin_sides chains_cover keepout_rows spare_reach; do \
 	  grep -q "^FAIL  $$target" $(WORK)/faulty.log || { echo "check_targets missed the planted fault in $$target"; exit 1; }; done
 	echo "check_targets failed on the planted faults as it must"
 
