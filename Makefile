@@ -79,7 +79,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha $(STAMPS)/synth.done
 
 # PLACEMENT
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
-	@flow/stamp.sh $@ flow/mandola/global_place.tcl flow/mandola/clock_gates.tcl flow/scan/stitch.tcl flow/scan/enable_tree.tcl \
+	@flow/stamp.sh $@ flow/mandola/global_place.tcl flow/mandola/reset_place.tcl flow/mandola/clock_gates.tcl flow/scan/stitch.tcl flow/scan/enable_tree.tcl \
 	  flow/mandola/place_repair.tcl $(STAMPS)/floorplan.sha
 
 $(STAMPS)/place.done: $(STAMPS)/place.sha $(STAMPS)/floorplan.done
