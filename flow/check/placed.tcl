@@ -19,7 +19,21 @@ puts "CHECK-SDC-END"
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-report unconstrained [check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops] $check_mode
+report unconstrained [check_setup -verbose -unconstrained_endpoints -multiple_clock -loops] $check_mode
+
+# Spare flops have their clock pins tied low, so they are the only registers that may have no clock.
+set unclocked {}
+set spare_flops 0
+foreach pin [all_registers -clock_pins] {
+    if {[llength [get_property $pin clocks]]} continue
+    if {[string match spare_* [get_full_name $pin]]} {
+        incr spare_flops
+        continue
+    }
+    lappend unclocked [get_full_name $pin]
+}
+report unclocked [expr {![llength $unclocked]}] \
+    "[llength $unclocked] register clock pins without a clock[expr {[llength $unclocked] ? " ([lrange $unclocked 0 4])" : ""}], $spare_flops spare flops tied off"
 
 # MACROS
 set core [$block getCoreArea]

@@ -1,6 +1,6 @@
 # Judges the logs of flow/check/placed.tcl: every expected item passed, nothing was said while the SDC was read,
 # and each run got to its end.
-set expected {macro_count macro_inside macro_fixed macro_grid macro_overlap placement placed supply_pins grid_VDD grid_VSS}
+set expected {unclocked macro_count macro_inside macro_fixed macro_grid macro_overlap placement placed supply_pins grid_VDD grid_VSS}
 set failures 0
 
 proc fail {message} {
