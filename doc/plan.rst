@@ -603,12 +603,12 @@ Protection
 The gates, the tie cells and the tie nets are ``dont_touch``, so no repair
 resizes, buffers or removes them. The flops are not, since a ``dont_touch``
 flop stops the tree builder. Their clock pins, scan enables and data inputs
-are tied low, so no clock reaches them and no timing path passes through
-them. They stay off the scan chains and out of the clock figures: the stitch
-after the tree, the target check, the scan shift simulation and the clock
-measurement leave every ``spare_*`` cell out. Cells are named
-``spare_<group>_<kind>_<index>``, with ``spare_<group>_TIEHI`` and
-``spare_<group>_TIELO``.
+are tied low, so no clock reaches them and no timing path passes through them.
+They stay off the scan chains and out of the clock figures: the stitch after
+the tree, the target check, the scan shift simulation, the clock measurement
+and the CI's check for unclocked registers leave every ``spare_*`` flop out.
+Cells are named ``spare_<group>_<kind>_<index>``, with ``spare_<group>_TIEHI``
+and ``spare_<group>_TIELO``.
 
 The target check holds the pattern on the placed and the final database:
 every group complete, every spare LVT, ``dont_touch`` on the gates and ties and
