@@ -351,7 +351,7 @@ verdict chains_cover [expr {$missing == 0}] "$missing scan flops on no chain"
 # SPARE CELLS
 # Every point of the standard-cell area (the rows, sampled every micron) must have a complete group within the
 # reach, measured to the group's farthest cell.
-set spare_reach 38.0
+set spare_reach 36.0
 set spare_sample 1.0
 set spare_kinds {
     SDFHx1 3

@@ -7,9 +7,9 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# A group must lie within 38 um of every point of the area. The pattern keeps its points within 32 um, which leaves
+# A group must lie within 36 um of every point of the area. The pattern keeps its points within 30 um, which leaves
 # 6 um for the group's own extent and for legalization.
-set spare_reach [expr {32.0 * $dbu}]
+set spare_reach [expr {30.0 * $dbu}]
 set spare_edge [expr {2.0 * $dbu}]                  ;# group point inside the edges of the rows
 set spare_sample [expr {1.0 * $dbu}]
 
