@@ -352,3 +352,85 @@ The reviewer could not confirm from the patch alone that a NOT EXISTS probe
 that matches at the second or a later entry of its chain is suppressed.
 ``test=workload`` on the ECO 1 copy covers it: a fifth of its probes ask for
 the oldest entry of two-entry chains.
+
+Review of release 1.4
+---------------------
+
+The base-layer revision was given, with the requirements, the interface
+specification, the plan and the revision's changes alone, to a reviewer who
+had no part in it. The reviewer worked two questions through it.
+
+- A change of two registers and ten gates anywhere on the die can be made
+  from the spares where the change fits one group's kinds, its paths have
+  about 90 ps of slack to spare and it ends on the rows. Rows B2 to B4 give
+  the limits, which the plan's section Spare cells now states.
+- The folded RTL matches release 1.3 at every functional port in every mode.
+  Of the 22 RTL files, 21 are byte for byte those of release 1.3's patched
+  copy, and a Yosys proof shows the new ``mandola_flags`` equal to release
+  1.3's at all 76 points. Only the scan chain lengths differ (row B5).
+
+The completion unit's split multiplexer (plan, section RTL freeze) came after
+this review and was not given to the reviewer. ``make completion-equiv``
+proves its ports equal to those of the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Every spare flop's clock pin is tied low, so the placed check in CI
+       (``check_setup -unconstrained_endpoints -no_clock``) reports 57
+       unclocked register pins and fails in all three modes.
+     - high
+     - The placed check judges unclocked register pins itself, leaves the
+       ``spare_*`` flops out and fails on any other flop.
+     - ``make ci-flow`` on a placement with spares; the same check failed on
+       a copy with one ordinary flop's clock pin cut
+   * - B2
+     - The spare reach was modelled with the stock wire RC, which this
+       revision replaces. With the fitted RC the smallest reach is 72.3 um
+       (``NAND2x1``), so D = L / 2 is 36 um, not 38, and a ``NAND2x1`` at
+       76 um reads 298 ps against the 288 ps repair target.
+     - medium
+     - The reach is taken on the derived platform's fitted RC. D is 36 um,
+       the grid reaches 30 um, and the target check holds 36 um.
+     - ``make spare-reach``; ``spare_reach`` of ``make check-targets`` and
+       of ``check-targets-fault`` (a group removed)
+   * - B3
+     - A bank's address, enable and clock pins stand 83 to 89 um above the
+       nearest row, up the crossbar channels, which have no rows. No x1
+       spare reaches them inside the slew limit.
+     - low
+     - The plan's rules of use say that such a change keeps the existing
+       driver or ends on an x2 or stronger spare.
+     - none (document); ``make spare-reach`` gives each kind's reach
+   * - B4
+     - A ``NAND2x1`` spare fed from and driving pins 38 um away adds about
+       90 ps at SS against one 2 um away. A change on any of the limiting
+       paths, all under 70 ps of slack, cannot take its spare at D.
+     - low
+     - The plan's rules of use: a path under 100 ps of slack takes its spare
+       within about 15 um, or is not changed in metal alone.
+     - none (document)
+   * - B5
+     - The specification put every flop but the synchronizers on a chain, and
+       said that release 1.4 behaves as release 1.3 at the ports. The spare
+       flops are on no chain, and the kept flag copies make the chains
+       longer than release 1.3's.
+     - low
+     - The specification names the spare flops as off the chains and says
+       that chain lengths differ between releases.
+     - ``make scan-sim`` on the release 1.4 layout (its chain lengths in the
+       README); ``chains_cover`` of ``make check-targets``
+   * - B6
+     - The plan's grid of 24.6 um columns and 34.6 um rows gives 23 points,
+       not the 20 it stated.
+     - low
+     - The plan gives the rule and takes the count from the release layout
+       (As built).
+     - ``spare_groups`` of ``make check-targets-final``

@@ -12,8 +12,9 @@ Floorplan) gives how it is built.
 This specification covers two revisions of the ports. Release 1.2 is the
 design as first frozen at RTL freeze. Release 1.3 is release 1.2 with its
 first functional ECO, which adds the NOT EXISTS anti-join. Release 1.4 carries
-that change in its RTL and behaves at the ports exactly as release 1.3, so
-"release 1.3" below stands for both. Where release 1.2 and 1.3 differ, the
+that change in its RTL and behaves at the functional ports as release 1.3
+does, so "release 1.3" below stands for both. Only its scan chain lengths
+differ. Where release 1.2 and 1.3 differ, the
 text says so, and the section Revisions lists every difference.
 
 Ports
@@ -595,8 +596,10 @@ Scan and test
 
 In functional operation ``scan_en`` and ``test_mode`` are low. In scan shift
 both clocks run at 100 MHz with ``scan_en`` high and ``test_mode`` high.
-Every flop except the reset synchronizers and the first stages of the clock
-domain synchronizers is on a chain. A chain holds flops of one clock domain
+Every flop except the reset synchronizers, the first stages of the clock
+domain synchronizers and, from release 1.4, the unused spare flops of the
+layout is on a chain. Chain lengths differ between releases (section
+Revisions). A chain holds flops of one clock domain
 only, and scan data enters on ``scan_in`` and leaves on ``scan_out`` at the
 same index. Clock gates pass the clock while ``scan_en`` is high.
 

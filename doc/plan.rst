@@ -545,10 +545,10 @@ Kind                                                              Per group  Use
 
 A group is sized to hold a change of ECO 1's size on its own. ECO 1 added 3
 registers, 14 gates and 6 buffers in one region, and a group has 3 flops, 16
-gates and 5 buffers. With 19 groups there are 494 spare cells of 60.1 um2.
-Release 1.2 has 48,699 cells in 6,866 um2, so the spares are 1.0% of the cells
-and 0.9% of the cell area. We keep to about 1%, since every spare takes sites
-and leakage for a change that may not come.
+gates and 5 buffers, 26 cells of 3.16 um2 with its tie pair. The pattern
+below sets the number of groups, about 1% of the design's cells. We keep to
+about 1%, since every spare takes sites and leakage for a change that may not
+come.
 
 Reach
 ~~~~~
@@ -558,31 +558,28 @@ slews to Liberty's ``max_transition`` of 320 ps (the constraints set no lower
 limit), and the flow repairs to a 10% margin, 288 ps. We modelled each spare
 kind at SS with OpenSTA (``make spare-reach``): the cell drives a straight
 wire with four ``NAND2x1`` inputs at its far end, with its own input at
-288 ps. The wire takes the mean of the flow's M3 and M4 RC, 28.3 ohm/um and
-0.172 fF/um, since a route runs on both. The length L at which the far pins
-reach 288 ps:
+288 ps. The wire takes the mean of the flow's fitted M3 and M4 RC (runs
+record, Wire parasitics), 31.4 ohm/um and 0.184 fF/um, since a route runs on
+both. The length L at which the far pins reach 288 ps:
 
 ======================================  =========
 Spare                                   L (um)
 ======================================  =========
-``NAND2x1``, ``INVx1``                  78
-``OAI22x1``, ``NOR2x1``                 79 to 80
-``AOI21x1``, ``AOI22x1``, ``OAI21x1``   81
-``AO21x1``, ``SDFHx1``                  99
-``NAND2x2``, ``NOR2x2``                 131 to 132
-``INVx3``, ``BUFx2``                    150 to 155
-``BUFx4``                               181
+``NAND2x1``, ``INVx1``                  72
+``OAI22x1``, ``NOR2x1``                 74 to 75
+``AOI21x1``, ``AOI22x1``, ``OAI21x1``   75
+``AO21x1``, ``SDFHx1``                  91 to 92
+``NAND2x2``, ``NOR2x2``                 121 to 122
+``INVx3``, ``BUFx2``                    138 to 142
+``BUFx4``                               166
 ======================================  =========
-
-The model errs on the safe side: it gives an ``INVx1`` on 140 um 400 ps,
-where ECO 1's extracted mode net read 350 ps.
 
 A change near a point takes its spare from a group at distance d. The new
 net from the spare runs back to the loads about the point, and the net from
 the source runs out to the spare, so each carries d and the spread of its
-pins. We give d half of the smallest spare's reach: D = L / 2 = 39 um, taken
-as 38 um in Manhattan distance, measured to the farthest cell of the group.
-Every point of the standard-cell area must have a complete group within D.
+pins. We give d half of the smallest spare's reach: D = L / 2 = 36 um in
+Manhattan distance, measured to the farthest cell of the group. Every point
+of the standard-cell area must have a complete group within D.
 
 Pattern
 ~~~~~~~
@@ -590,13 +587,37 @@ Pattern
 The grid points stand in rows, with every other row offset by half the
 column step, so that the Manhattan diamonds of the points tile the area. Such
 a grid reaches (column step + row step) / 2. The flow keeps every point of
-the rows within 32 um of a grid point, which leaves 6 um of D for the group's
+the rows within 30 um of a grid point, which leaves 6 um of D for the group's
 own extent (four rows about 3 um wide) and for legalization, and keeps the
-points 2 um inside the rows' edges. The fewest steps that divide the core
-evenly are 24.6 um columns and 34.6 um rows, 20 points. A point that falls
-off the rows moves to the nearest free place on them, and is dropped where
-the other points still cover the area. A spot that the grid leaves bare gets
-a point of its own. On this floorplan that gives 19 groups.
+points 2 um inside the rows' edges. The flow takes the fewest steps that
+divide the core evenly within that reach. A point that falls off the rows
+moves to the nearest free place on them, and is dropped where the other
+points still cover the area. A spot that the grid leaves bare gets a point of
+its own. The section As built gives the count on the release layout.
+
+Use
+~~~
+
+A change takes its cells from the nearest group, and from the next one when
+a kind runs out. The next group in a row stands about two grid steps away,
+beyond D, so such a cell gets the drive of an x2 or stronger kind.
+
+- Bank address, enable and clock pins lie 78 to 89 um from the nearest row,
+  up the crossbar channels, beyond every x1 spare's reach. A change that
+  ends on such a pin keeps the existing driver or ends on ``NAND2x2``,
+  ``NOR2x2``, ``INVx3``, ``BUFx2`` or ``BUFx4``.
+- A spare at distance D costs about 90 ps at SS on the path through it
+  (a ``NAND2x1`` fed from and driving pins 38 um away, against 2 um). A path
+  with less than 100 ps of slack takes its spare within about 15 um, or is
+  not changed in metal alone.
+- A spare flop takes its clock from the driver end of the nearest leaf net
+  of its clock (a clock gate copy's output). In a model at TT a 38 um branch
+  there added about 10 ps to the clock-pin slew of the leaf's farthest
+  register, which keeps release 1.3's 47.0 ps under sign-off's 60 ps. The
+  same branch from the far end of the cluster read 93 ps. The flop joins a
+  chain through its ``SI``, ``SE`` and ``QN`` pins, with ``SE`` from the
+  nearest leaf of the scan enable tree.
+- Hold repair uses the group's ``BUFx2`` cells, four a group.
 
 Protection
 ~~~~~~~~~~
