@@ -1499,6 +1499,8 @@ module mandola_tb;
 
   task automatic test_occupancy();
     play_file("occupancy");
+    start_not_exists();
+    play_file("null_contexts");
   endtask
 
   task automatic test_random();

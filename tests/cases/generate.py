@@ -705,6 +705,29 @@ def not_exists_latency():
     case.write()
 
 
+# NULL PROBES ON EVERY CONTEXT
+def null_contexts():
+    case = Case("null_contexts", 22)
+    keys = case.keys
+    slot = case.rng.randrange(model.BUCKETS)
+    chain = [keys.in_bucket(slot) for _ in range(24)]
+
+    case.build_start(model.NOT_EXISTS, marker=DRAIN)
+    for key in chain:
+        case.build(key)
+
+    # Each walker misses a chain of 24 entries, so the walkers of group n
+    # still hold contexts 0 to n-1 when its null probe arrives. The engine
+    # gives a probe its lowest idle context, so that probe lands on context
+    # n. Its key bits are those of a built row, which a null key must not match.
+    for busy in range(24):
+        for index in range(busy):
+            case.probe(keys.in_bucket(slot), marker=DRAIN if index == 0 else 0)
+        case.probe(chain[busy], null=1, marker=0 if busy else DRAIN)
+    case.probe_end()
+    case.write()
+
+
 def main():
     workload()
     latency()
@@ -717,6 +740,7 @@ def main():
     not_exists()
     not_exists_workload()
     not_exists_latency()
+    null_contexts()
 
 
 if __name__ == "__main__":
