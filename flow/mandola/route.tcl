@@ -10,3 +10,10 @@ rename ::detailed_placement ::detailed_placement_within_default
 proc ::detailed_placement {args} {
     ::detailed_placement_within_default -max_displacement {1500 300} {*}$args
 }
+
+# LAYER ADJUSTMENT
+# At the platform's 0.25 on every layer, the incremental route after repair left one track of overflow in a few
+# gcells at the mouth of the channel between banks 0 and 1, where crossbar wires, the scan enable trunk and repair
+# buffers meet. M2 to M4 get 0.20, so the router has room there. A full route of that repaired placement had no
+# overflow either way, after 10 extra iterations at 0.25 and 5 at 0.20.
+set_global_routing_layer_adjustment M2-M4 0.20
