@@ -3,8 +3,8 @@
 Mandola-HJP is the null-aware hash-join probe engine of an analytics
 accelerator. It takes probe rows, build rows and commands on a 128-bit
 AXI4-Stream at 800 MHz, walks hash chains held in four SRAM entry banks
-with 24 chain-walk contexts, applies SQL three-valued logic for NOT IN
-anti-joins and left outer joins, and returns the result rows in probe order
+with 24 chain-walk contexts, applies SQL three-valued logic for NOT IN and
+NOT EXISTS anti-joins and left outer joins, and returns the result rows in probe order
 on a 128-bit AXI4-Stream in the 1.0 GHz NoC clock domain. It is one flat
 block, `mandola`, on ASAP7 with the metal stack cut to M1 through M7, with
 seven SRAM macros.
@@ -15,6 +15,18 @@ The picture is the final layout of release 1.2: the seven macros outlined and
 named, the standard cells coloured by unit, the grid and routing hidden
 (`make runs/layout.png`, which also writes the pin-density picture
 `runs/congestion.png`).
+
+**Release 1.4 (base-layer revision), in progress.** ECO 1 (NOT EXISTS) is
+part of the RTL, bench, model and cases, the flags' group copies are kept
+by synthesis, and the RTL is frozen again at commit 677f91d, where sign-off's
+lock, design, bench, coverage and mutant checks pass (plan, section RTL
+freeze). One RTL change followed with its reason: the completion unit's row
+and continuation ports each got a result multiplexer (commit 408d6f9), proved
+port-equal to the freeze by `make completion-equiv`. The flow places spare
+cells, moves the NoC reset synchronizer and its test bypass beside the NoC
+logic, and estimates wire parasitics from a fit to release 1.3's extraction.
+No release run of release 1.4 has been made yet, so it is not signed off;
+its figures below come from the runs named with them.
 
 **Release 1.2, commit c132744.** The release run is one `make signoff
 SIGNOFF_ARGS=--record` of commit c132744 from a clean checkout in an empty
@@ -36,7 +48,8 @@ frozen at commit 4b5c1fd and the outline with it.
 **Release 1.3 (release 1.2 with ECO 1, NOT EXISTS), commit 8ec0e8a, ECO
 layout built at ccae823.** The ECO run is `make eco1 NUM_CORES=12
 SIGNOFF_ARGS=--record` of commit ccae823 on a copy of the release 1.2 run's
-build folder (every release stamp matched). Its sign-off failed only on the
+build folder (every release stamp matched); section Earlier releases says how
+to build it again. Its sign-off failed only on the
 pending list's two ECO rows, which no longer had a miss under them; commit
 8ec0e8a removes them and changes nothing else, and the same command at that
 commit found every ECO stage current and ran sign-off, the project's checks
@@ -182,7 +195,6 @@ Open:
 | `scripts/` | The project's own measurements, target checks, pin table and pictures |
 | `signoff/` | Sign-off configuration, the specification's limits and the pending list |
 | `doc/` | Plan, interface specification, design review, integration notes, pin order |
-| `eco/` | Patches of ECO 1 (NOT EXISTS) to the frozen RTL and to the bench, model and cases |
 | `runs/` | Run table, run records, layout and pin-density pictures |
 
 ## Tools
@@ -199,15 +211,25 @@ command (version 1.6d), which the project needs and does not include. Only
 | Command | What it does |
 |---|---|
 | `.ci/run` | The test command: installs what it needs and runs `make ci` |
-| `make ci` | Sign-off's lock, design, bench, coverage and mutant checks, then its design, bench, coverage and mutant checks of the ECO 1 copy (`make eco1-sources`) and the ECO's context proof (`make eco1-context-equiv`), beside the flow through global placement; that database's constraint, macro and supply checks; `signoff run --early` on it; the floorplan and scan target check and the four-state reset simulation, each with its planted-fault test. The parts after placement run side by side, each into `build/ci/PART.log`, and every log is printed at the end with the part's start and end time |
+| `make ci` | Sign-off's lock, design, bench, coverage and mutant checks beside the flow through global placement; that database's constraint, macro, supply and unclocked-register checks; `signoff run --early` on it; the floorplan, scan and spare target check and the four-state reset simulation, each with its planted-fault test. The parts after placement run side by side, each into `build/ci/PART.log`, and every log is printed at the end with the part's start and end time |
 | `make platform` | Derives the seven-layer platform under `build/platform/` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | Flow stages, each saving a database under `build/mandola/`; `route` runs the router to convergence, `eco` repairs the routed database, `final` writes the database, DEF, netlist and GDS |
 | `make signoff` | Rebuilds what changed up to GDS, runs `signoff run signoff/mandola.toml` and the project's checks and their planted-fault targets; `SIGNOFF_ARGS=--record` makes the run write `runs/signoff.csv` |
 | `make handoff` | Builds the hand-off views under `build/handoff/` from the final database and sign-off's outputs (parasitics, timing, power and drop reports), and reads each back; `make handoff-fault` must see planted faults rejected |
-| `make eco1-sources` | Copies the RTL, bench, model and cases under `build/eco1/src` and applies the ECO 1 patches in `eco/eco1/`; `signoff/mandola_eco1.toml` reads that copy |
-| `make eco1` | Release 1.3: builds release 1.2 up to its final database if needed, then ECO 1's synthesis of the patched copy (`eco1-synth`), the netlist patch on the release's final database with placement, clock and scan joins, repair, routing and a second round that sizes the patch's gates on the routed wires (`eco1-layout`), the final views (`eco1-final`), sign-off on `signoff/mandola_eco1.toml` beside the project's checks on the ECO views (`eco1-signoff`, `eco1-checks`) and the hand-off views with their planted-fault test (`eco1-handoff`, `eco1-handoff-fault`), all under `build/eco1/`. `NUM_CORES` is part of the ECO layout's stamp, since the router's result depends on the thread count: a later ECO target with another `NUM_CORES` builds the layout again |
-| `make eco1-context-equiv` | Proves the patched context equal to the frozen one with `not_exists` at 0, and sees the proof fail with it at 1 |
+| `make completion-equiv` | Proves the completion unit's ports and register inputs equal to those of the RTL freeze, with the row and continuation data compared under their valids; `make completion-equiv-fault` must see the proof fail with them unmasked |
+| `make spare-reach` | The wire length that each spare cell drives inside the repair slew target at SS, from which the plan derives the spacing of the spare groups |
 | `make pin-order`, `make runs/layout.png` | The pin table of the integration notes and the layout pictures, from the final database |
+
+## Earlier releases
+
+Each release is rebuilt from its own commit, in an empty build folder:
+
+- Release 1.2: check out c132744 and run `make signoff SIGNOFF_ARGS=--record`,
+  then `make handoff`.
+- Release 1.3: check out 3efcd4e, the last commit with the ECO 1 targets,
+  whose ECO inputs equal those of 8ec0e8a, and run `make eco1 NUM_CORES=12`.
+  It builds release 1.2 first, then the ECO, its sign-off, checks and
+  hand-off under `build/eco1/`.
 
 `build/` is a scratch folder and may be a link to a cache folder. Every
 result is rebuilt from the committed files, and a stage reruns when the
