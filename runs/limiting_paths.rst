@@ -103,9 +103,32 @@ estimated slew rose from 182 to 250 ps. These estimates read that path -54.6
 ps on release 1.2 where sign-off's extraction gave +27.7 ps, so only
 sign-off judges it.
 
-Not run
--------
+Integration run
+---------------
 
-The split multiplexer's effect was not measured in this comparison; the
-integration run of release 1.4 measures both paths together with the spares
-and the fitted wire RC.
+The first run of release 1.4 from an empty build folder (commit 7100efc,
+``make cts NUM_CORES=6`` and then ``make signoff NUM_CORES=10``, whose global
+route ran at dd96e18) has the folded RTL, the split multiplexer, the spares,
+the reset placement and the fitted wire RC together. On its global-route
+database, read the same way (``scripts/limiting_paths.tcl``, SS and FF
+loaded alone, global-route estimates):
+
+================================================  =====================  =====================
+Figure at global route                            Release 1.2            Integration run
+================================================  =====================  =====================
+reset to ``m_axis_tdata[127]``                    +50.5 ps, 421 um       +193.1 ps, 64 um
+worst from ``owner_head_q`` to the write data     +32.1 ps               no path
+worst from ``row_mask_q`` to the write data       not read               +139.1 ps, 385 um
+worst from any register to the write data         not read               +118.1 ps (``emit_row``)
+worst ``func`` setup at SS, ``clk_core``          +28.7 ps               +22.9 ps (stage 6)
+worst ``func`` setup at SS, ``clk_noc``           +13.8 ps               +24.2 ps (egress count)
+worst ``func`` hold at FF                         +8.5 ps                +5.7 ps (ingress)
+worst ``shift`` setup at SS                       -54.6 ps               -27.2 ps (``rst_core_n``)
+================================================  =====================  =====================
+
+The worst ``clk_core`` setup is now a bank read into a context's
+``entry_q`` (stage 6, design review row R5). The estimates here are the
+fitted ones, which read wire delay at 0.93 of extracted on release 1.2's
+worst nets against 0.90 with the stock figures (runs record, Wire
+parasitics), so the two columns differ in their estimates too. Sign-off's
+figures on this layout come once it is routed and extracted.

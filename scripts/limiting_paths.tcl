@@ -125,10 +125,20 @@ set_cmd_units -time ps -capacitance fF
 if {$mode eq "func" && $corner eq "SS"} {
   walk reset [get_pins u_noc_reset_sync.u_second/CLK] [get_ports {m_axis_tdata[127]}]
   walk reset_any [get_pins u_noc_reset_sync.u_second/CLK] [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
-  set owner [get_pins -of_objects [get_cells {u_probe_engine.u_context_array.u_completion.owner_head_q[3]*}] -filter "name == CLK"]
-  walk owner $owner [get_pins {u_row_store.u_ram_hi/wdata_in[3]}]
-  walk owner_any [get_pins -of_objects [get_cells {u_probe_engine.u_context_array.u_completion.owner_head_q[*]*}] -filter "name == CLK"] \
-    [get_pins {u_row_store.u_ram_*/wdata_in[*]}]
+  # With a multiplexer for each port (RTL freeze, completion split) the owner no longer reaches the write data, and
+  # that absence is reported, not taken for a pass of the path.
+  set owners [get_pins -of_objects [get_cells {u_probe_engine.u_context_array.u_completion.owner_head_q[*]*}] -filter "name == CLK"]
+  set write_data [get_pins {u_row_store.u_ram_*/wdata_in[*]}]
+  if {[llength [find_timing_paths -path_delay max -from $owners -to $write_data]]} {
+    walk owner [get_pins -of_objects [get_cells {u_probe_engine.u_context_array.u_completion.owner_head_q[3]*}] -filter "name == CLK"] \
+      [get_pins {u_row_store.u_ram_hi/wdata_in[3]}]
+    walk owner_any $owners $write_data
+  } else {
+    puts "PATH  owner_any  none: no timed path from owner_head_q to the row store's write data"
+  }
+  walk row_mask_any [get_pins -of_objects [get_cells {u_probe_engine.u_context_array.u_completion.row_mask_q[*]*}] -filter "name == CLK"] \
+    $write_data
+  walk write_any [all_registers -clock_pins] $write_data
 }
 
 # WORST PATHS
