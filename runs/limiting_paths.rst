@@ -106,9 +106,9 @@ sign-off judges it.
 Integration run
 ---------------
 
-The first run of release 1.4 from an empty build folder (commit 7100efc,
-``make cts NUM_CORES=6`` and then ``make signoff NUM_CORES=10``, whose global
-route ran at dd96e18) has the folded RTL, the split multiplexer, the spares,
+The first run of release 1.4 from an empty build folder (``make cts
+NUM_CORES=6`` at commit 407b4ac, then ``make signoff NUM_CORES=10`` from
+dd96e18 on, whose only flow change is the global-route layer adjustment) has the folded RTL, the split multiplexer, the spares,
 the reset placement and the fitted wire RC together. On its global-route
 database, read the same way (``scripts/limiting_paths.tcl``, SS and FF
 loaded alone, global-route estimates):
