@@ -378,6 +378,56 @@ margin in its repair.
        to 4; electrical: 0 pins over, worst 0.284 ns
      - 6,869 (48,721 cells; 23 added, 1 removed)
      - ECO 1 (Second ECO run)
+   * - spare cells on release 1.2's netlist, second trial
+     - d37c148
+     - global route
+     - +20.7 (flow's own, after repair)
+     - 0
+     - +15.0 ps (flow's own)
+     - 0
+     - not run
+     - 494 spares in 19 groups, 49,301 cells at global route
+     - Spare cells
+   * - NoC reset placement on release 1.2's netlist
+     - 6392d65
+     - global route
+     - +19.8 func at SS (global-route estimate, sign-off's loading)
+     - 0
+     - +10.2 ps at FF (same)
+     - 0
+     - not run
+     - not read
+     - Limiting paths of release 1.2
+   * - wire RC fit, correlation on release 1.2's databases
+     - bca00ed
+     - (databases read, no stage run)
+     - +20.6 to +15.0 at global route with the fitted figures
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - Wire parasitics
+   * - release 1.4 integration run, first global route
+     - 9cc0a10
+     - global route, stopped (GRT-0116 after repair)
+     - +23.3 after the tree (flow's own)
+     - 
+     - +13.2 ps after the tree (flow's own)
+     - 1 track in a few gcells after the incremental route
+     - not run
+     - 
+     - Limiting paths of release 1.2 (Integration run)
+   * - release 1.4 integration run, global route
+     - 407b4ac to the tree, dd96e18 on
+     - global route
+     - +22.9 / +24.2 (global-route estimate, SS loaded alone)
+     - 0
+     - +5.7 ps at FF (same)
+     - 0
+     - not run
+     - 7,397 (53,119 cells with taps, 572 spares in 22 groups)
+     - Limiting paths of release 1.2 (Integration run)
 
 The layout picture ``layout.png`` and the pin-density picture
 ``congestion.png`` are the final database of the release 1.2 runs (the

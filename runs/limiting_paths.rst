@@ -126,6 +126,14 @@ worst ``func`` hold at FF                         +8.5 ps                +5.7 ps
 worst ``shift`` setup at SS                       -54.6 ps               -27.2 ps (``rst_core_n``)
 ================================================  =====================  =====================
 
+A first attempt at commit 9cc0a10, before the split, stopped at global
+route: the incremental route after repair left one track of overflow in a
+few gcells at the mouth of the channel between banks 0 and 1 (GRT-0116).
+A full route of that repaired placement had no overflow after 10 extra
+iterations at the platform's 0.25 layer adjustment and after 5 at 0.20, so
+M2 to M4 now take 0.20 (``flow/mandola/route.tcl``, commit dd96e18), and the
+run above routed without overflow.
+
 The worst ``clk_core`` setup is now a bank read into a context's
 ``entry_q`` (stage 6, design review row R5). The estimates here are the
 fitted ones, which read wire delay at 0.93 of extracted on release 1.2's
