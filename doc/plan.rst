@@ -788,9 +788,10 @@ Manhattan distances between pin centres, not routed lengths.
      - The SRAM access comes from the single typical view with its derate,
        so bank paths do not gain with the corner as the logic does.
 
-The next closure work starts from these: placing the reset bypass gates
-next to their synchronizers, the row store's write clock taken from a
-later leaf, and the stage-6 cause in row R5.
+Release 1.4 places the NoC reset's bypass gates next to their
+synchronizer and gives the completion unit's two ports a multiplexer each
+(section Release 1.4 below). The row store's write clock, taken from its own
+macro buffer 47 ps early, and the stage-6 cause in row R5 remain.
 
 Release 1.3 (ECO 1)
 ~~~~~~~~~~~~~~~~~~~
@@ -823,6 +824,38 @@ cell moved, and the clock tree, pins and outline are release 1.2's.
   copy, reads 0.134 ns behind its INVx3.
 - Power and drop: 35.1 mW on the workload; sign-off's drop VDD 16.7 mV and
   VSS 15.2 mV, and the grid report's 17.5 and 17.9 mV, as release 1.2.
+
+Release 1.4 (integration run)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 has not had its release run. The figures below come from its
+first run from an empty build folder, read at global route with the flow's
+estimates (runs record, Limiting paths of release 1.2, section Integration
+run), and are not sign-off's.
+
+- Cells: 53,119 at global route with taps, against 49,301 for release 1.2's
+  netlist with spares in the same stage. The kept flag copies add 20 flops,
+  and the split result multiplexer about 1,700 cells at synthesis.
+- Spares: 572 cells in 22 groups (1.08% of the cells) on a grid of 28.1 um
+  columns and 27.7 um rows. Every row point lies within 32.7 um of a
+  complete group after the tree and repair, against D = 36 um.
+- NoC reset: the synchronizer, its bypass gates and their ties sit at the
+  centre of the logic under that reset, and the path to
+  ``m_axis_tdata[127]`` reads +193.1 ps over 64 um, against +50.5 ps over
+  421 um on release 1.2's global route.
+- Row store write data: no path runs from ``owner_head_q`` any more. The
+  worst path into the write data reads +118.1 ps (a context's ``emit_row``
+  through ``row_grant``), and the worst from ``row_mask_q`` +139.1 ps. The
+  row port's select still reaches leaves at the contexts' result registers
+  in the south-west.
+- Worst ``func`` setup at SS: ``clk_core`` +22.9 ps, a bank read into a
+  context's ``entry_q`` (stage 6), and ``clk_noc`` +24.2 ps, the egress
+  result count. Hold at FF +5.7 ps into the ingress. ``shift`` setup reads
+  -27.2 ps on ``rst_core_n`` to ``s_axis_tready``, a path that these
+  estimates read at -54.6 ps on release 1.2 where sign-off gave +27.7 ps.
+
+The limiting path of each mode and corner at sign-off, and its cause, follow
+from the release run.
 
 RTL freeze
 ----------
