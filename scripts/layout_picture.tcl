@@ -6,6 +6,7 @@ set micron [$block getDbUnitsPerMicron]
 # UNITS BY NAME
 # Registers and macros keep their RTL path in the flat netlist, with escaped brackets. The first match wins.
 set unit_patterns {
+    spare     {^spare_}
     hash      {^u_probe_engine\.u_dispatch\.u_hash\.}
     head      {^u_probe_engine\.u_(head_table|loader)\.}
     evaluator {^u_probe_engine\.u_context_array\.g_context\[[0-9]+\]\.u_context\.(state|result|last|held_valid|first_sent|emit_[a-z]+)_q}
@@ -117,6 +118,7 @@ set legend {
     reorder   7 "reorder buffer"
     egress    5 "egress"
     other     - "others"
+    spare     * "spare groups"
 }
 foreach {unit group title} $legend {
     set members($unit) {}
@@ -240,12 +242,26 @@ proc draw_pictures {} {
     # Highlight groups 0 to 7 draw in fixed colours, which the swatches repeat.
     gui::set_display_controls "Instances/StdCells/*" visible true
     set colours {#00c000 #c0c000 #00c0c0 #c000c0 #c00000 #006000 #600060 #0000c0}
-    set y 58
+    set y 64
     set labels [list [gui::add_label $margin $y "Cells by unit" "left center" white 11]]
     foreach {unit group title} $legend {
         set y [expr {$y - 6.5}]
         if {$group eq "-"} {
             set colour #a0a0a0
+        } elseif {$group eq "*"} {
+            # A spare group is a few microns across, too small for a highlight colour to show, so each gets a mark
+            # at its centre.
+            set colour #ff8000
+            set centres [dict create]
+            foreach inst $members($unit) {
+                regexp {^spare_([0-9]+)_} [$inst getName] -> index
+                dict lappend centres $index [$inst getLocation]
+            }
+            dict for {index places} $centres {
+                set mark_x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / double([llength $places]) / $micron}]
+                set mark_y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / double([llength $places]) / $micron}]
+                lappend labels [gui::add_label $mark_x $mark_y "\u2588" center $colour 9]
+            }
         } else {
             set colour [lindex $colours $group]
             foreach inst $members($unit) {
