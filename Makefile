@@ -270,9 +270,9 @@ include flow/checks.mk flow/measure.mk flow/grid.mk flow/handoff.mk
 # FULL SIGN-OFF
 # The command judges the final database, and the project's own checks measure what it leaves out. A failing check whose
 # make target is a key in signoff/pending is reported as open, as the command does with its own pending rows.
-PROJECT_CHECKS := check-targets-final scan-sim reset-sim measure-clocks measure-vt gds-layers grid-report
+PROJECT_CHECKS := check-targets-final scan-sim reset-sim measure-clocks measure-vt gds-layers grid-report pin-order-check
 PROJECT_FAULTS := check-targets-fault scan-sim-fault reset-sim-fault measure-clocks-fault measure-vt-fault gds-layers-fault \
-	grid-report-fault
+	grid-report-fault pin-order-check-fault
 PROJECT_LOGS := build/signoff/project
 
 check-targets-final: $(STAMPS)/final.done

@@ -181,4 +181,44 @@ pin-order: $(STAMPS)/final.done
 	PIN_ORDER_DB=$(WORK)/final.odb PIN_ORDER_PLATFORM=$(PLATFORM_DIR) PIN_ORDER_RST=doc/pin_order.rst \
 	  $(OPENROAD) scripts/pin_order.tcl
 
+# PINS AS THE TOP HAS THEM
+# The top's abstract was written from doc/pin_order.rst and from release 1.2's hand-off LEF, so the final database must
+# give the same pin table, and the hand-off LEF the same outline and pins as REFERENCE_LEF (release 1.2's, built by
+# make handoff at its commit). The fault runs move s_axis_tvalid to the south edge, and clk_core by 48 nm.
+PIN_CHECK := build/pin_check
+REFERENCE_LEF ?=
+
+.PHONY: pin-order-check pin-order-check-fault abstract-check abstract-check-fault
+
+pin-order-check: $(STAMPS)/final.done
+	mkdir -p $(PIN_CHECK)
+	PIN_ORDER_DB=$(WORK)/final.odb PIN_ORDER_PLATFORM=$(PLATFORM_DIR) PIN_ORDER_RST=$(PIN_CHECK)/pin_order.rst \
+	  $(OPENROAD) scripts/pin_order.tcl > $(PIN_CHECK)/pin_order.log
+	diff doc/pin_order.rst $(PIN_CHECK)/pin_order.rst
+	echo "PASS  pin table of the final database equals doc/pin_order.rst"
+
+pin-order-check-fault: $(STAMPS)/final.done
+	mkdir -p $(PIN_CHECK)
+	FAULT_DB_IN=$(WORK)/final.odb FAULT_DB_OUT=$(PIN_CHECK)/faulty.odb $(OPENROAD) scripts/plant_floorplan_faults.tcl \
+	  > $(PIN_CHECK)/faulty.log
+	PIN_ORDER_DB=$(PIN_CHECK)/faulty.odb PIN_ORDER_PLATFORM=$(PLATFORM_DIR) PIN_ORDER_RST=$(PIN_CHECK)/faulty.rst \
+	  $(OPENROAD) scripts/pin_order.tcl >> $(PIN_CHECK)/faulty.log
+	if diff doc/pin_order.rst $(PIN_CHECK)/faulty.rst > $(PIN_CHECK)/faulty.diff; then \
+	  echo "the pin table did not change with s_axis_tvalid moved"; exit 1; fi
+	grep -q 's_axis_tvalid' $(PIN_CHECK)/faulty.diff
+	echo "PASS  with s_axis_tvalid moved the pin table differs, as it must"
+
+abstract-check: $(HANDOFF)/mandola.lef
+	test -n "$(REFERENCE_LEF)" || { echo "FAIL  REFERENCE_LEF names no abstract to compare with"; exit 1; }
+	$(PYTHON) scripts/compare_abstract.py $(REFERENCE_LEF) $(HANDOFF)/mandola.lef
+
+abstract-check-fault: $(HANDOFF)/mandola.lef
+	mkdir -p $(PIN_CHECK)
+	awk '/^  PIN clk_core$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 += 0.048; $$4 += 0.048; pin = 0 } { print }' \
+	  $(HANDOFF)/mandola.lef > $(PIN_CHECK)/moved.lef
+	if $(PYTHON) scripts/compare_abstract.py $(HANDOFF)/mandola.lef $(PIN_CHECK)/moved.lef > $(PIN_CHECK)/moved.log; then \
+	  echo "the comparison passed an abstract with clk_core moved"; exit 1; fi
+	grep -q '^FAIL  pin_shapes: 1 pins .*clk_core' $(PIN_CHECK)/moved.log
+	echo "PASS  with clk_core moved the comparison fails, as it must"
+
 FORCE:
