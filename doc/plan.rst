@@ -669,6 +669,9 @@ already flat timing. The project's scripts measure the rest:
   the grid takes, and the drop when fed at the north and south edges only
 - a scan shift simulation through all eight chains
 - a four-state simulation in which no control output is unknown after reset
+- the final database's pin table against the integration notes' pin order,
+  and the hand-off LEF's outline and pins against an earlier release's, so
+  that the top's abstract stays valid
 
 Apart from the section As built, measured results are kept in the runs record
 and the README.
