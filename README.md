@@ -117,69 +117,62 @@ the frozen RTL and on the patched copy.
 
 Closed:
 
-- The interface specification (both revisions), the plan, the design-review
-  table, the integration notes with the pin order, in `doc/`. RTL freeze at
-  commit 4b5c1fd, with the outline fixed (die 205.20 x 146.88 um).
-- Reference model, RTL at 24 contexts and a self-checking testbench; design,
-  bench, coverage and mutants pass, in CI too. The bench checks the wait
-  bounds that round-robin arbitration gives (specification, Throughput and
-  latency); three mutants survive, each with its reason in the verification
-  record.
-- The flow to GDS from one `make signoff`: a designed clock tree, scan chains
-  restitched by leaf, a scan enable tree, the router run to convergence, a
-  scripted ECO stage in two rounds and a final stage that mends the grid's
-  partial macro stacks.
-- Release 1.2 (commit c132744): SIGNOFF PASS (28 checks passed), power 35.0
-  mW and drop VDD 16.7 mV, VSS 15.2 mV by sign-off, every project check
-  passing, the grid's partial stacks at bank 3 left out in the final stage.
-  `--release` SIGNOFF PASS (29 passed), drc draws 1 to 4 clean, and the
-  hand-off views built and read back with sign-off's own IR report. The
-  limits file's register-file entry of 0.0 mW, which had
-  stopped power and ir on every release before, was invalid and is
-  corrected.
-- The paths that limit each mode and corner, and why, are in the plan's As
-  built section.
+- The interface specification (releases 1.2, 1.3 and 1.4), the plan, the
+  design-review table, the integration notes with the pin order, in `doc/`.
+  The outline has been fixed since the first RTL freeze (die 205.20 x 146.88
+  um).
+- Reference model, RTL at 24 contexts with NOT IN, NOT EXISTS and left
+  outer join, and a self-checking testbench; design, bench, coverage and
+  mutants pass, in CI too. The RTL of release 1.4 is frozen at commit
+  677f91d with ECO 1 folded in; with release 1.3's cases the bench gives the
+  same figures (rate 1.000 at a mean chain of 1.500 and latency 8, in every
+  mode). Three mutants survive (28 of 30 and 19 of 20 caught), each with its
+  reason in the verification record; a fourth, drawn once the completion
+  unit changed, is caught by the new `null_contexts` case.
+- The flags' group copies survive synthesis (24 flops, copy *i* reaching
+  contexts 4i to 4i+3), after Yosys's `wreduce` had merged them in every
+  earlier release.
+- The completion unit's row and continuation ports each have a result
+  multiplexer, proved port-equal to the freeze (`make completion-equiv`),
+  so the row store's write data no longer waits for the continuation push.
+- Spare cells: 26-cell LVT groups on a grid that keeps every row point
+  within D = 36 um of a complete group, derived from the smallest spare's
+  reach at SS. The target check holds the pattern and fails with a group
+  removed, in CI too.
+- The NoC reset's synchronizer and test bypass are placed beside the NoC
+  logic, so only the port nets cross the die.
+- The flow's wire RC estimates come from a fit to release 1.3's extraction
+  (runs record, Wire parasitics): global-route wire delay of release 1.2's
+  200 worst nets reads 0.93 of extracted, against 0.90 before; placement
+  0.76 against 0.63.
+- The review of release 1.4 (design review, B1 to B6), each row fixed in
+  the plan, the specification or the flow.
+- Releases 1.2 and 1.3, signed off, as recorded above, and buildable from
+  their commits (section Earlier releases).
 - CI runs its parts side by side on pinned thread counts; it passed on a
-  clean checkout of 3efcd4e in 17.9 minutes with an empty home folder (and
-  of 8d13369 in 17.7 minutes, on a machine shared with the ECO's hand-off,
-  `--release` and DRC draw runs); later commits change documents only.
-- ECO 1 (NOT EXISTS): the specification and integration notes for release
-  1.3, the RTL patch in its gated form (the context proved equal to the
-  frozen one with the new mode bit at 0, `make eco1-context-equiv`), the
-  bench and model patch written from the specification, and the review of
-  the change (design review, Review of ECO 1). Design, bench, coverage and
-  mutants pass on the patched copy, in CI too. The netlist patch (3
-  registers, 14 gates, one gate removed) is checked name by name against
-  release 1.2's netlist.
-- Release 1.3 (commit 8ec0e8a, ECO layout from ccae823): SIGNOFF PASS on
-  the ECO configuration (29 checks passed, `--release` 30, frozen and the
-  ECO's goals included), every project check passing on the ECO views and
-  failing on its planted fault, the
-  `mandola_eco1` rows of `runs/signoff.csv` written by that run, and the
-  ECO's hand-off views read back. The first ECO run's slew miss on the new mode net
-  (0.350 ns) is gone: the patch drives that net with an INVx3 (0.134 ns),
-  and the ECO stage has a second round that sizes a patch gate on the
-  routed wires (runs record, ECO 1).
+  clean checkout of e813e56 in 19.5 minutes with an empty home folder, on a
+  machine shared with the release 1.4 integration run.
 
 Open:
 
-- ECO 1 reroutes every net: routing only the first round's 48 changed nets
-  on the routed block stalls (300 violations for 60 passes), so the stage
-  routes the whole block again from the guides (`nets_rerouted` 28,513).
-  The second round's incremental route of 2 changed nets converged, in its
-  trial on the first ECO run's database.
-- Release 1.3's limiting setup path (+13.4 ps at SS) is the ECO's own: the
-  row store's write data bit 53 through the patch's gate and two hold
-  buffers. There is little margin left there for a further ECO.
-- Synthesis merged the flags' group copies into one register each despite
-  the keep attribute (plan, As built). Timing passes.
-- Stage 6 (bank read to context) passes with +66.9 ps, but its cause,
-  contexts not placed as units, stands (design review, row R5).
+- Release 1.4 has had no release run, so it is not signed off. Its first
+  run from an empty build folder reached global route without overflow
+  (runs record, Limiting paths of release 1.2, section Integration run),
+  with setup +22.9 ps (`clk_core`) and +24.2 ps (`clk_noc`) at SS and hold
+  +5.7 ps at FF on the flow's estimates. Sign-off's figures, the limiting
+  path of each mode and corner, the layout picture and the hand-off of
+  release 1.4 come from its release run.
+- Releases 1.2 and 1.3 had no spare cells, and ECO 1 rerouted every net.
+- Stage 6 (bank read to context) is now the worst `clk_core` path at global
+  route; its cause, contexts not placed as units, stands (design review,
+  row R5). The row store's write clock still comes 47 ps early from its own
+  macro buffer, and the row port's select still reaches leaves at the
+  contexts' registers in the south-west.
+- The fitted wire RC leaves out the vias that detailed routing adds beyond
+  the guides' (2.7 to 4 times as many on V2 to V4), the largest remaining
+  error at global route, and the clock tree's own `-clock -layer M5` setting
+  still overrides the fitted clock figure.
 - The hand-off's Liberty, SDC and SPEF rest on typical-only SRAM views.
-- The flow's estimates of wire parasitics (placement and global routing)
-  read some long nets well below their extracted values; the ECO's second
-  round mends what the extracted routing shows, but the estimates themselves
-  were not corrected.
 
 ## Layout of the repository
 
