@@ -117,7 +117,7 @@ is reasoning over the RTL, not a test. We also ran each of them on the
   loader has no bucket compare: the dispatcher issues a build row's head read
   only after the previous row's head write, whatever the buckets. Every port
   therefore sees the same beats on the same cycles.
-* 97 (control), ``mandola_context`` line 214, the core reset lost on context
+* 97 (control), ``mandola_context`` line 214 (line 218 from release 1.4), the core reset lost on context
   9's ``emit_cont_q``. The reset of ``state_q`` and ``first_sent_q`` is
   intact. From the first core edge of a reset the next state is free or
   allocated, so the mutant register is 0 from the second core edge on, and a
@@ -129,6 +129,27 @@ is reasoning over the RTL, not a test. We also ran each of them on the
   40 matches hold contexts 0 to 11), and the mutant passes it. Only a core
   reset of a single core edge, which the specification does not allow,
   could show it.
+
+Release 1.4
+-----------
+
+On the folded RTL (commit 677f91d) the same three mutants survive and no
+other, in the same draw. ECO 1 does not touch the completion unit's row mask
+or the hash, and the fold leaves ``emit_cont_q``'s reader and the reset rules
+of the context as they were, so the three reasons above still hold.
+
+The split of the completion unit's result multiplexer (commit 408d6f9)
+changed the netlist, and the mutant draw with it. One new mutant survived:
+29, ``mandola_context`` line 249, context 15's ``null_q`` stuck at 0. That
+register returns the probe's null flag in a survivor row, and no run had
+made context 15 return a null survivor. The ``null_contexts`` case (commit
+4987f9c, played within ``test=occupancy``) builds a 24-entry chain in one
+bucket in NOT EXISTS, then for each context index *j* sends *j* probes that
+walk the chain and miss, followed by one null probe, so that a null probe
+lands on every context from 0 to 23 and returns its survivor. It takes
+2,748 core cycles. Sign-off's mutants check then caught 29 by
+``test=occupancy``, with row 160 returning bit 104 clear; survivors 0, 15 and
+97 remain (28 of 30 and 19 of 20 caught, in the CI run of e813e56 too).
 
 Final run
 ---------
