@@ -301,3 +301,22 @@ entry stay as they are. What a top sees change:
 
 The interface specification gives the full rules of both revisions (sections
 Join modes, Null-aware evaluation and Revisions).
+
+Release 1.4
+-----------
+
+Release 1.4 is a new base layer that carries NOT EXISTS in its RTL. Its
+ports behave as release 1.3's, and its outline, pins, pin order, macro
+places and power grid are release 1.2's, so the top's abstract and pin
+order stay as they are. What differs for the top:
+
+- The scan chains are longer. The flags' group copies are now 20 flops
+  more than the one register per flag that earlier layouts held, and the
+  three ECO 1 registers are ordinary flops of the netlist. The integration
+  run's layout held 6,656 scan flops; the README gives the chain lengths of
+  the release layout.
+- The layout holds groups of unused spare cells (instances ``spare_*``) for
+  later metal-only changes. Their inputs are tied to tie cells of their own
+  group and their outputs are open, the spare flops' clock pins are tied
+  low, and none is on a scan chain. They draw leakage only.
+- The timing, power and parasitic views are new, since the netlist is new.
