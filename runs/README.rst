@@ -428,6 +428,16 @@ margin in its repair.
      - not run
      - 7,397 (53,119 cells with taps, 572 spares in 22 groups)
      - Limiting paths of release 1.2 (Integration run)
+   * - release 1.4 integration run, detailed route
+     - dd96e18
+     - detailed route, stopped after 11 iterations
+     - 
+     - 
+     - 
+     - 0
+     - 217 router violations, all beside spare group 2
+     - 
+     - Spare cells (First routed layout with spares)
 
 The layout picture ``layout.png`` and the pin-density picture
 ``congestion.png`` are the final database of the release 1.2 runs (the

@@ -84,10 +84,32 @@ Findings
   (commit aac62c9). The groups of the release layout are counted in the
   plan's As built section once it is built.
 
+First routed layout with spares
+-------------------------------
+
+The release 1.4 integration run (runs record, Limiting paths of release
+1.2, section Integration run) routed for 11 iterations at 12 threads without
+converging::
+
+   15,695 / 48,158 / 14,405 / 2,235 / 832 / 533 / 413 / 372 / 350 / 251 / 217
+
+The report of the tenth iteration put all 217 violations in one window,
+x 110 to 130 um and y 0 to 20 um, mostly ``eolKeepOut``, shorts and corner
+spacing on M2 and M3. Group ``spare_2`` stood there at the south edge, its
+26 cells packed by the legalizer into 2.9 x 1.9 um (eight rows), every input
+on one of two tie nets, in an area that the placement already filled. The
+pin-density picture of the global-route database showed a bin of over 500
+signal pins per 25 um2 at each of several groups. The run was stopped there.
+
+Commit 8358805 gives each spare three free sites on either side at the
+legalization after placement repair. On the same placement that spreads
+``spare_2`` over 3.5 x 3.8 um (14 rows), about 2.5 times the area, with logic
+between its cells. The run that tests it on a full route is the next
+integration run.
+
 Not checked
 -----------
 
-Routing, the ECO stage and sign-off on a layout with spares were not part of
-these trials. The tie nets drive up to 42 pins each, which neither Liberty
+The ECO stage and sign-off on a layout with spares have not run. The tie nets drive up to 42 pins each, which neither Liberty
 nor the constraints limit; sign-off's electrical check judges them on the
 first routed layout with spares.
