@@ -595,6 +595,11 @@ moves to the nearest free place on them, and is dropped where the other
 points still cover the area. A spot that the grid leaves bare gets a point of
 its own. The section As built gives the count on the release layout.
 
+At the legalization after placement repair each spare keeps three free
+sites on either side. A group packed into about 5 um2, with every input on
+one of two tie nets, left the router with violations beside it that did not
+clear; spaced, the group covers about 13 um2 with logic between its cells.
+
 Use
 ~~~
 
