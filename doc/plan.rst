@@ -862,8 +862,11 @@ run), and are not sign-off's.
   -27.2 ps on ``rst_core_n`` to ``s_axis_tready``, a path that these
   estimates read at -54.6 ps on release 1.2 where sign-off gave +27.7 ps.
 
-The limiting path of each mode and corner at sign-off, and its cause, follow
-from the release run.
+Its detailed route did not converge: 217 violations were left after 11
+iterations, all beside one spare group packed at the south edge. The spares
+are now spaced at legalization (section Spare cells), and the limiting path
+of each mode and corner at sign-off, with its cause, follows from the
+release run.
 
 RTL freeze
 ----------

@@ -159,7 +159,10 @@ Open:
   run from an empty build folder reached global route without overflow
   (runs record, Limiting paths of release 1.2, section Integration run),
   with setup +22.9 ps (`clk_core`) and +24.2 ps (`clk_noc`) at SS and hold
-  +5.7 ps at FF on the flow's estimates. Sign-off's figures, the limiting
+  +5.7 ps at FF on the flow's estimates. Its detailed route stopped at 217
+  violations after 11 iterations, all beside one packed spare group; the
+  spares are now spaced at legalization (commit 8358805), which a full route
+  has yet to confirm (runs record, Spare cells). Sign-off's figures, the limiting
   path of each mode and corner, the layout picture and the hand-off of
   release 1.4 come from its release run.
 - Releases 1.2 and 1.3 had no spare cells, and ECO 1 rerouted every net.
