@@ -149,9 +149,11 @@ Closed:
   the plan, the specification or the flow.
 - Releases 1.2 and 1.3, signed off, as recorded above, and buildable from
   their commits (section Earlier releases).
-- CI runs its parts side by side on pinned thread counts; it passed on a
-  clean checkout of e813e56 in 19.5 minutes with an empty home folder, on a
-  machine shared with the release 1.4 integration run.
+- CI runs its parts side by side on pinned thread counts. With an empty
+  home folder it passed on a clean checkout of 7fba648 in 25.8 minutes and
+  of e813e56 in 19.5 minutes, each on a machine shared with a release 1.4
+  integration run of 10 to 12 threads, against 17.9 minutes unshared for
+  3efcd4e; later commits change documents only.
 
 Open:
 
