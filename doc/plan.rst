@@ -596,9 +596,9 @@ points still cover the area. A spot that the grid leaves bare gets a point of
 its own. The section As built gives the count on the release layout.
 
 At the legalization after placement repair each spare keeps three free
-sites on either side. A group packed into about 5 um2, with every input on
-one of two tie nets, left the router with violations beside it that did not
-clear; spaced, the group covers about 13 um2 with logic between its cells.
+sites on either side. Packed, a group's 26 cells took about 5 um2, with
+every input on one of two tie nets and over 500 signal pins in a 5 x 5 um
+bin; spaced, the group covers about 13 um2 with logic between its cells.
 
 Use
 ~~~
@@ -863,10 +863,12 @@ run), and are not sign-off's.
   estimates read at -54.6 ps on release 1.2 where sign-off gave +27.7 ps.
 
 Its detailed route did not converge: 217 violations were left after 11
-iterations, all beside one spare group packed at the south edge. The spares
-are now spaced at legalization (section Spare cells), and the limiting path
-of each mode and corner at sign-off, with its cause, follows from the
-release run.
+iterations, all in one 20 x 20 um window at the south edge. A second run
+with the spares spaced kept most of its violations there (297 of 389 after
+five iterations). The window holds a dense cluster of the continuation
+port's new result multiplexer (``OA33x2`` cells), which is the likely cause
+and has no fix yet. The limiting path of each mode and corner at sign-off,
+with its cause, follows from the release run.
 
 RTL freeze
 ----------

@@ -435,7 +435,18 @@ margin in its repair.
      - 
      - 
      - 0
-     - 217 router violations, all beside spare group 2
+     - 217 router violations, all in one window at the south edge
+     - 
+     - Spare cells (First routed layout with spares)
+   * - release 1.4 second integration run, spares spaced
+     - 7fba648
+     - detailed route, eight iterations when recorded
+     - +24.4 at SS at global route (estimate, SS loaded alone)
+     - 0
+     - 
+     - 0
+     - 232 router violations after eight iterations, most in the same window
+       (the continuation multiplexer's ``OA33x2`` cluster)
      - 
      - Spare cells (First routed layout with spares)
 

@@ -96,16 +96,25 @@ converging::
 The report of the tenth iteration put all 217 violations in one window,
 x 110 to 130 um and y 0 to 20 um, mostly ``eolKeepOut``, shorts and corner
 spacing on M2 and M3. Group ``spare_2`` stood there at the south edge, its
-26 cells packed by the legalizer into 2.9 x 1.9 um (eight rows), every input
-on one of two tie nets, in an area that the placement already filled. The
+26 cells packed by the legalizer into 2.9 x 1.9 um (eight rows), and the
 pin-density picture of the global-route database showed a bin of over 500
-signal pins per 25 um2 at each of several groups. The run was stopped there.
+signal pins per 25 um2 at each of several groups. The run was stopped there,
+and commit 8358805 gives each spare three free sites on either side at the
+legalization after placement repair, which spreads ``spare_2`` over 3.5 x
+3.8 um (14 rows) with logic between its cells.
 
-Commit 8358805 gives each spare three free sites on either side at the
-legalization after placement repair. On the same placement that spreads
-``spare_2`` over 3.5 x 3.8 um (14 rows), about 2.5 times the area, with logic
-between its cells. The run that tests it on a full route is the next
-integration run.
+The spacing did not cure the router. A second integration run with it
+(commit 7fba648, ``make route NUM_CORES=12``) reached global route without
+overflow, and its detailed route read 46,726 / 15,394 / 13,985 / 1,918 /
+628 / 389 / 286 / 232 violations in its first eight iterations. The report
+of the fifth put 297 of its 389 violations in the same window. The nets
+there are the select and data nets of about a hundred ``OA33x2`` cells
+between x = 115 and 135 um and y = 4 and 15 um, the continuation port's
+new result multiplexer (RTL freeze, commit 408d6f9), with 1,251 cells and
+189 um2 of cell area in that 20 x 20 um window. That cluster, not the spare
+group beside it, is the likely cause; it was found when this record was
+written, and no fix has been tried. The spacing of the spares stays, since
+it lowers the pin density at every group.
 
 Not checked
 -----------

@@ -135,6 +135,7 @@ Closed:
 - The completion unit's row and continuation ports each have a result
   multiplexer, proved port-equal to the freeze (`make completion-equiv`),
   so the row store's write data no longer waits for the continuation push.
+  Its routing is open (below).
 - Spare cells: 26-cell LVT groups on a grid that keeps every row point
   within D = 36 um of a complete group, derived from the smallest spare's
   reach at SS. The target check holds the pattern and fails with a group
@@ -162,9 +163,11 @@ Open:
   (runs record, Limiting paths of release 1.2, section Integration run),
   with setup +22.9 ps (`clk_core`) and +24.2 ps (`clk_noc`) at SS and hold
   +5.7 ps at FF on the flow's estimates. Its detailed route stopped at 217
-  violations after 11 iterations, all beside one packed spare group; the
-  spares are now spaced at legalization (commit 8358805), which a full route
-  has yet to confirm (runs record, Spare cells). Sign-off's figures, the limiting
+  violations after 11 iterations, all in one 20 x 20 um window at the south
+  edge; a second run with the spares spaced at legalization kept 297 of 389
+  there after five iterations. The window holds a dense cluster of the
+  continuation port's new result multiplexer (`OA33x2` cells), the likely
+  cause, with no fix tried yet (runs record, Spare cells). Sign-off's figures, the limiting
   path of each mode and corner, the layout picture and the hand-off of
   release 1.4 come from its release run.
 - Releases 1.2 and 1.3 had no spare cells, and ECO 1 rerouted every net.
