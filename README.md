@@ -154,7 +154,8 @@ Closed:
   home folder it passed on a clean checkout of 7fba648 in 25.8 minutes and
   of e813e56 in 19.5 minutes, each on a machine shared with a release 1.4
   integration run of 10 to 12 threads, against 17.9 minutes unshared for
-  3efcd4e; later commits change documents only.
+  3efcd4e; later commits change documents, and one script that CI does not
+  run (`scripts/compare_abstract.py`).
 
 Open:
 
