@@ -81,7 +81,7 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha $(STAMPS)/synth.done
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
 	@flow/stamp.sh $@ flow/mandola/global_place.tcl flow/mandola/reset_place.tcl flow/mandola/clock_gates.tcl flow/scan/stitch.tcl \
 	  flow/scan/enable_tree.tcl flow/mandola/spares.tcl \
-	  flow/mandola/place_repair.tcl $(STAMPS)/floorplan.sha
+	  flow/mandola/place_repair.tcl flow/mandola/padding.tcl $(STAMPS)/floorplan.sha
 
 $(STAMPS)/place.done: $(STAMPS)/place.sha $(STAMPS)/floorplan.done
 	$(ORFS) clean_place

@@ -1,3 +1,7 @@
+# PADDING
+# The tree and repair legalize again, so the placement stage's spacing is set again
+source [file join [file dirname [file normalize [info script]]] padding.tcl]
+
 # CLOCK WIRES
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M4 to M6, so M5's figure is nearer.
 set_wire_rc -clock -layer M5

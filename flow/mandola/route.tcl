@@ -1,3 +1,7 @@
+# PADDING
+# The tree and repair legalize again, so the placement stage's spacing is set again
+source [file join [file dirname [file normalize [info script]]] padding.tcl]
+
 # CLOCK LAYERS
 # Clock nets stay between M4 and M6, below the M7 straps that the bumps land on.
 set_routing_layers -clock M4-M6
