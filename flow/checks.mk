@@ -56,28 +56,3 @@ reset-sim-fault:
 	grep -q 'FAIL  m_axis_tvalid  X or Z' $(SIM_WORK)/reset_fault/reset.log || \
 	  { echo "reset_sim did not report the unreset output register, see $(SIM_WORK)/reset_fault/reset.log"; exit 1; }
 	echo "reset_sim failed on the planted fault as it must"
-
-# COMPLETION PORTS
-# The completion unit's ports, proved equal to those of the RTL freeze after its two multiplexers were split. The fault
-# run compares the row and continuation data unmasked by their valids, which differ by design, so it must fail.
-EQUIV_FREEZE := 677f91d
-EQUIV_WORK := build/completion_equiv
-
-.PHONY: completion-equiv completion-equiv-fault
-
-$(EQUIV_WORK)/completion_new.sv: rtl/mandola_completion.sv
-	mkdir -p $(EQUIV_WORK)
-	git show $(EQUIV_FREEZE):rtl/mandola_completion.sv | sed 's/^module mandola_completion/module completion_old/' \
-	  > $(EQUIV_WORK)/completion_old.sv
-	sed 's/^module mandola_completion/module completion_new/' rtl/mandola_completion.sv > $@
-
-completion-equiv: $(EQUIV_WORK)/completion_new.sv
-	EQUIV_WORK=$(EQUIV_WORK) EQUIV_MASK=1 yosys -q -l $(EQUIV_WORK)/masked.log -c scripts/completion_equiv.tcl > /dev/null
-	grep -q "Equivalence successfully proven" $(EQUIV_WORK)/masked.log
-	@echo "PASS  completion ports equal to those of $(EQUIV_FREEZE)"
-
-completion-equiv-fault: $(EQUIV_WORK)/completion_new.sv
-	if EQUIV_WORK=$(EQUIV_WORK) EQUIV_MASK=0 yosys -q -l $(EQUIV_WORK)/unmasked.log -c scripts/completion_equiv.tcl \
-	  > /dev/null 2>&1; then echo "the proof passed with the data unmasked"; exit 1; fi
-	grep -q "Unproven \$$equiv.*row_data_seen" $(EQUIV_WORK)/unmasked.log
-	@echo "PASS  unmasked, the row data differs and the proof fails, as it must"

@@ -144,15 +144,14 @@ module mandola_completion
   end
 
   // RESULT SELECT
+  // The row port and the continuation port share one result multiplexer.
   // The owner goes first while the continuation FIFO has room, since every
-  // later multi-row probe waits for it. Each port has a multiplexer of its
-  // own, so the row store's write data does not wait for the push decision.
+  // later multi-row probe waits for it.
   logic                    owner_has_row;
   logic                    owner_last;
   logic                    cont_push;
   logic [NUM_CONTEXTS-1:0] result_select;
-  logic [ROW_W-1:0]        row_result;
-  logic [ROW_W-1:0]        cont_result;
+  logic [ROW_W-1:0]        result_data;
   logic                    result_more;
   logic                    port_taken;
 
@@ -162,33 +161,26 @@ module mandola_completion
   assign result_select = cont_push ? owner_head_q : row_grant;
 
   always_comb begin
-    row_result = '0;
+    result_data = '0;
     row_slot = '0;
     result_more = 1'b0;
     for (int i = 0; i < NUM_CONTEXTS; i++) begin
-      row_result = row_result | (result_row[i] & {ROW_W{row_grant[i]}});
-      row_slot = row_slot | (context_slot[i] & {SLOT_W{row_grant[i]}});
-      result_more = result_more | (row_grant[i] && !result_last[i]);
-    end
-  end
-
-  always_comb begin
-    cont_result = '0;
-    for (int i = 0; i < NUM_CONTEXTS; i++) begin
-      cont_result = cont_result | (result_row[i] & {ROW_W{owner_head_q[i]}});
+      result_data = result_data | (result_row[i] & {ROW_W{result_select[i]}});
+      row_slot = row_slot | (context_slot[i] & {SLOT_W{result_select[i]}});
+      result_more = result_more | (result_select[i] && !result_last[i]);
     end
   end
 
   // ROW PORT
   assign row_valid = |emit_row && !cont_push;
-  assign row_data = row_result;
+  assign row_data = result_data;
   assign row_more = result_more;
   assign row_taken = row_valid && row_ready;
 
   // CONTINUATION PUSH
   // The push is offered only while cont_ready is high.
   assign cont_valid = cont_push;
-  assign cont_data = cont_result;
+  assign cont_data = result_data;
   assign cont_last = owner_last;
   assign owner_pop = cont_push && owner_last;
   assign port_taken = cont_push || row_ready;
