@@ -369,9 +369,9 @@ had no part in it. The reviewer worked two questions through it.
   copy, and a Yosys proof shows the new ``mandola_flags`` equal to release
   1.3's at all 76 points. Only the scan chain lengths differ (row B5).
 
-The completion unit's split multiplexer (plan, section RTL freeze) came after
-this review and was not given to the reviewer. ``make completion-equiv``
-proves its ports equal to those of the freeze.
+A split of the completion unit's result multiplexer came after this review
+and was taken out again, since its layout did not route (plan, section RTL
+freeze). The RTL that the release builds is the one reviewed.
 
 .. list-table::
    :header-rows: 1

@@ -797,9 +797,11 @@ Manhattan distances between pin centres, not routed lengths.
        so bank paths do not gain with the corner as the logic does.
 
 Release 1.4 places the NoC reset's bypass gates next to their
-synchronizer and gives the completion unit's two ports a multiplexer each
-(section Release 1.4 below). The row store's write clock, taken from its own
-macro buffer 47 ps early, and the stage-6 cause in row R5 remain.
+synchronizer (section Release 1.4 below). A result multiplexer for each of
+the completion unit's ports took the owner logic off the row store's write
+data, but that layout did not route and the change was taken out (section
+RTL freeze). The completion path, the row store's write clock, taken from
+its own macro buffer 47 ps early, and the stage-6 cause in row R5 remain.
 
 Release 1.3 (ECO 1)
 ~~~~~~~~~~~~~~~~~~~
@@ -862,13 +864,15 @@ run), and are not sign-off's.
   -27.2 ps on ``rst_core_n`` to ``s_axis_tready``, a path that these
   estimates read at -54.6 ps on release 1.2 where sign-off gave +27.7 ps.
 
-Its detailed route did not converge: 217 violations were left after 11
-iterations, all in one 20 x 20 um window at the south edge. A second run
-with the spares spaced kept most of its violations there (297 of 389 after
-five iterations). The window holds a dense cluster of the continuation
-port's new result multiplexer (``OA33x2`` cells), which is the likely cause
-and has no fix yet. The limiting path of each mode and corner at sign-off,
-with its cause, follows from the release run.
+Its detailed route did not converge, and neither did two more runs of the
+same netlist: 164 to 217 violations were left after 10 to 11 iterations,
+nearly all in one 20 x 20 um window at the south edge. The window holds the
+leaves of both result multiplexers of the completion unit, which share their
+data inputs, with their 24-way select trees, beside a column of rail stacks
+(runs record Routing, section Release 1.4: the completion multiplexers'
+cluster). The unit is back to one multiplexer (section RTL freeze). The
+limiting path of each mode and corner at sign-off, with its cause, follows
+from the release run.
 
 RTL freeze
 ----------
@@ -901,6 +905,15 @@ Release 1.4 changes the first freeze in two ways:
   keep on the process; a Yosys proof of the new ``mandola_flags`` against
   the old one matches all 76 points. Synthesis then gives 24 group flops, and
   copy *i* reaches only contexts 4i to 4i+3.
+
+One RTL change after the freeze was made and taken out again. Commit
+408d6f9 gave the completion unit's row port and continuation port a result
+multiplexer each, so that the row store's write data no longer waited for
+the push decision (``owner_head_q`` and ``cont_push``, about 240 ps of the
+path to ``wdata_in`` at SS on release 1.2). Three detailed routes of that
+netlist stopped at the cluster where both multiplexers' leaves met, so
+commit 6e8917b takes the unit back to the freeze's, and the RTL of release
+1.4 is that of 677f91d.
 
 Release 1.3 made the NOT EXISTS change on release 1.2's final database by a
 hand-written netlist patch of three registers and fourteen gates, with the

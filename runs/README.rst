@@ -80,7 +80,7 @@ margin in its repair.
      - 0 on every layer
      - not run
      - +0.5% over the tree stage
-     - Routing of the first full run
+     - Routing (First full run)
    * - detailed route, stopped in pass 3
      - d00a937
      - detailed route, pass 2
@@ -90,7 +90,7 @@ margin in its repair.
      - 0
      - 10,416 (router)
      - 
-     - Routing of the first full run
+     - Routing (First full run)
    * - detailed route, three passes, to GDS
      - d00a937
      - GDS and sign-off
@@ -446,9 +446,19 @@ margin in its repair.
      - 
      - 0
      - 232 router violations after eight iterations, most in the same window
-       (the continuation multiplexer's ``OA33x2`` cluster)
+       (both completion multiplexers' cluster)
      - 
      - Spare cells (First routed layout with spares)
+   * - release 1.4 release run, multiplexer cells padded
+     - bdf4b08
+     - detailed route, stopped after 12 iterations
+     - +24.4 at SS at global route (estimate, SS loaded alone)
+     - 0
+     - 
+     - 0
+     - 164 router violations, 430 of 481 in the same window at iteration 5
+     - 
+     - Routing (Release 1.4: the completion multiplexers' cluster)
 
 The layout picture ``layout.png`` and the pin-density picture
 ``congestion.png`` are the final database of the release 1.2 runs (the

@@ -77,6 +77,13 @@ under ``cont_valid`` (4,244 points); unmasked, the proof fails on exactly
 those outputs. The row port's own select from ``row_mask_q`` still travels
 to the leaves in the west (design review, row R5).
 
+That netlist did not route. Both multiplexers' leaves met in one cluster at
+the south edge, and three detailed routes stopped there (runs record
+Routing, section Release 1.4: the completion multiplexers' cluster). Commit
+6e8917b takes the unit back to the RTL freeze's single multiplexer and
+removes ``make completion-equiv``, so the completion path and its placement
+cause are open again in release 1.4.
+
 Results at global route
 -----------------------
 

@@ -1,5 +1,8 @@
-Routing of the first full run
-=============================
+Routing
+=======
+
+First full run
+--------------
 
 Global routing after the tree had no overflow on any layer. Its repair with
 global-route parasitics brought setup from -115.4 ps (the row store's write
@@ -108,3 +111,60 @@ across 14 tracks, off the track grid (runs record, Power grid DRC, section
 Rail stacks and the router). The grid now uses one cut a level with the M3
 landing on a track; that grid has not been routed yet. The 12 'Rect Only'
 markers on M4 and M5 were not traced.
+
+Release 1.4: the completion multiplexers' cluster
+-------------------------------------------------
+
+Release 1.4 first carried a result multiplexer for each of the completion
+unit's two ports (commit 408d6f9, runs record Limiting paths of release 1.2).
+Three detailed routes of that netlist stopped in one window at the south
+edge, x 110 to 130 um and y 0 to 20 um, on 12 pinned threads:
+
+=====================================  ========  ====================================================
+Run                                    Commit    Violations by iteration
+=====================================  ========  ====================================================
+integration run                        dd96e18   15,695 / 48,158 / 14,405 / 2,235 / 832 / 533 / 413 /
+                                                 372 / 350 / 251 / 217
+integration run, spares spaced         7fba648   46,726 / 15,394 / 13,985 / 1,918 / 628 / 389 / 286 /
+                                                 232
+release run, multiplexer cells padded  bdf4b08   45,822 / 15,415 / 13,838 / 1,824 / 670 / 481 / 328 /
+                                                 244 / 213 / 198 / 186 / 164
+=====================================  ========  ====================================================
+
+The report of the fifth iteration put 297 of 389 violations (second run)
+and 430 of 481 (third run) in the window, mostly ``Lef58EolKeepOut``,
+shorts, corner and metal spacing on M2 and M3. In the third run an
+iteration took about ten minutes at that point and took the count down by
+about 10%, so it was stopped after iteration 11.
+
+What the window holds, read on the global-route databases:
+
+- 229 of the design's 414 ``OA33x2`` cells. Traced forward, they feed the
+  continuation FIFO's entry registers (716 inputs) and the row store's
+  upper half (50); the ``OA222x2`` cells there feed the row store. Both
+  multiplexers' leaves are there, since for each bit they share the same
+  24 data inputs and the placer puts them side by side.
+- The nets with the most violations are buffered select nets of fanout 12
+  to 26 (``owner_head_q`` and ``row_grant`` copies), each reaching the
+  ``A`` and ``B`` pins of ``OA33x2`` cells all over the cluster.
+- Next to a violation, ``OA33x2`` (28%), ``OA222x2`` (25%) and ``AND4x1``
+  (23%) stand far above the other cells there (2 to 4%).
+- Pin count and estimated wire density are ordinary. Signal pins per 5 um
+  bin read 550 to 720 there and 600 to 680 in the context array; the
+  bounding-box wire estimate of the worst bin there, 63.1 um per um2, is the
+  eighth highest of the die, below bins over the contexts that route clean.
+- 239 of the window's 450 violations lie between x = 120 and 122 um, where
+  a VDD pair of M7 straps drops its via stacks to the rails in every row.
+
+So the cluster's own select wiring, against a column of rail stacks, is
+what the router could not finish. The third run tested pin access between
+the cluster's cells alone: ``flow/mandola/padding.tcl`` kept two free sites
+either side of every ``OA33x2``, ``OA222x2``, ``AND4x1`` and ``AND5x1``
+(1,733 cells moved, 2.2 um at most, 1% more wire at placement), and the
+counts above did not change.
+
+Commit 6e8917b takes the completion unit back to the RTL freeze's single
+multiplexer, which routed on releases 1.2 and 1.3, and drops the padding.
+The completion path from ``owner_head_q`` to the row store's write data
+returns with it (+41.3 ps on release 1.2 at sign-off); its placement cause
+stays open. The next release run is recorded below.

@@ -60,7 +60,7 @@ Diagnosis
   get an entry of their own for that mode. Both checks pass with these
   entries on the same database (``--only crossings,structure``).
 * Routing, LVS shorts and most of the slew misses come from the unfinished
-  detailed routing (runs record, Routing of the first full run).
+  detailed routing (runs record Routing, section First full run).
 * The stage-6 misses are the bank-to-context paths of design-review row 10:
   240 ps in the bank and 950 ps from its pins to the context register.
 * Scan enable reaches its 6,692 pins through a chain of 22 buffers built by

@@ -108,13 +108,13 @@ The spacing did not cure the router. A second integration run with it
 overflow, and its detailed route read 46,726 / 15,394 / 13,985 / 1,918 /
 628 / 389 / 286 / 232 violations in its first eight iterations. The report
 of the fifth put 297 of its 389 violations in the same window. The nets
-there are the select and data nets of about a hundred ``OA33x2`` cells
-between x = 115 and 135 um and y = 4 and 15 um, the continuation port's
-new result multiplexer (RTL freeze, commit 408d6f9), with 1,251 cells and
-189 um2 of cell area in that 20 x 20 um window. That cluster, not the spare
-group beside it, is the likely cause; it was found when this record was
-written, and no fix has been tried. The spacing of the spares stays, since
-it lowers the pin density at every group.
+there are the select and data nets of the completion unit's two result
+multiplexers (commit 408d6f9), whose leaves share their data inputs and sit
+together there, not the spare group beside them. The runs record Routing,
+section Release 1.4: the completion multiplexers' cluster, gives the
+diagnosis and the fix, which takes the unit back to one multiplexer. The
+spacing of the spares stays, since it lowers the pin density at every
+group.
 
 Not checked
 -----------

@@ -315,7 +315,7 @@ Not checked
 * The compaction trial moved one context and left cells overlapping. It was
   timed with placement parasitics only.
 * The parasitics come from a layout with 10,416 router violations and 547
-  shorts (runs record Routing of the first full run). Sign-off's SS, TT and
+  shorts (runs record Routing, section First full run). Sign-off's SS, TT and
   FF parasitics are one extraction, and the SRAM views are typical only.
 * Hold, TT and FF were not looked at, nor stage 5's timing for the
   bank-side compare.

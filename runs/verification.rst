@@ -151,6 +151,13 @@ lands on every context from 0 to 23 and returns its survivor. It takes
 ``test=occupancy``, with row 160 returning bit 104 clear; survivors 0, 15 and
 97 remain (28 of 30 and 19 of 20 caught, in the CI run of e813e56 too).
 
+Commit 6e8917b takes the completion unit back to the freeze's single
+multiplexer, since the split one did not route (runs record Routing, section
+Release 1.4: the completion multiplexers' cluster). The RTL is then that of
+677f91d again, so its draw and its three survivors apply. The
+``null_contexts`` case stays in ``test=occupancy``, since a null survivor on
+every context is a case the earlier runs lacked.
+
 Final run
 ---------
 

@@ -20,9 +20,10 @@ named, the standard cells coloured by unit, the grid and routing hidden
 part of the RTL, bench, model and cases, the flags' group copies are kept
 by synthesis, and the RTL is frozen again at commit 677f91d, where sign-off's
 lock, design, bench, coverage and mutant checks pass (plan, section RTL
-freeze). One RTL change followed with its reason: the completion unit's row
-and continuation ports each got a result multiplexer (commit 408d6f9), proved
-port-equal to the freeze by `make completion-equiv`. The flow places spare
+freeze). One RTL change followed and was taken out again: a result
+multiplexer for each of the completion unit's ports (commit 408d6f9) left a
+cluster that three detailed routes could not finish, so commit 6e8917b
+restores the freeze's unit. The flow places spare
 cells, moves the NoC reset synchronizer and its test bypass beside the NoC
 logic, and estimates wire parasitics from a fit to release 1.3's extraction.
 No release run of release 1.4 has been made yet, so it is not signed off;
@@ -127,15 +128,11 @@ Closed:
   677f91d with ECO 1 folded in; with release 1.3's cases the bench gives the
   same figures (rate 1.000 at a mean chain of 1.500 and latency 8, in every
   mode). Three mutants survive (28 of 30 and 19 of 20 caught), each with its
-  reason in the verification record; a fourth, drawn once the completion
-  unit changed, is caught by the new `null_contexts` case.
+  reason in the verification record. The `null_contexts` case puts a null
+  survivor on every context.
 - The flags' group copies survive synthesis (24 flops, copy *i* reaching
   contexts 4i to 4i+3), after Yosys's `wreduce` had merged them in every
   earlier release.
-- The completion unit's row and continuation ports each have a result
-  multiplexer, proved port-equal to the freeze (`make completion-equiv`),
-  so the row store's write data no longer waits for the continuation push.
-  Its routing is open (below).
 - Spare cells: 26-cell LVT groups on a grid that keeps every row point
   within D = 36 um of a complete group, derived from the smallest spare's
   reach at SS. The target check holds the pattern and fails with a group
@@ -163,20 +160,22 @@ Open:
   run from an empty build folder reached global route without overflow
   (runs record, Limiting paths of release 1.2, section Integration run),
   with setup +22.9 ps (`clk_core`) and +24.2 ps (`clk_noc`) at SS and hold
-  +5.7 ps at FF on the flow's estimates. Its detailed route stopped at 217
-  violations after 11 iterations, all in one 20 x 20 um window at the south
-  edge; a second run with the spares spaced at legalization kept 297 of 389
-  there after five iterations. The window holds a dense cluster of the
-  continuation port's new result multiplexer (`OA33x2` cells), the likely
-  cause, with no fix tried yet (runs record, Spare cells). Sign-off's figures, the limiting
+  +5.7 ps at FF on the flow's estimates. Its detailed route, and two more
+  runs of the same netlist, stopped at 164 to 217 violations after 10 to 11
+  iterations, nearly all in one 20 x 20 um window at the south edge where
+  the leaves of the completion unit's two result multiplexers met (runs
+  record Routing, section Release 1.4: the completion multiplexers'
+  cluster). The unit is back to the freeze's single multiplexer. Sign-off's figures, the limiting
   path of each mode and corner, the layout picture and the hand-off of
   release 1.4 come from its release run.
 - Releases 1.2 and 1.3 had no spare cells, and ECO 1 rerouted every net.
 - Stage 6 (bank read to context) is now the worst `clk_core` path at global
   route; its cause, contexts not placed as units, stands (design review,
   row R5). The row store's write clock still comes 47 ps early from its own
-  macro buffer, and the row port's select still reaches leaves at the
-  contexts' registers in the south-west.
+  macro buffer, and the completion path from `owner_head_q` to the row
+  store's write data still detours to the result multiplexer's leaves at
+  the contexts in the south-west (+41.3 ps on release 1.2); the split
+  multiplexer that took it off the write data did not route.
 - The fitted wire RC leaves out the vias that detailed routing adds beyond
   the guides' (2.7 to 4 times as many on V2 to V4), the largest remaining
   error at global route, and the clock tree's own `-clock -layer M5` setting
@@ -219,7 +218,6 @@ command (version 1.6d), which the project needs and does not include. Only
 | `make signoff` | Rebuilds what changed up to GDS, runs `signoff run signoff/mandola.toml` and the project's checks and their planted-fault targets; `SIGNOFF_ARGS=--record` makes the run write `runs/signoff.csv` |
 | `make handoff` | Builds the hand-off views under `build/handoff/` from the final database and sign-off's outputs (parasitics, timing, power and drop reports), and reads each back; `make handoff-fault` must see planted faults rejected |
 | `make pin-order-check`, `make abstract-check REFERENCE_LEF=...` | The pin table of the final database against `doc/pin_order.rst` (part of `make signoff`), and the hand-off LEF's outline and pins against another release's, such as release 1.2's; each has a `-fault` target that must fail on a moved pin |
-| `make completion-equiv` | Proves the completion unit's ports and register inputs equal to those of the RTL freeze, with the row and continuation data compared under their valids; `make completion-equiv-fault` must see the proof fail with them unmasked |
 | `make spare-reach` | The wire length that each spare cell drives inside the repair slew target at SS, from which the plan derives the spacing of the spare groups |
 | `make pin-order`, `make runs/layout.png` | The pin table of the integration notes and the layout pictures, from the final database |
 
