@@ -83,6 +83,8 @@ set index 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+    # Spare gates and ties are dont_touch, and swapMaster refuses them (ODB-0368)
+    if {[$inst isDoNotTouch]} continue
     if {![regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL} twin] || [incr index] % 2} continue
     set faster [$db findMaster $twin]
     if {$faster ne "NULL" && [$inst swapMaster $faster]} { incr swapped }

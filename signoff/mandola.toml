@@ -74,9 +74,9 @@ reason = "scan flops are swapped in and stitched by the flow after synthesis, an
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_continuation_fifo.read_gray", "u_continuation_fifo.write_gray", "u_reorder_core.commit_gray",
-        "u_reorder_core.commit_pointer[7]", "u_reorder_noc.release_gray", "u_reorder_noc.release_pointer[7]"]
-reason = "Gray pointers into two-stage synchronizers; synthesis merges a Gray count's top bit with the binary count's, and which name it keeps follows the netlist (release 1.4: commit and release pointers)"
+from = ["u_continuation_fifo.read_gray", "u_continuation_fifo.write_gray", "u_continuation_fifo.write_pointer[2]",
+        "u_reorder_core.commit_gray", "u_reorder_core.commit_pointer[7]", "u_reorder_noc.release_gray"]
+reason = "Gray pointers into two-stage synchronizers; synthesis merges a Gray count's top bit with the binary count's, and which name it keeps follows the netlist (release 1.4 with one result multiplexer: write_pointer[2] and commit_pointer[7])"
 
 [[crossing]]
 scheme = "reset"
