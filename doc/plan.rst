@@ -874,6 +874,57 @@ cluster). The unit is back to one multiplexer (section RTL freeze). The
 limiting path of each mode and corner at sign-off, with its cause, follows
 from the release run.
 
+Release 1.4 (first release run)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run of commit 6e8917b, with one result multiplexer again, routed
+to zero violations but is not signed off (runs record Release run, section
+Release 1.4: first release runs). The worst path of each mode and corner in
+sign-off's reports of that layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 40 10 28
+
+   * - Mode, corner
+     - Check
+     - Path
+     - Slack
+     - Cause
+   * - ``func``, SS
+     - setup
+     - context 19's ``emit_cont`` to the row store's write data
+       (``u_row_store.u_ram_lo``)
+     - +29.3 ps
+     - The completion path of release 1.2: the shared result select goes
+       to the multiplexer's leaves at the contexts and back to the row store
+       in the north-east. Its cells and clocks on this layout were not
+       analysed further.
+   * - ``func`` and ``shift``, FF
+     - hold
+     - ``s_axis_tdata[126]`` to the ingress's ``entry_1[107]``
+     - +8.0 ps
+     - A port input with its minimum delay of zero against the reference
+       register's clock, into a register beside the west edge. Not
+       analysed further.
+   * - ``shift``, SS
+     - setup
+     - ``rst_core_n`` to ``s_axis_tready``
+     - +37.3 ps
+     - As in release 1.2: the reset's bypass bounds this port-to-port path
+       by 1.0 ns less the 680 ps ingress budget.
+   * - ``func`` and ``shift``, TT
+     - setup, hold
+     - ``m_axis_tready`` to the egress result count (+204.9 ps setup);
+       ``scan_in[2]`` to context 22's ``key_q[49]`` (+16.0 ps hold)
+     - 
+     - ``scan_in[2]`` reaches its first flop without the port buffer that
+       sign-off's electrical check asks for, which is listed as pending.
+
+The clock tree of this run misses the skew and insertion targets
+(``clk_core`` 131.3 and 373.7 ps at SS), so these slacks rest on a tree that
+will be rebuilt.
+
 RTL freeze
 ----------
 

@@ -459,6 +459,16 @@ margin in its repair.
      - 164 router violations, 430 of 481 in the same window at iteration 5
      - 
      - Routing (Release 1.4: the completion multiplexers' cluster)
+   * - release 1.4 release run, one result multiplexer
+     - 6e8917b
+     - GDS and sign-off
+     - +29.3 at SS (sign-off, func); shift +37.3
+     - 0
+     - +8.0 at FF (sign-off)
+     - 0
+     - 0 router violations; drc default draw passes
+     - 
+     - Release run (Release 1.4: first release runs)
 
 The layout picture ``layout.png`` and the pin-density picture
 ``congestion.png`` are the final database of the release 1.2 runs (the

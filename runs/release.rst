@@ -478,3 +478,69 @@ views matched sign-off within 0.04 ps in all six mode and corner pairs, and
 the hand-off carries sign-off's own drop reports and per-instance power.
 ``make handoff-fault`` saw its planted faults rejected. ``make
 runs/layout.png`` wrote the same pictures as the third run.
+
+Release 1.4: first release runs (session 10)
+--------------------------------------------
+
+The first run at bdf4b08 was stopped in detailed routing after 12
+iterations at 164 violations in the completion multiplexers' cluster (runs
+record Routing, section Release 1.4: the completion multiplexers' cluster).
+
+The second, one ``make signoff SIGNOFF_ARGS=--record NUM_CORES=12`` at
+commit 6e8917b (one result multiplexer again) on a clean checkout beside the
+specification's lock with an empty build folder, ran without a stop. The
+machine was shared with one CI run during synthesis and placement.
+
+=====================  ==========  ================================================================
+Stage                  Time        Result
+=====================  ==========  ================================================================
+synthesis to tree      40 min      shared with CI
+global route           10 min      no overflow; 27.3% of the resources used
+detailed route         50 min      40,703 / 12,013 / 10,841 / 761 / 82 / 31 / 10 / 10 / 0
+                                   violations
+ECO, two rounds        78 min      before: 101 slew pins, setup -25.6 ps on 5 endpoints (flow's
+                                   reading, both corners); after: 3 slew pins, setup +3.8 ps,
+                                   hold +8.1 ps, 0 router violations
+final and GDS          5 min
+sign-off and project   over 45     see below; sign-off had not ended when this record was written
+checks                 min
+=====================  ==========  ================================================================
+
+Sign-off's checks that had ended when this record was written: lock, design,
+bench, coverage, mutants (28 of 30 and 19 of 20, survivors 0, 15 and 97),
+equiv, gatesim, structure, size, placement, grid, macros, parasitics,
+corners, slack (42 of 42), lvs, power, exceptions, constrained, clocks, sdc,
+routing, ir and drc (default draw) pass. Two fail:
+
+- crossings, 8 of 11: the synchronizer entry named ``release_pointer[7]``,
+  which the split multiplexer's netlist kept, where this netlist keeps
+  ``write_pointer[2]``. The entry is back to ``write_pointer[2]``, and
+  ``signoff run --only crossings`` on this layout then passes 11 of 11.
+- electrical: three pins over 0.32 ns at SS (worst
+  ``eco_repeater_011397/A``, 0.362 ns) and ``scan_in[2]`` without a port
+  buffer. Both stand in the pending list, not yet traced.
+
+Slack at sign-off: ``func`` setup +29.3 ps at SS (a context's
+``emit_cont`` to the row store's write data, the completion path), ``shift``
+setup +37.3 ps (``rst_core_n`` to ``s_axis_tready``), hold +8.0 ps at FF
+(``s_axis_tdata[126]`` to the ingress).
+
+Project checks: check-targets-final, scan-sim, reset-sim, measure-vt,
+gds-layers and pin-order-check pass, and so do the planted faults that had
+run. Three fail:
+
+- measure-clocks: ``clk_core`` skew 131.3 ps and insertion 373.7 ps at SS
+  (limits 80 and 350 ps; release 1.2 67.0 and 318.6 ps). The late sinks are
+  context registers beside the row store in the north-east (366 to 374 ps).
+  Their branch, level-4 net ``clkbuf_4_15__f_clk_core``, drives 13 leaf
+  buffers and reaches ``clkbuf_leaf_70_clk_core`` with 182 ps of slew and
+  54 ps of wire. The cause of that long branch is not known yet.
+- grid-report: VDD 25.3 mV and VSS 19.1 mV against 18.9 mV, both at two
+  ``BUFx16f`` long-wire buffers in the top row at the north-west corner,
+  beside spare group 20. Sign-off's own ir check passes.
+- measure-vt-fault: its planter stopped on a dont_touch spare
+  (``ODB-0368``). It now skips dont_touch cells, and on this layout the
+  fault run then fails measure_vt as it must (53.5% SLVT).
+
+Release 1.4 is therefore not signed off. The DRC draws 1 to 4, ``--release``
+and the hand-off were not run.

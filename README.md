@@ -26,8 +26,14 @@ cluster that three detailed routes could not finish, so commit 6e8917b
 restores the freeze's unit. The flow places spare
 cells, moves the NoC reset synchronizer and its test bypass beside the NoC
 logic, and estimates wire parasitics from a fit to release 1.3's extraction.
-No release run of release 1.4 has been made yet, so it is not signed off;
-its figures below come from the runs named with them.
+Release 1.4 is not signed off. Its first complete release run, at commit
+6e8917b, routed to zero violations, and sign-off's slack (`func` +29.3 ps
+at SS, `shift` +37.3 ps, hold +8.0 ps at FF), ir, drc, lvs, bench and
+mutant checks pass on it. It misses on crossings (a stale synchronizer
+name, corrected since), three slew pins and one port buffer, `clk_core`
+skew and insertion (131.3 and 373.7 ps at SS) and the grid report's drop
+(runs record Release run, section Release 1.4: first release runs; the
+pending list). The figures in the table below are releases 1.2 and 1.3's.
 
 **Release 1.2, commit c132744.** The release run is one `make signoff
 SIGNOFF_ARGS=--record` of commit c132744 from a clean checkout in an empty
@@ -156,18 +162,22 @@ Closed:
 
 Open:
 
-- Release 1.4 has had no release run, so it is not signed off. Its first
-  run from an empty build folder reached global route without overflow
-  (runs record, Limiting paths of release 1.2, section Integration run),
-  with setup +22.9 ps (`clk_core`) and +24.2 ps (`clk_noc`) at SS and hold
-  +5.7 ps at FF on the flow's estimates. Its detailed route, and two more
-  runs of the same netlist, stopped at 164 to 217 violations after 10 to 11
-  iterations, nearly all in one 20 x 20 um window at the south edge where
-  the leaves of the completion unit's two result multiplexers met (runs
+- Release 1.4 is not signed off. Its release run of 6e8917b misses the
+  `clk_core` skew and insertion targets (131.3 and 373.7 ps at SS, limits
+  80 and 350 ps): the branch to the context registers beside the row store
+  in the north-east reaches its leaf buffer with 182 ps of slew, for a
+  reason not yet found. The grid report reads VDD 25.3 mV and VSS 19.1 mV
+  against 18.9 mV at two long-wire buffers in the north-west corner, though
+  sign-off's own ir passes. Sign-off finds three pins over the slew limit
+  and `scan_in[2]` without its port buffer, and its crossings entry needed
+  the name that this netlist keeps (corrected, passes on that layout). The
+  release run, `--release`, the DRC draws, the hand-off, the abstract check
+  and the layout picture of release 1.4 follow once these are fixed.
+- The completion unit is back to one result multiplexer for both ports,
+  after three detailed routes of the split one stopped at its cluster (runs
   record Routing, section Release 1.4: the completion multiplexers'
-  cluster). The unit is back to the freeze's single multiplexer. Sign-off's figures, the limiting
-  path of each mode and corner, the layout picture and the hand-off of
-  release 1.4 come from its release run.
+  cluster), so the completion path is the worst `func` path again (+29.3 ps
+  at SS on the release 1.4 run).
 - Releases 1.2 and 1.3 had no spare cells, and ECO 1 rerouted every net.
 - Stage 6 (bank read to context) is now the worst `clk_core` path at global
   route; its cause, contexts not placed as units, stands (design review,
