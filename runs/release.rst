@@ -534,7 +534,10 @@ run. Three fail:
   context registers beside the row store in the north-east (366 to 374 ps).
   Their branch, level-4 net ``clkbuf_4_15__f_clk_core``, drives 13 leaf
   buffers and reaches ``clkbuf_leaf_70_clk_core`` with 182 ps of slew and
-  54 ps of wire. The cause of that long branch is not known yet.
+  54 ps of wire. That buffer sits at (135.9, 55.4) um already in the tree
+  stage's database, 36 um west of its own driver and 60 to 75 um from its
+  13 leaf buffers at x 173 to 186 um and y 103 to 131 um. Why the builder
+  put it there is not known yet.
 - grid-report: VDD 25.3 mV and VSS 19.1 mV against 18.9 mV, both at two
   ``BUFx16f`` long-wire buffers in the top row at the north-west corner,
   beside spare group 20. Sign-off's own ir check passes.

@@ -165,8 +165,9 @@ Open:
 - Release 1.4 is not signed off. Its release run of 6e8917b misses the
   `clk_core` skew and insertion targets (131.3 and 373.7 ps at SS, limits
   80 and 350 ps): the branch to the context registers beside the row store
-  in the north-east reaches its leaf buffer with 182 ps of slew, for a
-  reason not yet found. The grid report reads VDD 25.3 mV and VSS 19.1 mV
+  in the north-east reaches its leaf buffers with up to 182 ps of slew,
+  since its level-4 buffer sits 60 to 75 um from its 13 leaf buffers, as
+  the tree stage left it. Why the builder put it there is not yet known. The grid report reads VDD 25.3 mV and VSS 19.1 mV
   against 18.9 mV at two long-wire buffers in the north-west corner, though
   sign-off's own ir passes. Sign-off finds three pins over the slew limit
   and `scan_in[2]` without its port buffer, and its crossings entry needed
