@@ -502,15 +502,21 @@ ECO, two rounds        78 min      before: 101 slew pins, setup -25.6 ps on 5 en
                                    reading, both corners); after: 3 slew pins, setup +3.8 ps,
                                    hold +8.1 ps, 0 router violations
 final and GDS          5 min
-sign-off and project   over 45     see below; sign-off had not ended when this record was written
-checks                 min
+sign-off and project   35 min      ``-j 12``, beside the four DRC draws below
+checks
 =====================  ==========  ================================================================
 
-Sign-off's checks that had ended when this record was written: lock, design,
-bench, coverage, mutants (28 of 30 and 19 of 20, survivors 0, 15 and 97),
-equiv, gatesim, structure, size, placement, grid, macros, parasitics,
-corners, slack (42 of 42), lvs, power, exceptions, constrained, clocks, sdc,
-routing, ir and drc (default draw) pass. Two fail:
+Sign-off: **SIGNOFF FAIL, 26 passed**; failed: crossings and electrical;
+not applicable: frozen, antenna, rebuilt, levels, faults and record. Lock,
+design, bench (the same figures as release 1.3 in all three modes), coverage,
+mutants (28 of 30 and 19 of 20, survivors 0, 15 and 97), equiv, rtl,
+gatesim, structure, size, placement, grid, macros, parasitics, corners,
+slack (42 of 42), lvs, power, exceptions, constrained, clocks, sdc, routing,
+ir, drc (default draw) and goals (10 of 10) pass. Synthesis gave 47,948
+cells, and the final layout holds 7,117 um2 of cells. The record check wrote
+23 figures to ``runs/signoff.csv`` in the release checkout; they are not
+committed, since the release is not signed off, and the committed figures
+stay release 1.2's. The two failures:
 
 - crossings, 8 of 11: the synchronizer entry named ``release_pointer[7]``,
   which the split multiplexer's netlist kept, where this netlist keeps
@@ -526,8 +532,9 @@ setup +37.3 ps (``rst_core_n`` to ``s_axis_tready``), hold +8.0 ps at FF
 (``s_axis_tdata[126]`` to the ingress).
 
 Project checks: check-targets-final, scan-sim, reset-sim, measure-vt,
-gds-layers and pin-order-check pass, and so do the planted faults that had
-run. Three fail:
+gds-layers and pin-order-check pass, and so do the planted-fault targets of
+the target check, the scan and reset simulations, the clock measurement, the
+layer count, the grid report and the pin order. Three fail:
 
 - measure-clocks: ``clk_core`` skew 131.3 ps and insertion 373.7 ps at SS
   (limits 80 and 350 ps; release 1.2 67.0 and 318.6 ps). The late sinks are
@@ -545,5 +552,6 @@ run. Three fail:
   (``ODB-0368``). It now skips dont_touch cells, and on this layout the
   fault run then fails measure_vt as it must (53.5% SLVT).
 
-Release 1.4 is therefore not signed off. The DRC draws 1 to 4, ``--release``
+Release 1.4 is therefore not signed off. The DRC draws 1 to 4 were started
+beside sign-off and had not ended when this record was written; ``--release``
 and the hand-off were not run.

@@ -27,7 +27,8 @@ restores the freeze's unit. The flow places spare
 cells, moves the NoC reset synchronizer and its test bypass beside the NoC
 logic, and estimates wire parasitics from a fit to release 1.3's extraction.
 Release 1.4 is not signed off. Its first complete release run, at commit
-6e8917b, routed to zero violations, and sign-off's slack (`func` +29.3 ps
+6e8917b, gave **SIGNOFF FAIL** (26 passed; crossings and electrical failed).
+It routed to zero violations, and sign-off's slack (`func` +29.3 ps
 at SS, `shift` +37.3 ps, hold +8.0 ps at FF), ir, drc, lvs, bench and
 mutant checks pass on it. It misses on crossings (a stale synchronizer
 name, corrected since), three slew pins and one port buffer, `clk_core`
