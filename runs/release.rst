@@ -524,7 +524,10 @@ stay release 1.2's. The two failures:
   ``signoff run --only crossings`` on this layout then passes 11 of 11.
 - electrical: three pins over 0.32 ns at SS (worst
   ``eco_repeater_011397/A``, 0.362 ns) and ``scan_in[2]`` without a port
-  buffer. Both stand in the pending list, not yet traced.
+  buffer. The scan inputs get no port buffer from the flow: on release 1.2
+  hold repair happened to put one on each, and here ``scan_in[2]`` met hold
+  without one. Both stand in the pending list; the slew pins are not yet
+  traced.
 
 Slack at sign-off: ``func`` setup +29.3 ps at SS (a context's
 ``emit_cont`` to the row store's write data, the completion path), ``shift``
