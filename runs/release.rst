@@ -526,8 +526,9 @@ stay release 1.2's. The two failures:
   ``eco_repeater_011397/A``, 0.362 ns) and ``scan_in[2]`` without a port
   buffer. The scan inputs get no port buffer from the flow: on release 1.2
   hold repair happened to put one on each, and here ``scan_in[2]`` met hold
-  without one. Both stand in the pending list; the slew pins are not yet
-  traced.
+  without one. The three slew pins are on one net, ``_10472_``, where an
+  INVx1 drives about 90 um of wire to two loads, one of them the ECO's own
+  repeater at the far end. Both stand in the pending list.
 
 Slack at sign-off: ``func`` setup +29.3 ps at SS (a context's
 ``emit_cont`` to the row store's write data, the completion path), ``shift``
