@@ -557,5 +557,5 @@ layer count, the grid report and the pin order. Three fail:
   fault run then fails measure_vt as it must (53.5% SLVT).
 
 Release 1.4 is therefore not signed off. The DRC draws 1 to 4 were started
-beside sign-off and had not ended when this record was written; ``--release``
-and the hand-off were not run.
+beside sign-off and stopped after about 30 minutes, unfinished, to free the
+machine for CI; ``--release`` and the hand-off were not run.

@@ -155,11 +155,10 @@ Closed:
 - Releases 1.2 and 1.3, signed off, as recorded above, and buildable from
   their commits (section Earlier releases).
 - CI runs its parts side by side on pinned thread counts. With an empty
-  home folder it passed on a clean checkout of 7fba648 in 25.8 minutes and
-  of e813e56 in 19.5 minutes, each on a machine shared with a release 1.4
-  integration run of 10 to 12 threads, against 17.9 minutes unshared for
-  3efcd4e; later commits change documents, and one script that CI does not
-  run (`scripts/compare_abstract.py`).
+  home folder it passed on a clean checkout of 6e8917b in 13.6 minutes,
+  beside the first minutes of a release run, and of 09a8c29 in 17.6
+  minutes on an otherwise idle machine; later commits change documents
+  only.
 
 Open:
 
