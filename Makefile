@@ -92,7 +92,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.sha $(STAMPS)/floorplan.done
 # CLOCK TREE
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
 	@flow/stamp.sh $@ flow/mandola/late.mk flow/mandola/clock.tcl flow/mandola/clock_macros.tcl flow/mandola/clock_stragglers.tcl \
-	  flow/mandola/clock_repair.tcl \
+	  flow/mandola/clock_repair.tcl flow/mandola/clock_branches.tcl \
 	  flow/scan/restitch.tcl $(STAMPS)/place.sha
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.sha $(STAMPS)/place.done

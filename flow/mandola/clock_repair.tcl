@@ -1,3 +1,5 @@
+# Branch buffers that the builder left far from their loads move first, before any leaf is chosen below.
+source [file join [file dirname [info script]] clock_branches.tcl]
 source [file join [file dirname [info script]] clock_macros.tcl]
 # Stragglers move before the scan chains are ordered by leaf buffer.
 source [file join [file dirname [info script]] clock_stragglers.tcl]

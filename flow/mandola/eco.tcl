@@ -301,6 +301,7 @@ mandola_snapshot
 global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
 set repeater_cell BUFx4f_ASAP7_75t_L
+set driver_reach [expr {36 * $dbu}]                ;# half of an x1 driver's reach, plan, Spare cells, Reach
 set index 0
 dict for {name net} $far_nets {
     set driver ""
@@ -345,6 +346,19 @@ dict for {name net} $far_nets {
     utl::info FLW 945 [format "ECO second round: %s (%d loads, %.1f um reach; %s over 90%% of the limit) gets\
         eco_repeater_%d at (%.1f, %.1f) um for its %d far loads." $name [llength $loads] [expr {$reach / double($dbu)}] \
         [join [dict get $far_names $name] " "] $index $rx $ry [llength $far]]
+    # On the first release 1.4 run the halfway repeater of _10472_ stood 90 um from its driver, an INVx1, and the
+    # three pins over the limit at sign-off were that repeater's input and a near load (362 ps). Where the way to the
+    # halfway repeater is longer than half the reach of an x1 driver (72 um for INVx1 and NAND2x1 at SS, plan, Spare
+    # cells, Reach), a second repeater beside the driver takes every load that the driver keeps.
+    set halfway [expr {abs($rx * $dbu - $dx) + abs($ry * $dbu - $dy)}]
+    if {$halfway > $driver_reach} {
+        set kept [get_pins -of_objects $net -filter "direction == input"]
+        insert_buffer -net $net -load_pins $kept -buffer_cell $repeater_cell \
+            -location [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]] \
+            -buffer_name eco_driver_repeater_$index -net_name eco_driver_repeater_net_$index
+        utl::info FLW 948 [format "ECO second round: %s drives %.1f um to its halfway repeater, so eco_driver_repeater_%d\
+            beside the driver takes its %d loads." $name [expr {$halfway / double($dbu)}] $index [llength $kept]]
+    }
     incr index
 }
 set changed [mandola_legalize second]

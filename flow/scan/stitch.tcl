@@ -23,11 +23,23 @@ proc loads_of {net} {
 proc is_buffer {inst} { regexp {^BUFx} [[$inst getMaster] getName] }
 proc is_tie {inst} { regexp {^TIE(LO|HI)x} [[$inst getMaster] getName] }
 
-# The net that carries scan_in[k] into the core, past a port buffer if there is one.
+# The net that carries scan_in[k] into the core, past a port buffer if there is one. The scan inputs drive nothing in
+# the RTL, so the flow's port buffering passes them by; sign-off wants a buffer at every input port, and on the first
+# release 1.4 run scan_in[2] met its first flop directly. A port that drives nothing gets its own buffer beside the pin.
 proc scan_source {index} {
     set block [ord::get_db_block]
-    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set bterm [$block findBTerm "scan_in\[$index\]"]
+    set net [$bterm getNet]
     set loads [loads_of $net]
+    if {![llength $loads]} {
+        set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+        set buffer [odb::dbInst_create $block $master "scan_in_buffer_$index"]
+        set core_net [odb::dbNet_create $block "scan_in_buffered_$index"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $core_net
+        place_beside_pin $buffer $bterm
+        return $core_net
+    }
     if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
         set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
     }
@@ -70,6 +82,13 @@ proc port_buffer {bterm net index} {
     set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect [$bterm getNet]
+    place_beside_pin $buffer $bterm
+}
+
+# A port buffer goes to the point of the core nearest its pin; legalization follows in the placement stage.
+proc place_beside_pin {buffer bterm} {
+    set block [ord::get_db_block]
+    set master [$buffer getMaster]
     set pin [$bterm getBBox]
     set core [$block getCoreArea]
     set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
