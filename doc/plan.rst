@@ -459,6 +459,15 @@ leaf buffer of the same clock that drives sinks of its kind (gates or
 registers), which adds no buffer and so leaves the branches' load as built
 (design review, row R8).
 
+The builder can also leave a branch buffer away from the leaves it drives.
+On the first release 1.4 run two level-4 buffers of the north-east quadrant
+stood 71 and 103 um from the centroid of their loads, south-west of the
+channel that their leaves fill, and their registers set both clock figures.
+After the tree, a branch buffer more than 40 um from the centroid of its
+loads therefore moves to the point that makes its longest wire shortest,
+between its driver and its loads (runs record Clock trees, section Branch
+buffers).
+
 The SRAM clock pins are on the register tree and balanced with the registers,
 not on a separate macro tree. Each SRAM clock pin has a buffer of its own
 under the macro, fed two levels above the leaf of the nearest register,
@@ -501,7 +510,8 @@ enable.
 
 ``scan_en`` reaches about 7,400 pins, the gate copies included. It gets a
 buffer tree of its own at global placement (leaf buffers for up to 28 pins,
-then branch and trunk levels), and every ``scan_out`` port has a buffer. In
+then branch and trunk levels), and every ``scan_in`` and ``scan_out`` port
+has a buffer, placed by the stitch beside its pin. In
 shift both clocks run at 100 MHz with ``test_mode`` high, and the shift and
 capture paths are timed at 10 ns. ``scan_en`` feeds the registers of both
 clocks from one tree, so it is bounded from its port to 1.0 ns with clock
@@ -704,7 +714,9 @@ own subsection below.
   +27.7 ps, hold +12.1 ps at FF. The flow repairs with 20 ps of setup and
   15 ps of hold margin after the tree and at global routing, and with 15 and
   10 ps in the ECO, whose second round puts repeaters on the nets that the
-  extracted routing reads over 90% of the slew limit.
+  extracted routing reads over 90% of the slew limit (from release 1.4 also
+  a repeater beside a driver that stands more than 36 um, half an x1 cell's
+  reach, from its halfway repeater).
 - Power grid, the first stack-change result: sign-off's ir drops VDD
   16.7 mV and VSS 15.2 mV at SS fed at the bumps, against 18.9 mV, with
   35.0 mW on the workload. The grid report on the final database with power

@@ -235,3 +235,49 @@ On the release 1.1 layout (routed, extracted, ``make measure-clocks``):
 at SS; sign-off's clock-pin slew 46.1 ps at TT and port skew 23.1 ps
 (``clk_core``) at SS, against 101.5 ps, 355.7 ps, 54.7 ps and 61.3 ps on
 release 1.0.
+
+Branch buffers (release 1.4)
+----------------------------
+
+The first complete release 1.4 run (commit 6e8917b) missed both clock
+targets on its routed layout: ``clk_core`` skew 131.3 ps and insertion
+373.7 ps at SS (``make measure-clocks``). Its tree database read the same
+with placement parasitics: 251.1 to 374.6 ps, skew 123.5 ps. A listing of
+the sinks' arrivals by the cell that drives them (a throw-away script on
+that database, with ``scripts/measure_clocks.tcl``'s setup) put the latest
+sinks behind the context and continuation FIFO gate copies in the channel
+between bank 3 and the row store (366 to 375 ps). Every one of them hangs
+from ``clkbuf_4_14__f_clk_core`` or ``clkbuf_4_15__f_clk_core``, which the
+tree builder had placed at (144.6, 55.5) and (136.5, 55.5) um, south-west of
+their leaf buffers at x = 165 to 186 and y = 62 to 131 um: 71 and 103 um from
+the centroid of their loads, with longest wires of 100.6 and 121.0 um. Every
+other branch buffer stood within 37 um of the centroid of its loads. Why the
+builder put them there was not traced.
+
+Fix (``flow/mandola/clock_branches.tcl``, after the tree and before the SRAM
+clock pins and stragglers are joined): a tree buffer that drives another tree
+buffer moves to the centre of its driver and loads under the Manhattan metric
+(the point that makes its longest wire shortest), deepest level first and in
+two passes, and the placement is legalized. Four forms were tried on that
+tree database, read at SS with placement parasitics:
+
+===========================================================  =====  ========  =========
+Branch buffers moved                                         Moves  Skew      Insertion
+===========================================================  =====  ========  =========
+none (the release run's tree)                                0      123.5     374.6
+every one whose longest wire shrinks by over 10 um           17     113.4     364.7
+those also standing over 20 um outside their loads' box      1      97.2      348.4
+those also standing over 5 um outside their loads' box       2      97.2      348.4
+those also over 40 um from the centroid of their loads       2      83.8      335.0
+===========================================================  =====  ========  =========
+
+Moving every branch buffer unbalanced the ungated register tree, which the
+builder had balanced against the gate copies' own delay: its east leaves
+came 30 ps later, and a bank clock pin became the latest sink at 364.7 ps.
+The box test missed ``clkbuf_4_14``, which has one load beside it and so
+stands inside its loads' box. The centroid test moves just the two buffers
+of the late branch, ``clkbuf_4_14`` to (166.7, 83.3) um and ``clkbuf_4_15``
+to (176.2, 96.7) um, and the flow keeps it. The latest sink is then a bank
+clock pin (335.0 ps) and the earliest is still a dispatch gate copy with two
+registers (251.2 ps), so the skew estimate of 83.8 ps is still 3.8 ps over
+the target; the routed figure comes from the release run.
