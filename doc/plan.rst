@@ -470,7 +470,7 @@ buffers).
 
 The SRAM clock pins are on the register tree and balanced with the registers,
 not on a separate macro tree. Each SRAM clock pin has a buffer of its own
-under the macro, fed two levels above the leaf of the nearest register,
+(a ``BUFx16f``, as the leaves, from release 1.4) under the macro, fed two levels above the leaf of the nearest register,
 because the pins sit high on the banks' inner edges in channels too narrow
 for a cell.
 

@@ -280,4 +280,14 @@ of the late branch, ``clkbuf_4_14`` to (166.7, 83.3) um and ``clkbuf_4_15``
 to (176.2, 96.7) um, and the flow keeps it. The latest sink is then a bank
 clock pin (335.0 ps) and the earliest is still a dispatch gate copy with two
 registers (251.2 ps), so the skew estimate of 83.8 ps is still 3.8 ps over
-the target; the routed figure comes from the release run.
+the target.
+
+Two more changes were tried on that database with the centroid test's moves.
+The SRAM clock buffers (``flow/mandola/clock_macros.tcl``) on ``BUFx16f``
+instead of ``BUFx12`` bring the four bank pins from 327.9-335.0 ps to
+322.0-329.4 ps (skew 78.2 ps estimated), and the flow keeps them. Gate copies
+with at most four registers on ``ICGx1`` and with at most eight on ``ICGx2``
+instead of ``ICGx4`` (403 and 149 copies) did not raise the early end: the
+earliest sink came at 247.8 ps, and copies with four registers became the
+latest at 328.3 ps; that change was not taken. The routed figures come from
+the release run.

@@ -4,7 +4,10 @@
 # too narrow for a cell, so the buffer stands below the macro and its long wire takes the place of the two levels.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set macro_clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# BUFx16f, the tree's own leaf cell: with BUFx12 the four bank clock pins were the latest clk_core sinks (322 to 335 ps
+# at SS with placement parasitics on the first release 1.4 run's tree, once its branch buffers had moved), and
+# BUFx16f brought them 5.6 ps earlier (runs record Clock trees, section Branch buffers).
+set macro_clock_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 
 proc mandola_centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
