@@ -133,3 +133,31 @@ setup +9.3 ps and hold +7.8 ps (flow view, both corners, against +9.7 and
 +8.0 ps before the round). Sign-off was not run on that trial database;
 sign-off read the round on the release 1.1 layout (runs record, Release
 run, section Release 1.1: 0 pins over, worst 0.284 ns at SS).
+
+Driver repeater (release 1.4)
+-----------------------------
+
+On the first complete release 1.4 run (commit 6e8917b) sign-off's
+electrical check found three pins over the slew limit at SS, all on net
+``_10472_`` (worst 0.362 ns at ``eco_repeater_011397/A``). That net runs
+from an ``INVx1`` at (11.9, 20.8) um by the west edge to loads 197.7 um
+away. The second round had put its ``BUFx4f`` halfway, at (100.4, 31.3) um,
+so the ``INVx1`` still drove 99 um of wire to that repeater and a near
+load, beyond the 72 um that an x1 cell drives within 288 ps at SS (plan,
+Spare cells, Reach). The round's log showed the same for ``_10473_``.
+
+Fix (``flow/mandola/eco.tcl``): where the way from the driver to the
+halfway repeater is longer than 36 um, half an x1 cell's reach, a second
+``BUFx4f`` beside the driver takes every load that the driver keeps, the
+halfway repeater included.
+
+Development run: the second round alone (``ECO_RESUME_SECOND``) on that
+run's first-round database, on 3 threads, with the flow's ECO script of
+commit 000edfa. It put halfway repeaters on the same five nets as the
+release run and driver repeaters on ``_10472_`` (98.8 um to its halfway
+repeater) and ``_10473_`` (98.9 um), 7 cells in all against 5. The changed
+nets were routed again to 0 violations in 7 passes (449 / 84 / 80 / 20 / 12 /
+12 / 0), and the ECO's report on
+the extracted result read no slew or capacitance pin over the limit (3
+before the fix), setup +3.8 ps and hold +8.0 ps in the flow's view, as
+before. Sign-off was not run on that database; the release run reads it.
