@@ -469,6 +469,29 @@ margin in its repair.
      - 0 router violations; drc default draw passes
      - 
      - Release run (Release 1.4: first release runs)
+   * - tree stage with branch buffers moved, on the first release 1.4 run's
+       tree database
+     - 000edfa, cf8c2fe
+     - clock tree (estimates)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Clock trees (Branch buffers): clk_core skew 123.5 to 78.2 ps,
+       insertion 374.6 to 329.4 ps at SS, estimated
+   * - ECO second round with the driver repeater, on the first release 1.4
+       run's first-round database
+     - 000edfa
+     - ECO
+     - +3.8 (flow view)
+     - 0
+     - +8.0 (flow view)
+     - 
+     - 0 router violations after 7 passes
+     - 
+     - ECO (Driver repeater): 0 slew pins over in the flow's view, against 3
 
 The layout picture ``layout.png`` and the pin-density picture
 ``congestion.png`` are the final database of the release 1.2 runs (the
