@@ -889,10 +889,12 @@ from the release run.
 Release 1.4 (first release run)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release run of commit 6e8917b, with one result multiplexer again, routed
-to zero violations but is not signed off (runs record Release run, section
-Release 1.4: first release runs). The worst path of each mode and corner in
-sign-off's reports of that layout:
+The first release run of release 1.4, at commit 6e8917b, routed to zero
+violations but missed the clock targets and sign-off's electrical check
+(runs record Release run, section Release 1.4: first release runs). The
+release run of commit cf8c2fe, signed off at d1b9504 on the same database
+(section Release 1.4: release run), is release 1.4. The worst path of each
+mode and corner in sign-off's reports of that layout:
 
 .. list-table::
    :header-rows: 1
@@ -905,37 +907,38 @@ sign-off's reports of that layout:
      - Cause
    * - ``func``, SS
      - setup
-     - context 19's ``emit_cont`` to the row store's write data
-       (``u_row_store.u_ram_lo``)
-     - +29.3 ps
-     - The completion path of release 1.2: the shared result select goes
-       to the multiplexer's leaves at the contexts and back to the row store
-       in the north-east. Its cells and clocks on this layout were not
-       analysed further.
+     - bank 0's read data (``rd_out[59]``) to context 10's ``emit_row``
+     - +37.7 ps
+     - Stage 6, bank read to context: 240 ps of the macro's typical-only
+       clock to output, then a ``BUFx2`` that repair put on 12 loads
+       (162 ps), then the context's emit logic. The contexts are not placed
+       as units (design review, row R5). The completion path to the row
+       store's write data follows at +46.6 ps.
    * - ``func`` and ``shift``, FF
      - hold
-     - ``s_axis_tdata[126]`` to the ingress's ``entry_1[107]``
-     - +8.0 ps
-     - A port input with its minimum delay of zero against the reference
-       register's clock, into a register beside the west edge. Not
-       analysed further.
+     - the dispatch's ``stage3_key[62]`` to bank 0's write data
+     - +3.6 ps
+     - The SRAM's typical-only view asks 50 ps of hold, and bank 0's clock
+       pin comes 43 ps after the dispatch register's leaf at FF. The ECO's
+       driver repeater on that net is part of the data path.
    * - ``shift``, SS
      - setup
      - ``rst_core_n`` to ``s_axis_tready``
-     - +37.3 ps
+     - +47.2 ps
      - As in release 1.2: the reset's bypass bounds this port-to-port path
        by 1.0 ns less the 680 ps ingress budget.
    * - ``func`` and ``shift``, TT
      - setup, hold
-     - ``m_axis_tready`` to the egress result count (+204.9 ps setup);
-       ``scan_in[2]`` to context 22's ``key_q[49]`` (+16.0 ps hold)
+     - ``m_axis_tready`` to the egress result count (+200.1 ps setup);
+       context 1's ``held_row_id_q[12]`` to context 13's ``key_q[20]``
+       (+20.1 ps hold)
      - 
-     - ``scan_in[2]`` reaches its first flop without the port buffer that
-       sign-off's electrical check asks for, which is listed as pending.
+     - Not near a limit; not analysed further.
 
-The clock tree of this run misses the skew and insertion targets
-(``clk_core`` 131.3 and 373.7 ps at SS), so these slacks rest on a tree that
-will be rebuilt.
+Hold at SS is +29.9 ps (``scan_in[3]`` into context 17), and ``func`` setup
+at FF +286.5 ps. The clock tree of this layout meets the insertion target
+(318.3 ps) and misses the skew target by 1.2 ps (81.2 ps), through bank 2's
+clock pin alone (pending list).
 
 RTL freeze
 ----------

@@ -559,3 +559,129 @@ layer count, the grid report and the pin order. Three fail:
 Release 1.4 is therefore not signed off. The DRC draws 1 to 4 were started
 beside sign-off and stopped after about 30 minutes, unfinished, to free the
 machine for CI; ``--release`` and the hand-off were not run.
+
+Release 1.4: release run (session 11)
+-------------------------------------
+
+Four changes went in before the run, each judged on the first release run's
+databases (runs record Clock trees, section Branch buffers; ECO, section
+Driver repeater): branch clock buffers far from their loads move after the
+tree, the SRAM clock buffers are ``BUFx16f``, every scan input gets a port
+buffer at the stitch, and the ECO's second round adds a repeater beside a
+driver that stands far from its halfway repeater.
+
+One ``make signoff SIGNOFF_ARGS=--record NUM_CORES=12`` at commit cf8c2fe,
+on a clean checkout with an empty build folder, ran without a stop from
+synthesis to sign-off. CI ran beside it during detailed routing.
+
+=====================  ==========  ================================================================
+Stage                  Time        Result
+=====================  ==========  ================================================================
+synthesis              4 min       47,948 cells
+floorplan, placement   16 min      every scan input buffered (``scan_in_buffer_*``, or a hold
+                                   buffer in front of it)
+clock tree             5 min       no branch buffer stood more than 40 um from its loads' centroid,
+                                   so none moved; one leaf straggler moved
+global route           10 min      no overflow; 27.2% of the resources used
+detailed route         50 min      40,392 / 11,999 / 10,127 / 630 / 44 / 14 / 10 / 10 / 0
+                                   violations
+ECO, two rounds        72 min      before: 88 slew pins, setup -40.5 ps on 12 endpoints (flow's
+                                   reading, both corners); after the first round 6 slew pins, setup
+                                   +20.1 ps; the second round put 10 halfway and 5 driver
+                                   repeaters; after: 0 slew pins, setup +18.8 ps, hold +4.4 ps,
+                                   0 router violations
+final and GDS          8 min
+sign-off and project   26 min      ``-j 12``
+checks
+=====================  ==========  ================================================================
+
+Sign-off: **SIGNOFF FAIL, 27 passed**; failed: electrical, and only on its
+two pending rows, under which nothing failed any more (``nothing fails under
+the pending row ...: remove the row``): the slew and port-buffer misses of
+the first run were gone. Every other check passed, and the record check
+wrote 23 figures.
+
+Commit d1b9504 removes those two rows and changes nothing else that the flow
+reads. ``make signoff SIGNOFF_ARGS=--record NUM_CORES=12`` at that commit in
+the same checkout and build folder found every flow stage current and ran
+sign-off and the project checks again on the same final database:
+**SIGNOFF PASS, 28 passed**; not applicable: frozen, antenna, rebuilt,
+levels, faults and record. ``make`` ended with status 0. The figures below
+come from this second sign-off; the first one's slack, power and record
+figures were the same.
+
+- Slack: ``func`` setup +37.7 ps at SS (bank 0's read data to context 10's
+  ``emit_row``), ``shift`` setup +47.2 ps (``rst_core_n`` to
+  ``s_axis_tready``), hold +3.6 ps at FF (the dispatch's ``stage3_key[62]``
+  to bank 0's write data, against the SRAM's typical-only 50 ps hold time).
+- Electrical: 0 pins over in every mode and corner, worst slew 0.281 ns at
+  SS and 0.267 ns at TT; every port meets a buffer.
+- Clocks: clock-pin slew 45.7 ps at TT, port skew 15.5 ps (``clk_core``)
+  and 7.2 ps (``clk_noc``) at SS.
+- ir: VDD 18.7 mV (2.97%) at the row store's low macro, VSS 16.3 mV, against
+  3%; power 35.41 mW on the workload (macros 25.55 mW).
+- Bench as in release 1.3 (rate 1.000 at a mean chain of 1.500 and latency
+  8 in NOT IN, left outer join and NOT EXISTS); mutants 28 of 30 and 19 of
+  20 (survivors 0, 15 and 97); goals 10 of 10; drc passes in its default
+  draw (63 of 315 windows), lvs and routing pass.
+- Record: 23 figures written to ``runs/signoff.csv``, among them cell area
+  7,103.6 um2, 589,226 um of wire and 47,948 synthesized cells.
+
+Project checks: check-targets-final, scan-sim (8 chains, 6,656 flops),
+reset-sim, measure-vt (SLVT 8.04%), gds-layers (38 layers, none above M7),
+pin-order-check and every planted-fault target pass. Two miss and stand in
+the pending list:
+
+- measure-clocks: ``clk_core`` skew 81.2 ps at SS against 80 ps; insertion
+  318.3 ps passes, and ``clk_noc`` skew is 33.8 ps. One sink sets the skew:
+  bank 2's clock pin at 237.1 ps, 13.3 ps before the next earliest sink,
+  while the latest is a context register at 318.3 ps. Without that pin the
+  skew would be 67.9 ps. On this run's tree the builder placed the north-east
+  branch buffers beside their loads, so the branch move had nothing to do,
+  and the bank pins, which the ``BUFx16f`` change brought 5.6 ps earlier
+  where they had been the latest sinks, are among the earliest here.
+- grid-report: VDD 24.4 mV and VSS 19.1 mV against 18.9 mV. The VDD point is
+  again a stack of long-wire buffers that repair adds after global routing in
+  the top rows of the north-west corner: ``wire10833``, a ``BUFx16f``,
+  buffers a two-pin net from (50.2, 95.0) to (168.5, 138.8) um from 31 um
+  west of its pins' box, with four more beside it. The legalization after
+  that repair moved cells up to 69.8 um. Sign-off's own ir passes.
+
+After the sign-off, from the release checkout, each with its own output
+folder: ``signoff run signoff/mandola.toml --release -j 4`` on the same
+database: **SIGNOFF PASS, 29 passed**, the record check comparing the run's
+figures with the ``runs/signoff.csv`` that the sign-off had written (25 of
+25 items). The
+DRC draws ran beside it, from the first sign-off's end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - Verdict
+   * - default (in the release sign-off)
+     - 63 of 315
+     - pass
+   * - ``--seed 1``
+     - 63 of 315
+     - pass
+   * - ``--seed 2``
+     - 63 of 315
+     - pass
+   * - ``--seed 3``
+     - 63 of 315
+     - pass
+   * - ``--seed 4``
+     - 63 of 315
+     - pass
+
+``make handoff``: READBACK PASS. Every view loaded, flat timing from the
+views matched sign-off's reports within 0.2 ps in every mode, corner and
+check (worst difference: hold at SS, 30.10 ps against 29.90 ps), and the
+hand-off carries sign-off's own drop reports and per-instance power. ``make
+handoff-fault`` saw its planted faults rejected. ``make abstract-check``
+against release 1.2's hand-off LEF: ABSTRACT PASS, the outline (205.2 x
+146.88 um) and all 286 pins equal in name, direction, layer and shape; its
+fault target fails with ``clk_core`` moved, as it must. ``make
+runs/layout.png`` wrote the pictures committed with this record.

@@ -11,43 +11,64 @@ seven SRAM macros.
 
 ![Layout](runs/layout.png)
 
-The picture is the final layout of release 1.2: the seven macros outlined and
-named, the standard cells coloured by unit, the grid and routing hidden
-(`make runs/layout.png`, which also writes the pin-density picture
-`runs/congestion.png`).
+The picture is the final layout of release 1.4 (commit cf8c2fe): the seven
+macros outlined and named, the standard cells coloured by unit, the spare
+groups in orange, the grid and routing hidden (`make runs/layout.png`, which
+also writes the pin-density picture `runs/congestion.png`).
 
-**Release 1.4 (base-layer revision), in progress.** ECO 1 (NOT EXISTS) is
-part of the RTL, bench, model and cases, the flags' group copies are kept
-by synthesis, and the RTL is frozen again at commit 677f91d, where sign-off's
-lock, design, bench, coverage and mutant checks pass (plan, section RTL
-freeze). One RTL change followed and was taken out again: a result
-multiplexer for each of the completion unit's ports (commit 408d6f9) left a
-cluster that three detailed routes could not finish, so commit 6e8917b
-restores the freeze's unit. The flow places spare
-cells, moves the NoC reset synchronizer and its test bypass beside the NoC
-logic, and estimates wire parasitics from a fit to release 1.3's extraction.
-Release 1.4 is not signed off. Its first complete release run, at commit
-6e8917b, gave **SIGNOFF FAIL** (26 passed; crossings and electrical failed).
-It routed to zero violations, and sign-off's slack (`func` +29.3 ps
-at SS, `shift` +37.3 ps, hold +8.0 ps at FF), ir, drc, lvs, bench and
-mutant checks pass on it. It misses on crossings (a stale synchronizer
-name, corrected since), three slew pins and one port buffer, `clk_core`
-skew and insertion (131.3 and 373.7 ps at SS) and the grid report's drop
-(runs record Release run, section Release 1.4: first release runs; the
-pending list). The figures in the table below are releases 1.2 and 1.3's.
+**Release 1.4 (base-layer revision), commit d1b9504, layout built at
+cf8c2fe: SIGNOFF PASS, 28 passed.** ECO 1 (NOT EXISTS) is part of the RTL,
+bench, model and cases, the flags' group copies are kept by synthesis, and
+the RTL is frozen again at commit 677f91d, where sign-off's lock, design,
+bench, coverage and mutant checks pass (plan, section RTL freeze). One RTL
+change followed and was taken out again: a result multiplexer for each of
+the completion unit's ports (commit 408d6f9) left a cluster that three
+detailed routes could not finish, so commit 6e8917b restores the freeze's
+unit. The flow places spare cells, moves the NoC reset synchronizer and its
+test bypass beside the NoC logic, estimates wire parasitics from a fit to
+release 1.3's extraction, moves clock branch buffers that the tree builder
+leaves far from their loads, buffers the scan inputs, and adds a repeater
+beside a weak driver in the ECO.
+
+The release run is one `make signoff SIGNOFF_ARGS=--record NUM_CORES=12` of
+commit cf8c2fe from a clean checkout in an empty build folder, with no stop.
+Its sign-off failed only on two pending rows under which nothing failed any
+more (the first release run's slew and port-buffer misses, fixed in that
+commit). Commit d1b9504 removes those rows and changes nothing that the flow
+reads, and the same command at d1b9504 in the same checkout found every flow
+stage current and ran sign-off and the project checks again on the same
+final database: **SIGNOFF PASS**, 28 passed, `make` status 0 (runs record
+Release run, section Release 1.4: release run). The release 1.4 figures
+below come from that sign-off. Every project check passes but two, which
+stand in the pending list: the `clk_core` skew is 81.2 ps against 80 ps at
+SS (bank 2's clock pin alone, 13.3 ps before any other sink), and the grid
+report reads VDD 24.4 mV and VSS 19.1 mV against 18.9 mV (long-wire repair
+buffers stacked in the north-west corner), though sign-off's own ir passes
+(VDD 18.7 mV, 2.97%). Each project check fails on its planted fault.
+`signoff run signoff/mandola.toml --release` on that database, with its own
+output folder: **SIGNOFF PASS**, 29 passed (record compared with
+`runs/signoff.csv`). `make handoff`: READBACK PASS, every view loaded and
+flat timing from the views within 0.2 ps of sign-off in every mode, corner
+and check, with sign-off's own IR reports and per-instance power in the
+hand-off; `make handoff-fault` saw its planted faults rejected. The
+hand-off LEF's outline and 286 pins equal release 1.2's (`make
+abstract-check`, which fails with `clk_core` moved), and the pin table of
+the final database equals `doc/pin_order.rst`. Sign-off's drc passes in its
+default draw and in draws 1 to 4 (`--seed N`), 63 of the die's 315 windows
+each.
 
 **Release 1.2, commit c132744.** The release run is one `make signoff
 SIGNOFF_ARGS=--record` of commit c132744 from a clean checkout in an empty
 build folder, with no stop and no change of commit (runs record, Release
 run, section Release 1.2: fourth release run). Its verdict: **SIGNOFF PASS**,
 28 checks passed. Every project check passes. `signoff run --release` on that database: **SIGNOFF PASS**, 29 passed
-(record compared with `runs/signoff.csv`). `make handoff`: READBACK PASS,
+(record compared with the `runs/signoff.csv` of that time). `make handoff`: READBACK PASS,
 every view loaded and flat timing from the views within 0.04 ps of
 sign-off, with sign-off's own IR reports and per-instance power in the
 hand-off; `make handoff-fault` saw its planted faults rejected. Sign-off's
 drc passes in its default draw and in draws 1 to 4 (`--seed N`), 63 of the
-die's 315 windows each. The figures below
-come from that run. It replaces the release run of commit b099dfc, whose
+die's 315 windows each. Its figures are in the runs record; the
+table below no longer shows them. It replaces the release run of commit b099dfc, whose
 layout kept 20 `M5.AUX.3` markers in drc draw 3 at bank 3's west edge; this
 commit leaves those 72 partial grid stacks out in the final stage, and every
 figure is the same but the VSS drop (15.2 mV against 15.1 mV). The RTL is
@@ -69,57 +90,59 @@ tree kept; 23 cells added, 1 removed). Every project check passes on the ECO
 views, and each fails on its planted fault there (`make eco1-checks` at
 4c50e43).
 `signoff run --release` on the ECO configuration: **SIGNOFF PASS**, 30
-passed (record compared with `runs/signoff.csv`). Sign-off's drc passes in
+passed (record compared with the `runs/signoff.csv` of that time). Sign-off's drc passes in
 the default draw and in draws 1 to 4 (`--seed N`), 63 of the die's 315
 windows each. `make eco1`'s hand-off views of the ECO layout read back:
 READBACK PASS, flat timing within 0.1 ps of sign-off's reports, and the
-readback rejects the planted faults of `make handoff-fault` on them. The layout
-picture above is release 1.2's; the ECO's 23 cells do not show at its scale.
+readback rejects the planted faults of `make handoff-fault` on them. The ECO's
+layout is release 1.2's with 23 cells added, which would not show at the
+scale of a picture.
 
 ## Targets and results
 
 Figures rest on typical-only SRAM views, so paths, power and drop that touch
-the macros are estimates. "Release 1.2" means the release run's final
-database (commit c132744) and sign-off's run on it; "Release 1.3" the ECO
-run's final database (commit ccae823) and sign-off's run of
-`signoff/mandola_eco1.toml` on it, with the project's checks on the ECO
-views. The bench figures come from sign-off's `bench` check in each run, on
-the frozen RTL and on the patched copy.
+the macros are estimates. "Release 1.4" means the release run's final
+database (built at commit cf8c2fe) and sign-off's run on it at d1b9504, with
+the project's checks; "Release 1.3" the ECO run's final database (commit
+ccae823) and sign-off's run of `signoff/mandola_eco1.toml` on it, with the
+project's checks on the ECO views. Release 1.2's figures are in the runs
+record (Release run, section Release 1.2: fourth release run). The bench
+figures come from sign-off's `bench` check in each run.
 
-| Target (specification) | Limit | Release 1.2 (release run) | Release 1.3 (ECO run) | Source |
+| Target (specification) | Limit | Release 1.4 (release run) | Release 1.3 (ECO run) | Source |
 |---|---|---|---|---|
 | Sustained probe rate, NOT IN, mean chain 1.5 | at least 1.000 row per core cycle | 1.000 | 1.000 | bench `test=workload` |
 | Mean entries read per probe in that run | 1.45 to 1.55 | 1.500 | 1.500 | bench `test=workload` |
 | Latency, single-entry chain | at most 10 core cycles | 8 | 8 | bench `test=latency` |
 | Left outer join rate (no bound) | | 1.000 | 1.000 | bench `test=workload` |
-| Sustained probe rate, NOT EXISTS, mean chain 1.5 (release 1.3) | at least 1.000 row per core cycle | (no such mode) | 1.000 (mean chain 1.500) | bench `test=workload` |
-| Latency, NOT EXISTS, single-entry chain (release 1.3) | at most 10 core cycles | (no such mode) | 8 | bench `test=latency` |
-| Setup at SS, `func`, 800 MHz and 1.0 GHz | slack at least 0 | +30.5 ps (register paths +41.3 ps) | +13.4 ps (into the row store's write data bit 53, through the patch) | sign-off `slack` |
-| Setup at SS, `shift`, 100 MHz | slack at least 0 | +27.7 ps | +32.1 ps | sign-off `slack` |
-| Hold at FF, both modes | slack at least 0 | +12.1 ps | +11.0 ps | sign-off `slack` |
-| Port budgets (680 ps in, 400 ps out), crossings within 1.0 ns | as written in the SDC | sdc, exceptions and constrained pass | sdc, exceptions and constrained pass | sign-off |
-| Port skew at SS | clk_core 62.5 ps, clk_noc 50 ps | 23.1 ps, 9.9 ps | 24.1 ps, 9.2 ps | sign-off `clocks` |
-| Clock-pin slew at TT | at most 60 ps (sign-off) | 46.1 ps | 47.0 ps | sign-off `clocks` |
-| Clock skew per domain at SS | at most 80 ps | clk_core 67.0 ps, clk_noc 30.6 ps | clk_core 67.8 ps, clk_noc 30.5 ps | `make measure-clocks` |
-| Core insertion delay at SS | at most 350 ps | 318.6 ps | 319.6 ps | `make measure-clocks` |
-| Signal slew | at most 0.32 ns (sign-off) | 0 pins over; worst 0.284 ns at SS, 0.266 ns at TT | 0 pins over; worst 0.284 ns at SS, 0.271 ns at TT | sign-off `electrical` |
-| SLVT share | at most 32% of cells | 7.70% | 7.69% | `make measure-vt` |
-| Static IR drop per rail at SS, bump feed | at most 3% (18.9 mV) | VDD 16.7 mV, VSS 15.2 mV (sign-off); grid report VDD 17.5 mV, VSS 17.9 mV | VDD 16.7 mV, VSS 15.2 mV (sign-off); grid report VDD 17.5 mV, VSS 17.9 mV | sign-off `ir`, `make grid-report` |
-| Power at SS on the workload (no bound) | | 35.0 mW (macros 25.6 mW) | 35.1 mW (macros 25.6 mW) | sign-off `power` |
-| Drop fed at the north and south edges, for comparison | | VDD 35.7 mV, VSS 36.8 mV | VDD 35.7 mV, VSS 36.9 mV | `make grid-report` |
-| Grid's share of M6 and M7 tracks | reported | M6 49.7% of tracks (34.1% of track length, the east strip's doubled straps), M7 30.1% | unchanged: M6 49.7% of tracks, M7 30.1% | `make grid-report` |
+| Sustained probe rate, NOT EXISTS, mean chain 1.5 (release 1.3) | at least 1.000 row per core cycle | 1.000 (mean chain 1.500) | 1.000 (mean chain 1.500) | bench `test=workload` |
+| Latency, NOT EXISTS, single-entry chain (release 1.3) | at most 10 core cycles | 8 | 8 | bench `test=latency` |
+| Setup at SS, `func`, 800 MHz and 1.0 GHz | slack at least 0 | +37.7 ps (bank 0 read data to a context; completion path +46.6 ps) | +13.4 ps (into the row store's write data bit 53, through the patch) | sign-off `slack` |
+| Setup at SS, `shift`, 100 MHz | slack at least 0 | +47.2 ps | +32.1 ps | sign-off `slack` |
+| Hold at FF, both modes | slack at least 0 | +3.6 ps (into bank 0, typical-only SRAM hold time) | +11.0 ps | sign-off `slack` |
+| Port budgets (680 ps in, 400 ps out), crossings within 1.0 ns | as written in the SDC | sdc, exceptions, constrained and crossings pass | sdc, exceptions and constrained pass | sign-off |
+| Port skew at SS | clk_core 62.5 ps, clk_noc 50 ps | 15.5 ps, 7.2 ps | 24.1 ps, 9.2 ps | sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps (sign-off) | 45.7 ps | 47.0 ps | sign-off `clocks` |
+| Clock skew per domain at SS | at most 80 ps | clk_core **81.2 ps (over, pending)**, clk_noc 33.8 ps | clk_core 67.8 ps, clk_noc 30.5 ps | `make measure-clocks` |
+| Core insertion delay at SS | at most 350 ps | 318.3 ps | 319.6 ps | `make measure-clocks` |
+| Signal slew | at most 0.32 ns (sign-off) | 0 pins over; worst 0.281 ns at SS, 0.267 ns at TT | 0 pins over; worst 0.284 ns at SS, 0.271 ns at TT | sign-off `electrical` |
+| SLVT share | at most 32% of cells | 8.04% | 7.69% | `make measure-vt` |
+| Static IR drop per rail at SS, bump feed | at most 3% (18.9 mV) | VDD 18.7 mV, VSS 16.3 mV (sign-off); grid report **VDD 24.4 mV, VSS 19.1 mV (over, pending)** | VDD 16.7 mV, VSS 15.2 mV (sign-off); grid report VDD 17.5 mV, VSS 17.9 mV | sign-off `ir`, `make grid-report` |
+| Power at SS on the workload (no bound) | | 35.4 mW (macros 25.6 mW) | 35.1 mW (macros 25.6 mW) | sign-off `power` |
+| Drop fed at the north and south edges, for comparison | | VDD 37.7 mV, VSS 38.4 mV | VDD 35.7 mV, VSS 36.9 mV | `make grid-report` |
+| Grid's share of M6 and M7 tracks | reported | unchanged: M6 49.7% of tracks, M7 30.1% | unchanged: M6 49.7% of tracks, M7 30.1% | `make grid-report` |
 | Layer count on the final GDS | no shape above M7 | 38 layers with shapes, none above M7 | 38 layers with shapes, none above M7 | `make gds-layers` |
 | Routing on M2 to M7, DRC and LVS | clean | 0 router violations, LVS clean; DRC: 0 markers in the judged rules of the default draw and of draws 1 to 4 (63 of 315 windows each) | 0 router violations, LVS clean; DRC: 0 markers in the judged rules of the default draw and of draws 1 to 4 | sign-off `routing`, `drc`, `lvs` |
-| Outline | 1.4:1, 46% at first synthesis, fixed die 30,140 um2 | 200.88 x 142.56 um core (1.409:1), fixed at RTL freeze; 6,866 um2 of cells at the end | unchanged; 6,869 um2 of cells (48,721) | sign-off `goals`, `size` |
-| Pin edges, macro places, keep-outs, scan chains | as planned | all 37 pass | all 37 pass | `make check-targets-final` |
-| Scan shift through every chain | all chains | 8 of 8 pass (7 x 891 to 892 core flops, 390 NoC) | 8 of 8 pass (891, 892, 892, 892, 895, 892, 892 core flops, 390 NoC; chain 4 holds the three new registers) | `make scan-sim` |
+| Outline | 1.4:1, 46% at first synthesis, fixed die 30,140 um2 | unchanged; 7,104 um2 of cells | unchanged; 6,869 um2 of cells (48,721) | sign-off `goals`, `size` |
+| Pin edges, macro places, keep-outs, scan chains | as planned | all 43 pass, the spare pattern included (22 groups, farthest point 33.2 um from a complete group) | all 37 pass | `make check-targets-final` |
+| Scan shift through every chain | all chains | 8 of 8 pass (6 x 895 and 896 core flops, 390 NoC) | 8 of 8 pass (891, 892, 892, 892, 895, 892, 892 core flops, 390 NoC; chain 4 holds the three new registers) | `make scan-sim` |
 | Control outputs known after reset, four-state | no X | pass in six reset orders (RTL) | pass in six reset orders (patched RTL) | `make reset-sim` |
 | Mutants caught | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 caught | 28 of 30 and 19 of 20 caught (patched RTL) | sign-off `mutants` |
 | Equivalence of the final netlist with synthesis and RTL | proved | pass, both | pass, both (against the resynthesized patched RTL) | sign-off `equiv`, `rtl` |
 | Gate-level bench | all runs pass | pass on the synthesized and the final netlist | pass on the resynthesized and the ECO netlist | sign-off `gatesim` |
 | Line and branch coverage | 90% | pass | pass | sign-off `coverage` |
-| ECO: start cells moved, cells added (release 1.3) | 0; at most 30 | | 0; 23 (17 of the patch, 1 slew and 5 hold buffers), 1 removed | sign-off `frozen`, `goals` |
-| ECO: ports, pins, pin order, outline, placement, clock tree kept (release 1.3) | no change but those listed | | 7 of 7 pass; 28,513 nets rerouted | sign-off `frozen` |
+| ECO: start cells moved, cells added (release 1.3) | 0; at most 30 | (no ECO) | 0; 23 (17 of the patch, 1 slew and 5 hold buffers), 1 removed | sign-off `frozen`, `goals` |
+| ECO: ports, pins, pin order, outline, placement, clock tree kept (release 1.3) | no change but those listed | (no ECO) | 7 of 7 pass; 28,513 nets rerouted | sign-off `frozen` |
 
 ## What is closed and what is open
 
@@ -152,41 +175,40 @@ Closed:
   0.76 against 0.63.
 - The review of release 1.4 (design review, B1 to B6), each row fixed in
   the plan, the specification or the flow.
+- Release 1.4: SIGNOFF PASS on its release run's layout, with the slew
+  and port-buffer misses of its first release run fixed (a repeater beside
+  a weak driver in the ECO, a buffer on every scan input).
 - Releases 1.2 and 1.3, signed off, as recorded above, and buildable from
   their commits (section Earlier releases).
 - CI runs its parts side by side on pinned thread counts. With an empty
-  home folder it passed on a clean checkout of 6e8917b in 13.6 minutes,
-  beside the first minutes of a release run, and of 09a8c29 in 17.6
-  minutes on an otherwise idle machine; later commits change documents
-  only.
+  home folder it passed on a clean checkout of a04a66f in 21.0 minutes,
+  beside the release run's detailed routing, and of 09a8c29 in 17.6
+  minutes on an otherwise idle machine. CI_PLACEHOLDER
 
 Open:
 
-- Release 1.4 is not signed off. Its release run of 6e8917b misses the
-  `clk_core` skew and insertion targets (131.3 and 373.7 ps at SS, limits
-  80 and 350 ps): the branch to the context registers beside the row store
-  in the north-east reaches its leaf buffers with up to 182 ps of slew,
-  since its level-4 buffer sits 60 to 75 um from its 13 leaf buffers, as
-  the tree stage left it. Why the builder put it there is not yet known. The grid report reads VDD 25.3 mV and VSS 19.1 mV
-  against 18.9 mV at two long-wire buffers in the north-west corner, though
-  sign-off's own ir passes. Sign-off finds three pins over the slew limit
-  and `scan_in[2]` without its port buffer, and its crossings entry needed
-  the name that this netlist keeps (corrected, passes on that layout). The
-  release run, `--release`, the DRC draws, the hand-off, the abstract check
-  and the layout picture of release 1.4 follow once these are fixed.
+- Two project checks miss on the release 1.4 layout (pending list). The
+  `clk_core` skew is 81.2 ps against 80 ps at SS: bank 2's clock pin comes
+  at 237.1 ps, 13.3 ps before any other sink, since its SRAM clock buffer
+  became a `BUFx16f` on evidence from the first release run's tree, where
+  the bank pins were the latest sinks; without that pin the skew is 67.9 ps.
+  The grid report reads VDD 24.4 mV and VSS 19.1 mV against 18.9 mV: repair
+  after global routing buffers some nets that cross the banks from the
+  north-west corner, up to 31 um outside their pins' box, and stacks
+  `BUFx12f` and `BUFx16f` buffers in its top rows (its legalization moved
+  cells up to 69.8 um). Sign-off's own ir passes with VDD at 18.7 mV
+  (2.97%), 0.2 mV inside its limit.
+- Hold at FF is +3.6 ps, into bank 0's write data against the SRAM's
+  typical-only hold time (release 1.2: +12.1 ps).
 - The completion unit is back to one result multiplexer for both ports,
   after three detailed routes of the split one stopped at its cluster (runs
   record Routing, section Release 1.4: the completion multiplexers'
-  cluster), so the completion path is the worst `func` path again (+29.3 ps
-  at SS on the release 1.4 run).
+  cluster); the completion path is at +46.6 ps at SS on release 1.4, and
+  bank 0's read into the contexts (stage 6) at +37.7 ps is the worst `func`
+  path. Its cause, contexts not placed as units, stands (design review, row
+  R5). On release 1.2 the row store's write clock came 47 ps early from its
+  own macro buffer; that was not measured again on release 1.4.
 - Releases 1.2 and 1.3 had no spare cells, and ECO 1 rerouted every net.
-- Stage 6 (bank read to context) is now the worst `clk_core` path at global
-  route; its cause, contexts not placed as units, stands (design review,
-  row R5). The row store's write clock still comes 47 ps early from its own
-  macro buffer, and the completion path from `owner_head_q` to the row
-  store's write data still detours to the result multiplexer's leaves at
-  the contexts in the south-west (+41.3 ps on release 1.2); the split
-  multiplexer that took it off the write data did not route.
 - The fitted wire RC leaves out the vias that detailed routing adds beyond
   the guides' (2.7 to 4 times as many on V2 to V4), the largest remaining
   error at global route, and the clock tree's own `-clock -layer M5` setting
@@ -235,6 +257,11 @@ command (version 1.6d), which the project needs and does not include. Only
 ## Earlier releases
 
 Each release is rebuilt from its own commit, in an empty build folder:
+
+- Release 1.4: check out cf8c2fe and run `make signoff SIGNOFF_ARGS=--record
+  NUM_CORES=12`, then check out d1b9504 in the same folder and run the same
+  command, which finds every flow stage current and signs off; then `make
+  handoff`. The two commits differ only in the pending list and documents.
 
 - Release 1.2: check out c132744 and run `make signoff SIGNOFF_ARGS=--record`,
   then `make handoff`.
