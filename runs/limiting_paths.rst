@@ -147,3 +147,15 @@ fitted ones, which read wire delay at 0.93 of extracted on release 1.2's
 worst nets against 0.90 with the stock figures (runs record, Wire
 parasitics), so the two columns differ in their estimates too. Sign-off's
 figures on this layout come once it is routed and extracted.
+
+Release 1.4 release run (sign-off)
+----------------------------------
+
+On the signed-off release 1.4 layout (runs record Release run, section
+Release 1.4: release run), sign-off's ``func`` report at SS lists the
+completion path from ``owner_head_q[16]`` to the row store's write data at
++46.6 ps, against +41.3 ps on release 1.2, behind bank 0's read into
+context 10's ``emit_row`` at +37.7 ps, the worst ``func`` path. The NoC
+reset path to ``m_axis_tdata`` is not among the 15 paths that the report
+lists for that mode and corner, so its sign-off slack was not read; the
+plan's As built section gives the worst path of each mode and corner.

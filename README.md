@@ -181,9 +181,9 @@ Closed:
 - Releases 1.2 and 1.3, signed off, as recorded above, and buildable from
   their commits (section Earlier releases).
 - CI runs its parts side by side on pinned thread counts. With an empty
-  home folder it passed on a clean checkout of a04a66f in 21.0 minutes,
-  beside the release run's detailed routing, and of 09a8c29 in 17.6
-  minutes on an otherwise idle machine. CI_PLACEHOLDER
+  home folder it passed on a clean checkout of f2669e6 in 17.7 minutes on
+  an otherwise idle machine, and of a04a66f in 21.0 minutes beside the
+  release run's detailed routing; later commits change documents only.
 
 Open:
 
