@@ -132,7 +132,7 @@ ECO := $(WORK)/eco
 ECO_ROUTE_END_ITERATION ?=
 
 $(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
-	@flow/stamp.sh $@ flow/mandola/eco.tcl $(STAMPS)/route.sha -- "$(ROUTE_CORES)" "$(ECO_ROUTE_END_ITERATION)"
+	@flow/stamp.sh $@ flow/mandola/eco.tcl flow/mandola/clock_macro_sizes.tcl $(STAMPS)/route.sha -- "$(ROUTE_CORES)" "$(ECO_ROUTE_END_ITERATION)"
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.sha $(STAMPS)/route.done
 	rm -rf $(ECO)

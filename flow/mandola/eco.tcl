@@ -224,6 +224,9 @@ mandola_snapshot
 remove_fillers
 global_route -start_incremental
 
+# SRAM clock buffers, sized on the extracted arrivals before repair, so that repair sees the new clock at the SRAMs
+source [file join [file dirname $::mandola_eco_script] clock_macro_sizes.tcl]
+
 # The margins cover the change that routing the block again brings: on the release run's first ECO, setup read
 # +6.0 ps after repair and -7.9 ps once the new wires were extracted, and on its second, 32 pins that repair had left
 # within the slew limit read up to 332.6 ps (4% over 320 ps) after the whole route.
