@@ -470,9 +470,18 @@ buffers).
 
 The SRAM clock pins are on the register tree and balanced with the registers,
 not on a separate macro tree. Each SRAM clock pin has a buffer of its own
-(a ``BUFx16f``, as the leaves, from release 1.4) under the macro, fed two levels above the leaf of the nearest register,
-because the pins sit high on the banks' inner edges in channels too narrow
-for a cell.
+(a ``BUFx16f``, as the leaves, from release 1.4) under the macro, fed two
+levels above the leaf of the nearest register, because the pins sit high on
+the banks' inner edges in channels too narrow for a cell. Its long wire is
+what the placement estimates read worst: on release 1.4's tree they put the
+bank pins at 292 ps, amid the registers, where the extracted routing puts
+them at 236 to 265 ps. The ECO stage therefore sizes these buffers from the
+extracted arrivals, before its repair: a pin whose arrival would stretch its
+clock's skew beyond 72 ps (the target less 8 ps for the final route) takes
+the size, from ``BUFx8`` to ``BUFx24``, that brings it earliest inside that
+window, and every other pin keeps its ``BUFx16f``, since an early SRAM clock
+gives the read paths time (runs record Clock trees, section SRAM clock
+buffers).
 
 The farthest core sink is a bank clock pin at the north edge, about 300 um of
 wire from the corner. The tree reaches it through the port, five buffer

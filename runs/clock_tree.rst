@@ -291,3 +291,54 @@ instead of ``ICGx4`` (403 and 149 copies) did not raise the early end: the
 earliest sink came at 247.8 ps, and copies with four registers became the
 latest at 328.3 ps; that change was not taken. The routed figures come from
 the release run.
+
+SRAM clock buffers (release 1.4)
+--------------------------------
+
+The release 1.4 run of cf8c2fe missed the skew target by one sink: bank 2's
+clock pin at 237.1 ps at SS, 13.3 ps before any other sink, for a
+``clk_core`` skew of 81.2 ps (``make measure-clocks``). Its SRAM clock buffer
+had become a ``BUFx16f`` on the first release 1.4 run's tree, read with
+placement parasitics, where the bank pins were the latest sinks.
+
+The same question was put to both kinds of parasitics on that run's own
+databases, with ``scripts/measure_clocks.tcl``'s setup and a throw-away
+script that tries each buffer size in turn (``replace_cell``) and reads the
+pin's late arrival at SS:
+
+=====================================  ===============  ===================  ==============
+Database and parasitics                Bank pins (ps)   Registers (ps)       Skew (ps)
+=====================================  ===============  ===================  ==============
+tree stage, placement estimates        291.9 to 295.8   256.0 to 315.3       59.3
+routed, before the ECO, extracted      236.0 to 264.6   257.7 to 315.6       79.6
+final, extracted (sign-off's SPEF)     237.1 to 266.7   250.4 to 318.3       81.2
+=====================================  ===============  ===================  ==============
+
+The estimates put the bank pins amid the registers and the extraction puts
+bank 2 first: their long wire from the buffer under the macro to the pin high
+on its edge reads 55 ps slower estimated than extracted. The routed and the
+final database agree within 1.1 to 3.3 ps at these pins, so the routed
+database, which the ECO stage extracts before its repair, is the place to
+judge them. On it, bank 2's pin read 248.9 ps on ``BUFx8``, 242.6 on
+``BUFx10``, 243.3 on ``BUFx12``, 234.8 on ``BUFx12f``, 236.0 on ``BUFx16f``
+and 239.7 on ``BUFx24``: a smaller buffer's input loads the tree less, and
+its own delay is longer, so ``BUFx8`` comes latest.
+
+Fix (``flow/mandola/clock_macro_sizes.tcl``, sourced by the ECO stage after
+its extraction and before its first repair): each SRAM clock pin has a
+window in which it keeps its clock's skew within 72 ps, the target less 8 ps
+for the final route: no earlier than the latest register less 72 ps, no later
+than the earliest register plus 72 ps. A pin inside its window keeps its
+buffer, since an early SRAM clock gives the read paths time. Any other takes,
+from ``BUFx8`` to ``BUFx24``, the size that arrives earliest inside the
+window, or the nearest to it. On the routed database of the run of cf8c2fe
+it resized one buffer, bank 2's to ``BUFx8`` (248.9 ps, window 243.6 to
+321.6 ps), and the estimated skew went from 79.6 to 66.6 ps; the
+``clk_noc`` pins were inside their window. The ECO's repair then sees the
+new clock at bank 2, so hold into it is repaired in the same round. The
+release run of the next commit gives the routed figure.
+
+A first form of the rule sized every buffer to the register span narrowed by
+4 ps at each end. It resized eight of the nine, all to ``BUFx8``, and made
+every SRAM clock 10 to 12 ps later, which the read paths would have paid
+for; it was not taken.

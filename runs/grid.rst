@@ -292,3 +292,63 @@ report assumes: in such a session PSM adds the given power to the Liberty
 power. The report now leaves a macro without a limits entry at its Liberty
 power, and on the release 1.1 database it reads the same 17.5 and 17.8 mV as
 with the former 0.0 entry.
+
+Repair buffers (release 1.4)
+----------------------------
+
+On the release 1.4 run of cf8c2fe the grid report read VDD 24.4 mV at
+``wire10833`` (19.1, 144.4 um), in the top rows of the strip west of the head
+table, where six long-wire buffers (three ``BUFx12f``, three ``BUFx16f``)
+stood 31 to 37 um outside their nets' pin boxes. Their nets run from below the
+head table (x = 47 to 51 um, y = 87 to 96 um) to the east column (x = 169 um,
+y = 139 um). Repair at global routing put the buffers on that path, over the
+bank row, where no row runs: rows stop at the macros' 5 um halos, so above
+y = 97.7 um only the west strip (x = 2.2 to 19.8 um) and the east column
+(x = 168.4 to 189.6 um) have rows. The legalizer then took the nearest free
+site, at the die's north-west corner.
+
+The report ran on the run's databases stage by stage:
+
+=========================================  =========  =========  ================
+Database                                   VDD (mV)   VSS (mV)   North-west tile
+=========================================  =========  =========  ================
+global route, as written                   19.2       19.1       12.8
+routed, before the ECO                     19.2       19.1       12.8
+ECO first round                            19.2       19.1       12.8
+ECO result                                 24.4       19.0       24.4
+final                                      24.4       19.1       24.4
+global route, supplies connected           24.3       19.6       24.3
+=========================================  =========  =========  ================
+
+The jump at the ECO's result is not a change of placement: the non-filler
+cells of the north-west corner are the same in the first round's database
+and in the result. It is the ECO's closing ``global_connect``. Until then
+2,217 cells that repair had added have no supply pins on the nets, and PSM
+silently leaves a cell without a connected supply pin out. A copy of the
+global-route database with ``global_connect`` run reads the final figure
+(last row). The report therefore now fails on any supply pin off VDD or VSS
+(``supply_pins``); it read 4,434 such pins on the global-route database and
+none on the final one, and its planted-fault run takes one buffer's VDD pin
+off its net in a copy and must see the check fail.
+
+Fix (``flow/mandola/route.tcl``, before each legalization of the global-route
+stage): a cell that stands on no row moves first to the nearest row site
+inside the pin box of its nets, widened by 2 um, and only a cell whose box
+holds no row site is left to the legalizer alone. The stage was run again
+from the run's tree database with that change (4 threads, 16 min): 41 cells
+were moved after the first repair and one hold buffer after the second. With
+the supplies connected, the grid report on that global-route database read:
+
+=========================================  =========  =========  ================
+Global route, supplies connected           VDD (mV)   VSS (mV)   North-west tile
+=========================================  =========  =========  ================
+the run of cf8c2fe                         24.3       19.6       24.3
+with the cells moved into their pin boxes  19.4       19.6       12.9
+=========================================  =========  =========  ================
+
+The corner is cured, and the worst VDD point is again the row store's lower
+half, where release 1.2 read 17.5 mV. Both rails still read 0.5 to 0.7 mV
+over 18.9 mV at the row store and at the reorder registers beside it
+(169.3, 79.4 um), on the global-route database as on the final one of the
+run of cf8c2fe. What raised them by about 1.5 mV since release 1.2 was not
+traced. The release run of the next commit gives the routed figure.

@@ -42,6 +42,28 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 
+# SUPPLY PINS
+# PSM draws a cell's current only through a supply pin that is on the net: a cell whose VDD or VSS pin is on no net
+# drops out of the analysis without a word. Before the ECO stage's global_connect, 2,217 cells that repair had added
+# were so (the release 1.4 run of cf8c2fe, at global routing), and the report read 12.8 mV at a corner where the
+# connected layout reads 24.3 mV. Every supply pin must therefore be on its own net.
+set unconnected 0
+set unconnected_names {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $expected} {
+            incr unconnected
+            if {[llength $unconnected_names] < 5} { lappend unconnected_names [$inst getName]/[[$iterm getMTerm] getName] }
+        }
+    }
+}
+verdict supply_pins [expr {$unconnected == 0}] \
+    "$unconnected supply pins off VDD and VSS[expr {$unconnected ? " (first: [join $unconnected_names {, }])" : ""}]"
+
 set flavors {}
 set macros {}
 foreach inst [$block getInsts] {
