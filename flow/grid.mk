@@ -8,7 +8,10 @@ GRID_PLATFORM ?= build/platform/asap7_m7
 GRID_SOURCES := signoff/mandola.sources.toml
 GRID_LIMITS := signoff/mandola.limits.toml
 GRID_OPENROAD := timeout 1800 openroad -no_init -no_splash -exit -threads 2
-GRID_ENV = GRID_DB=$(GRID_DB) GRID_PLATFORM=$(GRID_PLATFORM) GRID_SDC=constraints/func.sdc
+# The kit's own layer RC, from which the platform's is derived
+FLOW_HOME ?= /opt/orfs/flow
+GRID_KIT_RC ?= $(FLOW_HOME)/platforms/asap7/setRC.tcl
+GRID_ENV = GRID_DB=$(GRID_DB) GRID_PLATFORM=$(GRID_PLATFORM) GRID_SDC=constraints/func.sdc GRID_KIT_RC=$(GRID_KIT_RC)
 
 .PHONY: bump-sources grid-report grid-report-fault
 

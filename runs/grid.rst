@@ -350,5 +350,45 @@ The corner is cured, and the worst VDD point is again the row store's lower
 half, where release 1.2 read 17.5 mV. Both rails still read 0.5 to 0.7 mV
 over 18.9 mV at the row store and at the reorder registers beside it
 (169.3, 79.4 um), on the global-route database as on the final one of the
-run of cf8c2fe. What raised them by about 1.5 mV since release 1.2 was not
-traced. The release run of the next commit gives the routed figure.
+run of cf8c2fe. The next section traces that rise to the report's layer
+resistance. The release run of the next commit gives the routed figure.
+
+Layer resistance (release 1.4)
+------------------------------
+
+The grid report run today on release 1.2's final database reads VDD 19.5 mV
+and VSS 19.2 mV, where the same report read 17.5 and 17.9 mV at that
+release. The grid of the two layouts is the same: the supply wires east of
+x = 160 um count the same shapes on every layer (264 M1, 2,784 M6 and 13 M7
+shapes of VDD, for example). Nor did the east column draw more: the
+report's power of its cells is 1.50 mW north of y = 100 um and 2.74 mW
+between y = 60 and 100 um on release 1.4, against 1.64 and 3.12 mW on
+release 1.2. What changed is the platform. Release 1.4's flow estimates
+wire parasitics from per-micron figures fitted to the routed signal nets of
+release 1.3 (runs record Wire parasitics of the flow's estimates), and PSM takes
+each layer's resistance from the same ``set_layer_rc`` settings that the
+report reads for its power estimate. On M6 and M7, the grid's strap layers,
+the fitted resistance is 17% and 7% above the kit's (13.93 against 11.86
+ohm/um, 13.38 against 12.53). The straps are the layers' own sheet, which
+sign-off reads at the kit's values (0.40 ohm per square on M7, section
+Sign-off's power and drop).
+
+The report now gives the layers back the kit's resistance for the solve,
+each with the platform's capacitance, so that the power stays the fitted
+estimate. Its figures, by database:
+
+=============================================  ================  ================
+Database                                       Fitted (mV)       Kit's (mV)
+=============================================  ================  ================
+release 1.2, final                             19.5 / 19.2       17.5 / 18.3
+release 1.4 run of cf8c2fe, final              24.4 / 19.1       24.4 / 18.3
+its global route again, cells in pin boxes,    19.4 / 19.6       17.3 / 18.8
+supplies connected
+=============================================  ================  ================
+
+Each cell gives VDD / VSS. Release 1.2's VSS reads 18.3 mV, not its
+17.9 mV of that release, because the fitted capacitance puts its logic at
+25.9 mW against 25.1 mW. The north-west corner's 24.4 mV does not move with
+the strap resistance: the buffers there hang on cell rails far from the M6
+straps. On the last row, both rails pass, VSS by 0.1 mV; a global-route
+database read 0.5 mV above the final one on VSS on the run of cf8c2fe.

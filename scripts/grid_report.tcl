@@ -1,4 +1,4 @@
-foreach name {GRID_DB GRID_SOURCES GRID_LIMITS GRID_PLATFORM GRID_SDC GRID_WORK} {
+foreach name {GRID_DB GRID_SOURCES GRID_LIMITS GRID_PLATFORM GRID_SDC GRID_WORK GRID_KIT_RC} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "grid_report: $name is not set" }
     if {![file exists $::env($name)]} { error "grid_report: $name ($::env($name)) does not exist" }
 }
@@ -186,6 +186,36 @@ foreach net_name {VDD VSS} {
         "$count bump points, [expr {$count - $astray}] on M7 straps of $net_name"
     dict set feeds $net_name bump [dict get $bumps $net_name]
 }
+
+# LAYER RESISTANCE OF THE GRID
+# PSM takes each layer's resistance from set_layer_rc. The platform's RC settings carry, on M2 to M7, per-micron
+# figures fitted to the extracted values of routed signal nets, for the flow's estimates; on M6 and M7 they are 17%
+# and 7% above the kit's. The straps are the layers' own sheet, which sign-off reads at the kit's values (0.40 ohm
+# per square on M7). So the layers get back the kit's resistance for the solve, each keeping the platform's
+# capacitance, with which the power above was estimated. With the fitted figures, release 1.2's layout read VDD 19.5
+# and VSS 19.2 mV, against 17.5 and 17.9 mV with the kit's (runs record Power grid, section Layer resistance).
+proc layer_rc {path} {
+    set figures {}
+    foreach line [read_lines $path] {
+        if {[regexp {^\s*set_layer_rc\s+-layer\s+(M[0-9]+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer r c]} {
+            dict set figures $layer [list $r $c]
+        }
+    }
+    return $figures
+}
+set kit_rc [layer_rc $::env(GRID_KIT_RC)]
+set platform_rc [layer_rc $platform/setRC.tcl]
+if {[dict size $kit_rc] == 0 || [dict size $platform_rc] == 0} {
+    error "grid_report: no layer RC in $::env(GRID_KIT_RC) or $platform/setRC.tcl"
+}
+set restored {}
+dict for {layer figures} $platform_rc {
+    if {![dict exists $kit_rc $layer]} { error "grid_report: $::env(GRID_KIT_RC) gives no RC for $layer" }
+    set kit_r [lindex [dict get $kit_rc $layer] 0]
+    set_layer_rc -layer $layer -resistance $kit_r -capacitance [lindex $figures 1]
+    lappend restored "$layer [format %.4g [expr {$kit_r * 1e3}]]"
+}
+puts "grid resistance: the kit's, in ohm/um: [join $restored {, }]"
 
 # IR DROP
 set_pdnsim_net_voltage -net VDD -voltage $supply
