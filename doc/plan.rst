@@ -949,6 +949,59 @@ at FF +286.5 ps. The clock tree of this layout meets the insertion target
 (318.3 ps) and misses the skew target by 1.2 ps (81.2 ps), through bank 2's
 clock pin alone (pending list).
 
+Release 1.4 (third release run)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run of commit a2768e1, signed off at 13846d0 on the same
+database with every project check passing (runs record Release run, section
+Release 1.4: third release run), is now release 1.4; the layout above is
+kept in the record. The worst path of each mode and corner in sign-off's
+reports of that layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 40 10 28
+
+   * - Mode, corner
+     - Check
+     - Path
+     - Slack
+     - Cause
+   * - ``func``, SS
+     - setup
+     - the completion unit's ``owner_head_q[3]`` to the row store's
+       ``wdata_in[58]`` (low half)
+     - +24.3 ps
+     - 18 cells from a register whose leaf clock comes at 277.1 ps, into a
+       macro whose write clock comes 58 ps earlier (early against late
+       derates): the row store's clock buffer lies inside the ECO's skew
+       window, which keeps early SRAM clocks for the read paths, and the
+       write port pays for it. The path was +46.6 ps on the layout above.
+   * - ``func`` and ``shift``, FF
+     - hold
+     - the dispatch's ``stage3_key[49]`` to bank 0's write data
+     - +8.2 ps
+     - As on the layout above: the SRAM's typical-only view asks 50 ps of
+       hold.
+   * - ``shift``, SS
+     - setup
+     - ``rst_core_n`` to ``s_axis_tready``
+     - +42.4 ps
+     - As in release 1.2: the reset's bypass bounds this port-to-port path
+       by 1.0 ns less the 680 ps ingress budget.
+   * - ``func`` and ``shift``, TT
+     - setup, hold
+     - ``m_axis_tready`` to the egress result count (+200.9 ps setup); the
+       reorder core's ``slot_more[90]`` to ``slot_more[89]``'s scan input
+       (+20.1 ps hold)
+     - 
+     - Not near a limit; not analysed further.
+
+Hold at SS is +30.9 ps (``scan_in[3]`` into context 17), and ``func`` setup
+at FF +287.0 ps. The clock tree meets both clock targets at SS: ``clk_core``
+skew 70.9 ps and insertion 315.2 ps, after the ECO moved bank 2's clock pin
+from 235.9 to 242.5 ps by a ``BUFx10`` (section Clock tree).
+
 RTL freeze
 ----------
 

@@ -159,3 +159,20 @@ context 10's ``emit_row`` at +37.7 ps, the worst ``func`` path. The NoC
 reset path to ``m_axis_tdata`` is not among the 15 paths that the report
 lists for that mode and corner, so its sign-off slack was not read; the
 plan's As built section gives the worst path of each mode and corner.
+
+Release 1.4 third release run (sign-off)
+----------------------------------------
+
+On the third release 1.4 layout (runs record Release run, section Release
+1.4: third release run), the completion path is again the worst ``func``
+path at SS: ``owner_head_q[3]`` to the row store's ``wdata_in[58]`` at
++24.3 ps, then ``owner_head_q[16]`` to the low half at +31.9 ps and
+``owner_head_q[3]`` to the high half at +38.0 ps. Its 18 cells take
+1,101.6 ps from the launch register's clock pin (277.1 ps) to the macro
+pin; the row store's write clock comes at 218.9 ps early, 58 ps before the
+launch clock late. The ECO's SRAM clock buffer sizing kept that buffer,
+since its pin (254.0 ps late on the routed database) lay inside the
+``clk_core`` skew window; the window favours early SRAM clocks for the read
+paths and does not weigh the write paths into the macro. Why its slack
+is 22.3 ps below the second release run's (+46.6 ps) was not traced. The NoC reset path to ``m_axis_tdata`` reads +187.1 ps in
+``output_setup`` at SS, well clear.

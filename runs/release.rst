@@ -685,3 +685,127 @@ against release 1.2's hand-off LEF: ABSTRACT PASS, the outline (205.2 x
 146.88 um) and all 286 pins equal in name, direction, layer and shape; its
 fault target fails with ``clk_core`` moved, as it must. ``make
 runs/layout.png`` wrote the pictures committed with this record.
+
+Release 1.4: third release run (session 12)
+-------------------------------------------
+
+Two changes went into the flow before the run, and one into the grid
+report, each judged on the second release run's databases (runs record
+Clock trees, section SRAM clock buffers; Power grid, sections Repair
+buffers and Layer resistance): the ECO sizes the SRAM clock buffers from
+the extracted clock arrivals before its repair, cells that repair leaves
+off the rows at global routing move into their nets' pin boxes before
+legalization, and the grid report solves the strap layers at the kit's
+resistance and fails on a supply pin off its net.
+
+One ``make signoff SIGNOFF_ARGS=--record NUM_CORES=12`` at commit a2768e1,
+on a clean checkout with an empty build folder, ran without a stop from
+synthesis to sign-off in 3 h 30 min. CI ran beside it twice, during detailed
+routing. Up to the clock tree the run repeated the second release run
+exactly: its placed and tree databases are the same files, byte for byte.
+
+=====================  ==========  ================================================================
+Stage                  Time        Result
+=====================  ==========  ================================================================
+synthesis              3 min       47,948 cells
+floorplan, placement   16 min
+clock tree             5 min       no branch buffer moved; one leaf straggler moved
+global route           11 min      no overflow; 27.2% of the resources used; 41 cells off the rows
+                                   moved into their nets' pin boxes after the first repair and one
+                                   hold buffer after the second
+detailed route         56 min      40,238 / 11,472 / 10,431 / 760 / 67 / 21 / 20 / 20 / 0
+                                   violations
+ECO, two rounds        86 min      before: 83 slew pins, setup -33.1 ps on 12 endpoints (flow's
+                                   reading, both corners); bank 2's SRAM clock buffer from
+                                   ``BUFx16f`` to ``BUFx10`` (pin at 235.9 ps, window 242.1 to
+                                   320.8 ps, now 242.5 ps), the other eight kept; after the first
+                                   round 6 slew pins, setup +0.3 ps; the second round put 8 halfway
+                                   and 3 driver repeaters; after: 0 slew pins, setup +0.5 ps, hold
+                                   +9.4 ps, 0 router violations
+final and GDS          5 min
+sign-off and project   28 min      ``-j 12``
+checks
+=====================  ==========  ================================================================
+
+Sign-off: **SIGNOFF PASS, 28 passed**. The project checks all passed but
+the grid report of that commit, which stood open under its pending row.
+
+Commits 1a4f647 and 409bab4 change the grid report and its planted-fault
+target, and 13846d0 empties the pending list; none of them changes what the
+flow reads. ``make signoff SIGNOFF_ARGS=--record NUM_CORES=10`` at 13846d0,
+in the same checkout and build folder, found every flow stage current and
+ran sign-off and the project checks again on the same final database
+(29 min): **SIGNOFF PASS, 28 passed**; not applicable: frozen, antenna,
+rebuilt, levels, faults and record. Every project check passed and every
+planted-fault target failed its fault as it must; ``make`` ended with status
+0. The figures below come from this sign-off; the first one's slack, power
+and record figures were the same.
+
+- Slack: ``func`` setup +24.3 ps at SS (completion ``owner_head_q[3]`` to
+  the row store's ``wdata_in[58]``, its launch clock at 277.1 ps and the row
+  store's write clock 58 ps before it, early against late), ``shift`` setup
+  +42.4 ps (``rst_core_n`` to ``s_axis_tready``), hold +8.2 ps at FF (the
+  dispatch's ``stage3_key[49]`` to bank 0's write data, against the SRAM's
+  typical-only 50 ps hold time).
+- Electrical: 0 pins over in every mode and corner, worst slew 0.308 ns at
+  SS and 0.304 ns at TT; every port meets a buffer.
+- Clocks: clock-pin slew 49.2 ps at TT, port skew 15.4 ps (``clk_core``)
+  and 7.1 ps (``clk_noc``) at SS.
+- ir: VDD 18.7 mV (2.97%) at the row store's low macro, VSS 16.3 mV, against
+  3%; power 35.40 mW on the workload (macros 25.55 mW).
+- Bench as in release 1.3 (rate 1.000 at a mean chain of 1.500 and latency
+  8 in NOT IN, left outer join and NOT EXISTS); mutants 28 of 30 and 19 of
+  20; goals 10 of 10; drc passes in its default draw (63 of 315 windows),
+  lvs and routing pass.
+- Record: 23 figures written to ``runs/signoff.csv``, among them cell area
+  7,103.5 um2, 587,570 um of wire and 47,948 synthesized cells.
+
+Project checks: check-targets-final (43 targets, the spare pattern
+included: 22 groups, farthest point 33.2 um from a complete group),
+scan-sim (8 chains, 6,656 flops), reset-sim, measure-clocks (``clk_core``
+skew 70.9 ps and insertion 315.2 ps at SS, ``clk_noc`` skew 32.7 ps),
+measure-vt (SLVT 8.01%), gds-layers (38 layers, none above M7), grid-report
+(VDD 17.3 mV at the row store's low macro, VSS 18.3 mV at the reorder
+registers beside it; 0 supply pins off their nets), pin-order-check, and
+every planted-fault target pass. The pending list is empty.
+
+After the sign-off, from the release checkout, each with its own output
+folder: ``signoff run signoff/mandola.toml --release -j 4`` on the same
+database: **SIGNOFF PASS, 29 passed**, the record check comparing the run's
+figures with the ``runs/signoff.csv`` that the sign-off had written (25 of
+25 items). The DRC draws ran beside the sign-offs, from the end of the
+final stage, one thread each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - Verdict
+   * - default (in both sign-offs and the release sign-off)
+     - 63 of 315
+     - pass
+   * - ``--seed 1``
+     - 63 of 315
+     - pass
+   * - ``--seed 2``
+     - 63 of 315
+     - pass
+   * - ``--seed 3``
+     - 63 of 315
+     - pass
+   * - ``--seed 4``
+     - 63 of 315
+     - pass
+
+``make handoff``: READBACK PASS. Every view loaded, and flat timing from the
+views matched sign-off's reports within 0.3 ps in every mode, corner and
+check but hold at SS, where the views read 32.14 ps against sign-off's
+30.90 ps (1.24 ps more slack; the last release run's views were within
+0.2 ps there). Why hold at SS differs by that much this time was not
+traced. The hand-off carries sign-off's own drop reports and per-instance
+power. ``make handoff-fault`` saw its planted faults rejected. ``make
+abstract-check`` against release 1.2's hand-off LEF: ABSTRACT PASS, the
+outline and all 286 pins equal in name, direction, layer and shape; its
+fault target fails with ``clk_core`` moved, as it must. ``make
+runs/layout.png`` wrote the pictures committed with this record.

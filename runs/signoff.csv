@@ -9,19 +9,19 @@ mandola,bench_not_exists_latency_cycles,8
 mandola,bench_not_exists_mean_chain_length,1.5
 mandola,bench_not_exists_probe_rows_per_cycle,1
 mandola,bench_probe_rows_per_cycle,1
-mandola,cell_area_um2,7103.57
+mandola,cell_area_um2,7103.52
 mandola,core_area_um2,28637.5
 mandola,die_area_um2,30139.8
 mandola,excepted_endpoints,19086
 mandola,exceptions,12
-mandola,hold_slack_ns,0.003594
+mandola,hold_slack_ns,0.008246
 mandola,max_delays_ns,1
 mandola,period_ns,1.25
-mandola,power_mw,35.4147
-mandola,setup_slack_ns,0.037682
+mandola,power_mw,35.3992
+mandola,setup_slack_ns,0.024342
 mandola,synth_cells,47948
 mandola,timed_endpoints,37417
-mandola,wire_length_um,589226
+mandola,wire_length_um,587575
 mandola_eco1,bench_cycles,6644
 mandola_eco1,bench_egress_valid_fraction,0.634
 mandola_eco1,bench_ingress_ready_fraction,1

@@ -11,51 +11,58 @@ seven SRAM macros.
 
 ![Layout](runs/layout.png)
 
-The picture is the final layout of release 1.4 (commit cf8c2fe): the seven
+The picture is the final layout of release 1.4 (built at commit a2768e1): the seven
 macros outlined and named, the standard cells coloured by unit, the spare
 groups in orange, the grid and routing hidden (`make runs/layout.png`, which
 also writes the pin-density picture `runs/congestion.png`).
 
-**Release 1.4 (base-layer revision), commit d1b9504, layout built at
-cf8c2fe: SIGNOFF PASS, 28 passed.** ECO 1 (NOT EXISTS) is part of the RTL,
-bench, model and cases, the flags' group copies are kept by synthesis, and
-the RTL is frozen again at commit 677f91d, where sign-off's lock, design,
-bench, coverage and mutant checks pass (plan, section RTL freeze). One RTL
-change followed and was taken out again: a result multiplexer for each of
-the completion unit's ports (commit 408d6f9) left a cluster that three
-detailed routes could not finish, so commit 6e8917b restores the freeze's
-unit. The flow places spare cells, moves the NoC reset synchronizer and its
-test bypass beside the NoC logic, estimates wire parasitics from a fit to
-release 1.3's extraction, moves clock branch buffers that the tree builder
-leaves far from their loads, buffers the scan inputs, and adds a repeater
-beside a weak driver in the ECO.
+**Release 1.4 (base-layer revision), commit 13846d0, layout built at
+a2768e1: SIGNOFF PASS, 28 passed, and every project check passes.** ECO 1
+(NOT EXISTS) is part of the RTL, bench, model and cases, the flags' group
+copies are kept by synthesis, and the RTL is frozen again at commit 677f91d,
+where sign-off's lock, design, bench, coverage and mutant checks pass (plan,
+section RTL freeze). One RTL change followed and was taken out again: a
+result multiplexer for each of the completion unit's ports (commit 408d6f9)
+left a cluster that three detailed routes could not finish, so commit
+6e8917b restores the freeze's unit. The flow places spare cells, moves the
+NoC reset synchronizer and its test bypass beside the NoC logic, estimates
+wire parasitics from a fit to release 1.3's extraction, moves clock branch
+buffers that the tree builder leaves far from their loads, buffers the scan
+inputs, moves cells that repair leaves over the banks into their nets' pin
+boxes at global routing, and in the ECO adds a repeater beside a weak driver
+and sizes the SRAM clock buffers from the extracted clock arrivals.
 
 The release run is one `make signoff SIGNOFF_ARGS=--record NUM_CORES=12` of
-commit cf8c2fe from a clean checkout in an empty build folder, with no stop.
-Its sign-off failed only on two pending rows under which nothing failed any
-more (the first release run's slew and port-buffer misses, fixed in that
-commit). Commit d1b9504 removes those rows and changes nothing that the flow
-reads, and the same command at d1b9504 in the same checkout found every flow
-stage current and ran sign-off and the project checks again on the same
-final database: **SIGNOFF PASS**, 28 passed, `make` status 0 (runs record
-Release run, section Release 1.4: release run). The release 1.4 figures
-below come from that sign-off. Every project check passes but two, which
-stand in the pending list: the `clk_core` skew is 81.2 ps against 80 ps at
-SS (bank 2's clock pin alone, 13.3 ps before any other sink), and the grid
-report reads VDD 24.4 mV and VSS 19.1 mV against 18.9 mV (long-wire repair
-buffers stacked in the north-west corner), though sign-off's own ir passes
-(VDD 18.7 mV, 2.97%). Each project check fails on its planted fault.
+commit a2768e1 from a clean checkout in an empty build folder, with no stop
+(3 h 30 min). Its sign-off passed (28 passed) with one project check open
+under its pending row: the grid report of that commit, which read the strap
+layers at the resistance fitted for signal wires. Commits 1a4f647 and
+409bab4 change that report (it now solves the straps at the kit's
+resistance, as sign-off does, and fails on a supply pin off its net), and
+13846d0 empties the pending list; none of them changes what the flow reads.
+The same command at 13846d0 in the same checkout found every flow stage
+current and ran sign-off and the project checks again on the same final
+database: **SIGNOFF PASS**, 28 passed, every project check passing and
+failing on its planted fault, `make` status 0 (runs record Release run,
+section Release 1.4: third release run). The release 1.4 figures below come
+from that sign-off. The `clk_core` skew is 70.9 ps at SS (bank 2's SRAM
+clock buffer resized in the ECO), and the grid report reads VDD 17.3 mV and
+VSS 18.3 mV against 18.9 mV; sign-off's own ir reads VDD 18.7 mV (2.97%).
 `signoff run signoff/mandola.toml --release` on that database, with its own
 output folder: **SIGNOFF PASS**, 29 passed (record compared with
-`runs/signoff.csv`). `make handoff`: READBACK PASS, every view loaded and
-flat timing from the views within 0.2 ps of sign-off in every mode, corner
-and check, with sign-off's own IR reports and per-instance power in the
-hand-off; `make handoff-fault` saw its planted faults rejected. The
-hand-off LEF's outline and 286 pins equal release 1.2's (`make
-abstract-check`, which fails with `clk_core` moved), and the pin table of
-the final database equals `doc/pin_order.rst`. Sign-off's drc passes in its
-default draw and in draws 1 to 4 (`--seed N`), 63 of the die's 315 windows
+`runs/signoff.csv`, 25 of 25 items). `make handoff`: READBACK PASS, every view loaded and flat timing from the
+views within 0.3 ps of sign-off in every mode, corner and check but hold at
+SS (32.14 ps against sign-off's 30.90 ps), with sign-off's own IR reports
+and per-instance power in the hand-off; `make handoff-fault` saw its
+planted faults rejected. The hand-off
+LEF's outline and pins against release 1.2's (`make abstract-check`, which
+fails with `clk_core` moved): ABSTRACT PASS, outline and 286 pins equal, and the pin table of the final
+database equals `doc/pin_order.rst`. Sign-off's drc passes in its default
+draw (63 of the die's 315 windows); draws 1 to 4 (`--seed N`, each with its own output folder): pass, 63 windows
 each.
+The first signed-off release 1.4 layout (built at cf8c2fe, signed off at
+d1b9504) missed the clock skew and the grid report; its figures stay in the
+runs record.
 
 **Release 1.2, commit c132744.** The release run is one `make signoff
 SIGNOFF_ARGS=--record` of commit c132744 from a clean checkout in an empty
@@ -102,7 +109,7 @@ scale of a picture.
 
 Figures rest on typical-only SRAM views, so paths, power and drop that touch
 the macros are estimates. "Release 1.4" means the release run's final
-database (built at commit cf8c2fe) and sign-off's run on it at d1b9504, with
+database (built at commit a2768e1) and sign-off's run on it at 13846d0, with
 the project's checks; "Release 1.3" the ECO run's final database (commit
 ccae823) and sign-off's run of `signoff/mandola_eco1.toml` on it, with the
 project's checks on the ECO views. Release 1.2's figures are in the runs
@@ -117,23 +124,23 @@ figures come from sign-off's `bench` check in each run.
 | Left outer join rate (no bound) | | 1.000 | 1.000 | bench `test=workload` |
 | Sustained probe rate, NOT EXISTS, mean chain 1.5 (release 1.3) | at least 1.000 row per core cycle | 1.000 (mean chain 1.500) | 1.000 (mean chain 1.500) | bench `test=workload` |
 | Latency, NOT EXISTS, single-entry chain (release 1.3) | at most 10 core cycles | 8 | 8 | bench `test=latency` |
-| Setup at SS, `func`, 800 MHz and 1.0 GHz | slack at least 0 | +37.7 ps (bank 0 read data to a context; completion path +46.6 ps) | +13.4 ps (into the row store's write data bit 53, through the patch) | sign-off `slack` |
-| Setup at SS, `shift`, 100 MHz | slack at least 0 | +47.2 ps | +32.1 ps | sign-off `slack` |
-| Hold at FF, both modes | slack at least 0 | +3.6 ps (into bank 0, typical-only SRAM hold time) | +11.0 ps | sign-off `slack` |
+| Setup at SS, `func`, 800 MHz and 1.0 GHz | slack at least 0 | +24.3 ps (completion `owner_head_q` to the row store's write data, against its early write clock) | +13.4 ps (into the row store's write data bit 53, through the patch) | sign-off `slack` |
+| Setup at SS, `shift`, 100 MHz | slack at least 0 | +42.4 ps | +32.1 ps | sign-off `slack` |
+| Hold at FF, both modes | slack at least 0 | +8.2 ps (into bank 0, typical-only SRAM hold time) | +11.0 ps | sign-off `slack` |
 | Port budgets (680 ps in, 400 ps out), crossings within 1.0 ns | as written in the SDC | sdc, exceptions, constrained and crossings pass | sdc, exceptions and constrained pass | sign-off |
-| Port skew at SS | clk_core 62.5 ps, clk_noc 50 ps | 15.5 ps, 7.2 ps | 24.1 ps, 9.2 ps | sign-off `clocks` |
-| Clock-pin slew at TT | at most 60 ps (sign-off) | 45.7 ps | 47.0 ps | sign-off `clocks` |
-| Clock skew per domain at SS | at most 80 ps | clk_core **81.2 ps (over, pending)**, clk_noc 33.8 ps | clk_core 67.8 ps, clk_noc 30.5 ps | `make measure-clocks` |
-| Core insertion delay at SS | at most 350 ps | 318.3 ps | 319.6 ps | `make measure-clocks` |
-| Signal slew | at most 0.32 ns (sign-off) | 0 pins over; worst 0.281 ns at SS, 0.267 ns at TT | 0 pins over; worst 0.284 ns at SS, 0.271 ns at TT | sign-off `electrical` |
-| SLVT share | at most 32% of cells | 8.04% | 7.69% | `make measure-vt` |
-| Static IR drop per rail at SS, bump feed | at most 3% (18.9 mV) | VDD 18.7 mV, VSS 16.3 mV (sign-off); grid report **VDD 24.4 mV, VSS 19.1 mV (over, pending)** | VDD 16.7 mV, VSS 15.2 mV (sign-off); grid report VDD 17.5 mV, VSS 17.9 mV | sign-off `ir`, `make grid-report` |
+| Port skew at SS | clk_core 62.5 ps, clk_noc 50 ps | 15.4 ps, 7.1 ps | 24.1 ps, 9.2 ps | sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps (sign-off) | 49.2 ps | 47.0 ps | sign-off `clocks` |
+| Clock skew per domain at SS | at most 80 ps | clk_core 70.9 ps, clk_noc 32.7 ps | clk_core 67.8 ps, clk_noc 30.5 ps | `make measure-clocks` |
+| Core insertion delay at SS | at most 350 ps | 315.2 ps | 319.6 ps | `make measure-clocks` |
+| Signal slew | at most 0.32 ns (sign-off) | 0 pins over; worst 0.308 ns at SS, 0.304 ns at TT | 0 pins over; worst 0.284 ns at SS, 0.271 ns at TT | sign-off `electrical` |
+| SLVT share | at most 32% of cells | 8.01% | 7.69% | `make measure-vt` |
+| Static IR drop per rail at SS, bump feed | at most 3% (18.9 mV) | VDD 18.7 mV, VSS 16.3 mV (sign-off); grid report VDD 17.3 mV, VSS 18.3 mV (straps at the kit's resistance) | VDD 16.7 mV, VSS 15.2 mV (sign-off); grid report VDD 17.5 mV, VSS 17.9 mV | sign-off `ir`, `make grid-report` |
 | Power at SS on the workload (no bound) | | 35.4 mW (macros 25.6 mW) | 35.1 mW (macros 25.6 mW) | sign-off `power` |
-| Drop fed at the north and south edges, for comparison | | VDD 37.7 mV, VSS 38.4 mV | VDD 35.7 mV, VSS 36.9 mV | `make grid-report` |
+| Drop fed at the north and south edges, for comparison | | VDD 34.4 mV, VSS 35.4 mV | VDD 35.7 mV, VSS 36.9 mV | `make grid-report` |
 | Grid's share of M6 and M7 tracks | reported | unchanged: M6 49.7% of tracks, M7 30.1% | unchanged: M6 49.7% of tracks, M7 30.1% | `make grid-report` |
 | Layer count on the final GDS | no shape above M7 | 38 layers with shapes, none above M7 | 38 layers with shapes, none above M7 | `make gds-layers` |
 | Routing on M2 to M7, DRC and LVS | clean | 0 router violations, LVS clean; DRC: 0 markers in the judged rules of the default draw and of draws 1 to 4 (63 of 315 windows each) | 0 router violations, LVS clean; DRC: 0 markers in the judged rules of the default draw and of draws 1 to 4 | sign-off `routing`, `drc`, `lvs` |
-| Outline | 1.4:1, 46% at first synthesis, fixed die 30,140 um2 | unchanged; 7,104 um2 of cells | unchanged; 6,869 um2 of cells (48,721) | sign-off `goals`, `size` |
+| Outline | 1.4:1, 46% at first synthesis, fixed die 30,140 um2 | unchanged; 7,104 um2 of cells (7,103.5) | unchanged; 6,869 um2 of cells (48,721) | sign-off `goals`, `size` |
 | Pin edges, macro places, keep-outs, scan chains | as planned | all 43 pass, the spare pattern included (22 groups, farthest point 33.2 um from a complete group) | all 37 pass | `make check-targets-final` |
 | Scan shift through every chain | all chains | 8 of 8 pass (6 x 895 and 896 core flops, 390 NoC) | 8 of 8 pass (891, 892, 892, 892, 895, 892, 892 core flops, 390 NoC; chain 4 holds the three new registers) | `make scan-sim` |
 | Control outputs known after reset, four-state | no X | pass in six reset orders (RTL) | pass in six reset orders (patched RTL) | `make reset-sim` |
@@ -175,39 +182,47 @@ Closed:
   0.76 against 0.63.
 - The review of release 1.4 (design review, B1 to B6), each row fixed in
   the plan, the specification or the flow.
-- Release 1.4: SIGNOFF PASS on its release run's layout, with the slew
-  and port-buffer misses of its first release run fixed (a repeater beside
-  a weak driver in the ECO, a buffer on every scan input).
+- Release 1.4: SIGNOFF PASS on its third release run's layout with every
+  project check passing: the slew and port-buffer misses of its first
+  release run fixed (a repeater beside a weak driver in the ECO, a buffer on
+  every scan input), and the clock skew and grid-report misses of its second
+  (an SRAM clock buffer sized on extracted arrivals in the ECO; repair cells
+  kept in their nets' pin boxes; the grid report's straps at the kit's
+  resistance).
 - Releases 1.2 and 1.3, signed off, as recorded above, and buildable from
   their commits (section Earlier releases).
 - CI runs its parts side by side on pinned thread counts. With an empty
-  home folder it passed on a clean checkout of f2669e6 in 17.7 minutes on
-  an otherwise idle machine, and of a04a66f in 21.0 minutes beside the
-  release run's detailed routing; later commits change documents only.
+  home folder it passed on clean checkouts of a2768e1 and 409bab4 in 22.3
+  minutes each, beside the release run's detailed routing (17.7 minutes on
+  an otherwise idle machine at f2669e6); later commits change the pending
+  list, records and documents only.
 
 Open:
 
-- Two project checks miss on the release 1.4 layout (pending list). The
-  `clk_core` skew is 81.2 ps against 80 ps at SS: bank 2's clock pin comes
-  at 237.1 ps, 13.3 ps before any other sink, since its SRAM clock buffer
-  became a `BUFx16f` on evidence from the first release run's tree, where
-  the bank pins were the latest sinks; without that pin the skew is 67.9 ps.
-  The grid report reads VDD 24.4 mV and VSS 19.1 mV against 18.9 mV: repair
-  after global routing buffers some nets that cross the banks from the
-  north-west corner, up to 31 um outside their pins' box, and stacks
-  `BUFx12f` and `BUFx16f` buffers in its top rows (its legalization moved
-  cells up to 69.8 um). Sign-off's own ir passes with VDD at 18.7 mV
-  (2.97%), 0.2 mV inside its limit.
-- Hold at FF is +3.6 ps, into bank 0's write data against the SRAM's
-  typical-only hold time (release 1.2: +12.1 ps).
+- The pending list is empty. Three figures sit close to their limits: setup
+  at SS is +24.3 ps on the completion path into the row store's write data,
+  hold at FF +8.2 ps into bank 0's write data against the SRAM's
+  typical-only hold time, and the worst signal slew 0.308 ns against
+  0.32 ns. Sign-off's ir reads VDD 18.7 mV, 0.2 mV inside its limit; the
+  grid report's VSS 18.3 mV is 0.6 mV inside.
+- The grid report solves the strap layers at the kit's resistance and its
+  power at the fitted wire capacitance; with the fitted resistance too it
+  read 19.5 mV on release 1.2's layout (runs record Power grid, section
+  Layer resistance). Before the ECO's `global_connect`, the repair cells
+  have no supply connection, so the report now refuses those databases.
+- The flow's message numbers repeat between scripts (FLW-0944 to 0946 in
+  the SRAM clock buffer sizing and in the ECO's second round, for example):
+  a log line is found by its text.
 - The completion unit is back to one result multiplexer for both ports,
   after three detailed routes of the split one stopped at its cluster (runs
   record Routing, section Release 1.4: the completion multiplexers'
-  cluster); the completion path is at +46.6 ps at SS on release 1.4, and
-  bank 0's read into the contexts (stage 6) at +37.7 ps is the worst `func`
-  path. Its cause, contexts not placed as units, stands (design review, row
-  R5). On release 1.2 the row store's write clock came 47 ps early from its
-  own macro buffer; that was not measured again on release 1.4.
+  cluster). On the release 1.4 layout the completion path into the row
+  store's write data is the worst `func` path at +24.3 ps at SS (+46.6 ps on
+  the second release run's layout): its launch register's clock comes at
+  277 ps and the row store's write clock, whose buffer the ECO keeps since
+  it lies inside the skew window, 58 ps before it (early and late
+  derates). Bank 0's read into the contexts (stage 6) and its cause,
+  contexts not placed as units, stand (design review, row R5).
 - Releases 1.2 and 1.3 had no spare cells, and ECO 1 rerouted every net.
 - The fitted wire RC leaves out the vias that detailed routing adds beyond
   the guides' (2.7 to 4 times as many on V2 to V4), the largest remaining
@@ -258,10 +273,13 @@ command (version 1.6d), which the project needs and does not include. Only
 
 Each release is rebuilt from its own commit, in an empty build folder:
 
-- Release 1.4: check out cf8c2fe and run `make signoff SIGNOFF_ARGS=--record
-  NUM_CORES=12`, then check out d1b9504 in the same folder and run the same
-  command, which finds every flow stage current and signs off; then `make
-  handoff`. The two commits differ only in the pending list and documents.
+- Release 1.4: check out a2768e1 and run `make signoff SIGNOFF_ARGS=--record
+  NUM_CORES=12`, then check out 13846d0 in the same folder and run the same
+  command, which finds every flow stage current and signs off with the
+  project checks of that commit; then `make handoff`. The two commits differ
+  in the grid report, the pending list and documents, none of which the flow
+  reads. The earlier signed-off layout of release 1.4 is built the same way
+  from cf8c2fe and d1b9504.
 
 - Release 1.2: check out c132744 and run `make signoff SIGNOFF_ARGS=--record`,
   then `make handoff`.
