@@ -946,8 +946,8 @@ mode and corner in sign-off's reports of that layout:
 
 Hold at SS is +29.9 ps (``scan_in[3]`` into context 17), and ``func`` setup
 at FF +286.5 ps. The clock tree of this layout meets the insertion target
-(318.3 ps) and misses the skew target by 1.2 ps (81.2 ps), through bank 2's
-clock pin alone (pending list).
+(318.3 ps) and missed the skew target by 1.2 ps (81.2 ps), through bank 2's
+clock pin alone; the third release run below meets both.
 
 Release 1.4 (third release run)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
