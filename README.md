@@ -192,10 +192,10 @@ Closed:
 - Releases 1.2 and 1.3, signed off, as recorded above, and buildable from
   their commits (section Earlier releases).
 - CI runs its parts side by side on pinned thread counts. With an empty
-  home folder it passed on clean checkouts of a2768e1 and 409bab4 in 22.3
-  minutes each, beside the release run's detailed routing (17.7 minutes on
-  an otherwise idle machine at f2669e6); later commits change the pending
-  list, records and documents only.
+  home folder it passed on a clean checkout of 27e9049 in 15.9 minutes on
+  an otherwise idle machine, and of a2768e1 and 409bab4 in 22.3 minutes
+  each beside the release run's detailed routing; later commits change
+  documents only.
 
 Open:
 
