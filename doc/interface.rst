@@ -9,13 +9,15 @@ probe order. This document gives what is seen at the ports, fully enough to
 verify the block from. The plan (Mandola-HJP plan, sections Data path and
 Floorplan) gives how it is built.
 
-This specification covers two revisions of the ports. Release 1.2 is the
+This specification covers three revisions of the ports. Release 1.2 is the
 design as first frozen at RTL freeze. Release 1.3 is release 1.2 with its
 first functional ECO, which adds the NOT EXISTS anti-join. Release 1.4 carries
 that change in its RTL and behaves at the functional ports as release 1.3
 does, so "release 1.3" below stands for both. Only its scan chain lengths
-differ. Where release 1.2 and 1.3 differ, the
-text says so, and the section Revisions lists every difference.
+differ. Release 1.5 is release 1.4 with its second functional ECO, made in
+metal alone, which adds the ignored-beats flag to the trailer. Where the
+releases differ, the text says so, and the section Revisions lists every
+difference.
 
 Ports
 -----
@@ -128,7 +130,8 @@ Every beat carries one item. The opcode sits in the top four bits.
      - none
    * - any other
      - ignored
-     - none. The beat is accepted and has no effect.
+     - none. The beat is accepted and has no effect, except that from
+       release 1.5 it sets the trailer's ignored-beats flag.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +211,7 @@ Egress beats
        the phase, ``[48]`` overflow, ``[49]`` build held a null key,
        ``[50]`` build empty, ``[51]`` join mode (1 left outer join, 0 either
        anti-join), ``[52]`` abort, ``[53]`` NOT EXISTS (from release 1.3, 1
-       in NOT EXISTS mode)
+       in NOT EXISTS mode), ``[54]`` ignored beats (from release 1.5)
 
 Bits not listed are zero. The key of a survivor is the probe's key bits as
 they arrived, also when its null flag is set. ``m_axis_tlast`` is high on
@@ -225,6 +228,19 @@ follows the same rules as bit ``[51]`` in every trailer, normal or abort. A
 it, and the trailer then shows only the last mode. Both anti-joins give kind
 1 rows, so a sender that needs one mode per phase must send ``PROBE_END``
 before the ``BUILD_START``.
+
+From release 1.5, bit ``[54]`` is 1 when at least one ignored beat (an
+opcode other than 1 to 4) was executed after the previous trailer was
+issued, normal or abort, or after the last core reset. For a trailer that
+follows a trailer of ``PROBE_END``, these are the ignored beats that come in
+stream order between the two ``PROBE_END`` beats. A beat taken at the port
+while a ``PROBE_END`` waits for earlier probes comes after it in stream
+order, so it counts toward the next trailer. "Previous trailer" means the
+previous trailer issued, whether it was sent or lost. A trailer that is lost
+in a reorder clear loses its bit ``[54]`` with its probe count, and the abort
+flag tells the host of the loss. The flag has the lifetime of the probe
+count (table below), and abort trailers carry it as given under Resets.
+Ignored beats have no other effect. Up to release 1.4 bit ``[54]`` is zero.
 
 .. list-table::
    :header-rows: 1
@@ -245,6 +261,10 @@ before the ``BUILD_START``.
      - closed
      - kept
      - Opened by a ``PROBE_ROW``, closed by ``PROBE_END``
+   * - ignored beats (release 1.5)
+     - 0
+     - kept
+     - Set by each ignored beat executed. A trailer issued clears it.
 
 Build table
 -----------
@@ -542,10 +562,19 @@ be asserted and released in any order and at any time.
        left in the last few cycles before the reset.
 
 An abort trailer sent by the egress side after a core reset has zero probe
-count and zero flags except abort, its mode bits ``[51]`` and ``[53]``
-included. An abort trailer sent after a NoC reset has zero probe count and
-the build table's flags and mode bits. It is issued before the
+count and zero flags except abort, its mode bits ``[51]`` and ``[53]`` and
+the ignored-beats bit ``[54]`` included. An abort trailer sent after a NoC
+reset has zero probe count and the build table's flags and mode bits. Its
+bit ``[54]`` is 1 when an ignored beat was executed after the previous
+trailer was issued and before the reset reached the core side, which is at
+most eight core cycles after the reset is asserted. Issuing it clears the
+flag, as any trailer does. A beat taken at the port from one core cycle
+before the NoC reset is asserted until ``s_axis_tready`` falls may be
+executed before or after that point, so either the abort trailer or the next
+trailer carries it, and exactly one of them does. It is issued before the
 next beat is executed, so it leaves ahead of the rows of every later probe.
+The trailer of a phase that was open during a NoC reset alone carries bit
+``[54]`` by the normal rule, since the flag is kept through that reset.
 The abort flag tells the receiver that rows of that phase were lost.
 
 When both resets are asserted together, the block behaves as after power-up:
@@ -612,21 +641,32 @@ Revisions
    * - Item
      - Release 1.2
      - Release 1.3
+     - Release 1.5
    * - ``BUILD_START`` join mode
      - ``[0]``, bit 1 ignored
      - ``[1:0]``, ``10`` selects NOT EXISTS
+     - as release 1.3
    * - Null-aware evaluation
      - NOT IN and left outer join
      - NOT EXISTS added
+     - as release 1.3
    * - Trailer ``[53]``
      - zero
      - 1 in NOT EXISTS mode
+     - as release 1.3
+   * - Trailer ``[54]``
+     - zero
+     - zero
+     - 1 when an ignored beat was executed since the previous trailer was
+       issued
    * - Sustained rate at a mean chain length of 1.5
      - one probe row per core cycle in NOT IN
      - the same in NOT IN and in NOT EXISTS
+     - as release 1.3
    * - Scan chain lengths
      - README, targets table, release 1.2
      - README, targets table, release 1.3 (the ECO adds registers) and
        release 1.4
+     - README, targets table, release 1.5 (two spare flops join chains)
 
-Every other rule, rate and bound is the same in both.
+Every other rule, rate and bound is the same in all three.
