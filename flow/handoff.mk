@@ -178,28 +178,29 @@ handoff-fault: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/reports.done $(HANDOFF_SEQUENTIA
 
 # PIN ORDER
 pin-order: $(STAMPS)/final.done
-	PIN_ORDER_DB=$(WORK)/final.odb PIN_ORDER_PLATFORM=$(PLATFORM_DIR) PIN_ORDER_RST=doc/pin_order.rst \
+	PIN_ORDER_DB=$(PIN_ORDER_FROM) PIN_ORDER_PLATFORM=$(PLATFORM_DIR) PIN_ORDER_RST=doc/pin_order.rst \
 	  $(OPENROAD) scripts/pin_order.tcl
 
 # PINS AS THE TOP HAS THEM
 # The top's abstract was written from doc/pin_order.rst and from release 1.2's hand-off LEF, so the final database must
 # give the same pin table, and the hand-off LEF the same outline and pins as REFERENCE_LEF (release 1.2's, built by
 # make handoff at its commit). The fault runs move s_axis_tvalid to the south edge, and clk_core by 48 nm.
-PIN_CHECK := build/pin_check
+PIN_CHECK ?= build/pin_check
+PIN_ORDER_FROM ?= $(WORK)/final.odb
 REFERENCE_LEF ?=
 
 .PHONY: pin-order-check pin-order-check-fault abstract-check abstract-check-fault
 
 pin-order-check: $(STAMPS)/final.done
 	mkdir -p $(PIN_CHECK)
-	PIN_ORDER_DB=$(WORK)/final.odb PIN_ORDER_PLATFORM=$(PLATFORM_DIR) PIN_ORDER_RST=$(PIN_CHECK)/pin_order.rst \
+	PIN_ORDER_DB=$(PIN_ORDER_FROM) PIN_ORDER_PLATFORM=$(PLATFORM_DIR) PIN_ORDER_RST=$(PIN_CHECK)/pin_order.rst \
 	  $(OPENROAD) scripts/pin_order.tcl > $(PIN_CHECK)/pin_order.log
 	diff doc/pin_order.rst $(PIN_CHECK)/pin_order.rst
 	echo "PASS  pin table of the final database equals doc/pin_order.rst"
 
 pin-order-check-fault: $(STAMPS)/final.done
 	mkdir -p $(PIN_CHECK)
-	FAULT_DB_IN=$(WORK)/final.odb FAULT_DB_OUT=$(PIN_CHECK)/faulty.odb $(OPENROAD) scripts/plant_floorplan_faults.tcl \
+	FAULT_DB_IN=$(PIN_ORDER_FROM) FAULT_DB_OUT=$(PIN_CHECK)/faulty.odb $(OPENROAD) scripts/plant_floorplan_faults.tcl \
 	  > $(PIN_CHECK)/faulty.log
 	PIN_ORDER_DB=$(PIN_CHECK)/faulty.odb PIN_ORDER_PLATFORM=$(PLATFORM_DIR) PIN_ORDER_RST=$(PIN_CHECK)/faulty.rst \
 	  $(OPENROAD) scripts/pin_order.tcl >> $(PIN_CHECK)/faulty.log

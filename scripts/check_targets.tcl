@@ -299,11 +299,19 @@ proc shift_targets {net} {
     return $found
 }
 
+# Spares taken by an ECO
+# A taken spare flop is judged as a scan flop, and a taken gate is free of the spare rules below.
+set taken {}
+if {[info exists ::env(ECO_SPARES)]} {
+    foreach name [regexp -all -inline {\S+} $::env(ECO_SPARES)] { dict set taken $name 1 }
+}
+
 set flops {}
 set plain {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^SDFH} $master] && ![string match spare_* [$inst getName]]} { dict set flops [$inst getName] $inst }
+    set name [$inst getName]
+    if {[regexp {^SDFH} $master] && (![string match spare_* $name] || [dict exists $taken $name])} { dict set flops $name $inst }
     if {[regexp {^DFF} $master] && ![regexp {^DFFASRHQN} $master] && ![regexp $first_stage [$inst getName]]} {
         lappend plain [$inst getName]
     }
@@ -345,8 +353,16 @@ for {set chain 0} {$chain < $core_chains + $noc_chains} {incr chain} {
     verdict chain_$chain [expr {$ending eq "scan_out\[$chain\]" && $members > 0 && ![llength $wrong]}] \
         "$members $want flops to $ending[expr {[llength $wrong] ? ", foreign: [lrange $wrong 0 4]" : ""}]"
 }
-set missing [expr {[dict size $flops] - [dict size $on_chain]}]
-verdict chains_cover [expr {$missing == 0}] "$missing scan flops on no chain"
+set missing 0
+dict for {name inst} $flops {
+    if {![dict exists $on_chain $name]} { incr missing }
+}
+set chained_spares {}
+dict for {name chain} $on_chain {
+    if {[string match spare_* $name] && ![dict exists $flops $name]} { lappend chained_spares $name }
+}
+verdict chains_cover [expr {$missing == 0 && ![llength $chained_spares]}] \
+    "$missing scan flops on no chain[expr {[llength $chained_spares] ? ", [llength $chained_spares] spares not taken on a chain: [lrange $chained_spares 0 4]" : ""}]"
 
 # SPARE CELLS
 # Every point of the standard-cell area (the rows, sampled every micron) must have a complete group within the
@@ -376,6 +392,7 @@ foreach inst [$block getInsts] {
 
 set incomplete {}
 set not_lvt {}
+set taken_groups {}
 set touchable {}
 set untied {}
 set driven {}
@@ -387,6 +404,10 @@ dict for {group members} $groups {
         regexp {^(.*)_ASAP7_75t_(\w+)$} $master -> kind flavour
         dict incr counts $kind
         if {$flavour ne "L"} { lappend not_lvt [$inst getName] }
+        if {[dict exists $taken [$inst getName]]} {
+            dict incr taken_groups $group
+            continue
+        }
         set flop [string match SDFH* $kind]
         if {$flop == [$inst isDoNotTouch]} { lappend touchable "[$inst getName] ([expr {$flop ? "flop set" : "not set"}])" }
         foreach iterm [$inst getITerms] {
@@ -431,8 +452,31 @@ dict for {kind count} $spare_kinds { incr per_group $count }
 set spare_count 0
 dict for {group members} $groups { incr spare_count [llength $members] }
 
+# Listed names
+if {[dict size $taken]} {
+    set strangers {}
+    set taken_flops 0
+    foreach name [dict keys $taken] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend strangers "$name (no such cell)"
+        } elseif {![regexp {^spare_\d+_} $name]} {
+            lappend strangers "$name (not a spare)"
+        } elseif {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+            incr taken_flops
+        }
+    }
+    verdict spare_taken [expr {![llength $strangers]}] \
+        "[dict size $taken] listed, [llength $strangers] not a placed spare, $taken_flops flops judged as scan flops[expr {[llength $strangers] ? ": [join [lrange $strangers 0 4] {, }]" : ""}]"
+}
+
+set taken_note ""
+if {[dict size $taken_groups]} {
+    set taken_count [tcl::mathop::+ {*}[dict values $taken_groups]]
+    set taken_note "; $taken_count taken ([join [lmap {group count} $taken_groups { list $count in group $group }] {, }])"
+}
 verdict spare_groups [expr {[dict size $groups] > 0 && ![llength $incomplete] && ![llength $odd]}] \
-    "[dict size $groups] groups, $spare_count cells, $per_group a group planned[expr {[llength $incomplete] ? "; incomplete: [lrange $incomplete 0 4]" : ""}][expr {[llength $odd] ? "; unnamed: [lrange $odd 0 4]" : ""}]"
+    "[dict size $groups] groups, $spare_count cells, $per_group a group planned$taken_note[expr {[llength $incomplete] ? "; incomplete: [lrange $incomplete 0 4]" : ""}][expr {[llength $odd] ? "; unnamed: [lrange $odd 0 4]" : ""}]"
 verdict spare_lvt [expr {$spare_count > 0 && ![llength $not_lvt]}] \
     "[llength $not_lvt] spares not LVT[expr {[llength $not_lvt] ? ": [lrange $not_lvt 0 4]" : ""}]"
 verdict spare_dont_touch [expr {$spare_count > 0 && ![llength $touchable]}] \
@@ -445,8 +489,10 @@ verdict spare_outputs [expr {$spare_count > 0 && ![llength $driven]}] \
 # Corners of each complete group's reach: the farthest cell in Manhattan distance from a point is found from the
 # extremes of x + y and x - y over the cells' centres.
 set extremes {}
+set intact {}
 dict for {group members} $groups {
     if {[lsearch -glob $incomplete "group $group:*"] >= 0} continue
+    lappend intact [expr {![dict exists $taken_groups $group]}]
     set sums {}
     set differences {}
     foreach inst $members {
@@ -469,6 +515,9 @@ set samples 0
 set bare 0
 set worst 0.0
 set worst_at ""
+set bare_intact 0
+set worst_intact 0.0
+set worst_intact_at ""
 for {set y [expr {$core_y0 + $spare_sample / 2}]} {$y < $core_y1} {set y [expr {$y + $spare_sample}]} {
     for {set x [expr {$core_x0 + $spare_sample / 2}]} {$x < $core_x1} {set x [expr {$x + $spare_sample}]} {
         set index [expr {int(floor(($y - $core_y0) / $row_height))}]
@@ -480,23 +529,34 @@ for {set y [expr {$core_y0 + $spare_sample / 2}]} {$y < $core_y1} {set y [expr {
         if {!$inside} continue
         incr samples
         set nearest 1e9
+        set nearest_intact 1e9
         set sum [expr {$x + $y}]
         set difference [expr {$x - $y}]
-        foreach corners $extremes {
+        foreach corners $extremes whole $intact {
             lassign $corners sum_min sum_max difference_min difference_max
             set far [expr {max($sum - $sum_min, $sum_max - $sum, $difference - $difference_min, $difference_max - $difference)}]
             if {$far < $nearest} { set nearest $far }
+            if {$whole && $far < $nearest_intact} { set nearest_intact $far }
         }
         if {$nearest > $worst} {
             set worst $nearest
             set worst_at [format "(%.1f, %.1f)" $x $y]
         }
         if {$nearest > $spare_reach} { incr bare }
+        if {$nearest_intact > $worst_intact} {
+            set worst_intact $nearest_intact
+            set worst_intact_at [format "(%.1f, %.1f)" $x $y]
+        }
+        if {$nearest_intact > $spare_reach} { incr bare_intact }
     }
 }
 verdict spare_reach [expr {$samples > 0 && [llength $extremes] > 0 && $bare == 0}] \
     [format "%d of %d sample points beyond %.0f um of a complete group; farthest %.1f um at %s" \
         $bare $samples $spare_reach $worst $worst_at]
+if {[dict size $taken_groups]} {
+    puts [format "INFO  spare_reach: groups %s counted incomplete for their taken spares, %d of %d sample points beyond %.0f um; farthest %.1f um at %s" \
+        [join [dict keys $taken_groups] {, }] $bare_intact $samples $spare_reach $worst_intact $worst_intact_at]
+}
 
 if {$failures} {
     puts "TARGETS FAIL: $failures failed"

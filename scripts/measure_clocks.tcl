@@ -60,11 +60,25 @@ proc ps {value} { expr {[sta::time_ui_sta $value] * 1e12} }
 
 # OpenSTA lists one clock pin for each macro, so every Liberty clock pin of a macro is added here.
 set sinks {}
-# Spare flops have their clock pins tied low and are no sinks.
+# Spare flops have their clock pins tied low and are no sinks, unless ECO_SPARES names them as taken into use. A spare
+# left out whose clock pin still sees a clock is in use unlisted, and fails.
+set taken [regexp -all -inline {\S+} [setting ECO_SPARES ""]]
 set spares 0
+set taken_flops 0
+set clocked_spares {}
 foreach pin [all_registers -clock_pins] {
-    if {[string match spare_* [get_full_name $pin]]} { incr spares; continue }
-    dict set sinks [get_full_name $pin] $pin
+    set name [get_full_name $pin]
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[string match spare_* $name]} {
+        if {$cell in $taken} {
+            incr taken_flops
+        } else {
+            incr spares
+            if {[llength [get_property $pin clocks]]} { lappend clocked_spares $name }
+            continue
+        }
+    }
+    dict set sinks $name $pin
 }
 set macro_masters {}
 foreach library [[ord::get_db] getLibs] {
@@ -119,7 +133,7 @@ dict for {name pin} $sinks {
     }
     dict lappend arrivals [lindex $clocks 0] [list [ps $arrival] $name]
 }
-puts "sinks: [dict size $sinks] clock pins of registers and macros, $gates clock gates and $spares spare flops left out"
+puts "sinks: [dict size $sinks] clock pins of registers and macros, $gates clock gates and $spares spare flops left out[expr {[llength $taken] ? ", $taken_flops taken spare flops measured" : ""}]"
 puts "arrivals: late, at the active edge of each sink, with the derates of the constraints"
 
 # DOMAINS
@@ -166,6 +180,8 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
 foreach item [lrange $unclocked 0 9] { puts "not measured: $item" }
 if {[llength $unclocked] > 10} { puts "not measured: [expr {[llength $unclocked] - 10}] more" }
 lappend verdicts unclocked_sinks [llength $unclocked] 0 [expr {![llength $unclocked]}] 1
+foreach name [lrange $clocked_spares 0 9] { puts "clocked spare not taken: $name" }
+lappend verdicts clocked_spares [llength $clocked_spares] 0 [expr {![llength $clocked_spares]}] 1
 
 # VERDICT
 # Sink counts are judged at both corners, the skew and insertion figures at the slow corner only.

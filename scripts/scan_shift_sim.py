@@ -171,9 +171,13 @@ def is_scan_flop(master):
     return (base_of(master) or "").startswith("SDFH")
 
 
-# Spare flops are placed for later changes, with their clock tied low, and stay off the chains.
+# Spare flops are placed for later changes, with their clock tied low, and stay off the chains. The ones that an ECO
+# has taken into use, named in ECO_SPARES, are scan flops like any other.
+TAKEN_SPARES = frozenset(os.environ.get("ECO_SPARES", "").split())
+
+
 def is_spare(name):
-    return name.startswith("spare_")
+    return name.startswith("spare_") and name not in TAKEN_SPARES
 
 
 def is_buffer(master):
@@ -419,9 +423,17 @@ def main():
         missing = sorted(master for master in masters if master not in outputs_of)
         if missing:
             raise CheckError(f"no model for {', '.join(missing[:5])}")
+        strangers = sorted(name for name in TAKEN_SPARES
+                           if not name.startswith("spare_") or name not in netlist.cells)
+        if strangers:
+            raise CheckError(f"ECO_SPARES: {len(strangers)} names are no spare cell of the netlist, "
+                             f"first {strangers[0]}")
         chains, unchained = trace_chains(netlist, outputs_of)
+        idle_on_chain = [flop for chain in chains for flop in chain["flops"] if is_spare(flop)]
+        taken = sum(is_scan_flop(netlist.cells[name]) for name in TAKEN_SPARES)
         print(f"netlist: {arguments.netlist}, {len(netlist.cells)} cells, "
               f"{sum(is_scan_flop(master) and not is_spare(name) for name, master in netlist.cells.items())} scan flops "
+              f"{f'({taken} taken spares among them) ' if TAKEN_SPARES else ''}"
               f"and {sum(is_scan_flop(master) and is_spare(name) for name, master in netlist.cells.items())} spare flops, "
               f"traced in {time.monotonic() - started:.1f} s")
 
@@ -433,7 +445,7 @@ def main():
         if arguments.trace_only:
             for chain in chains:
                 print(f"chain {chain['index']} {chain['clock']} {len(chain['flops'])} {chain['error'] or ''}")
-            sys.exit(1 if unchained or any(chain["error"] for chain in chains) else 0)
+            sys.exit(1 if unchained or idle_on_chain or any(chain["error"] for chain in chains) else 0)
 
         # SIMULATION
         pattern_bits = RANDOM_BITS + WALK_BITS + FLUSH_BITS
@@ -481,6 +493,10 @@ def main():
     if unchained:
         failures += 1
         print(f"FAIL  {len(unchained)} scan flops are on no chain, first {unchained[0]}")
+    if idle_on_chain:
+        failures += 1
+        print(f"FAIL  {len(idle_on_chain)} spare flops that ECO_SPARES does not name are on a chain, "
+              f"first {idle_on_chain[0]}")
     print(f"{'chain':>5}  {'clock':<8} {'length':>6}  result")
     for chain in chains:
         index, length = chain["index"], len(chain["flops"])
