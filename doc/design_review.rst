@@ -434,3 +434,135 @@ freeze). The RTL that the release builds is the one reviewed.
      - The plan gives the rule and takes the count from the release layout
        (As built).
      - ``spare_groups`` of ``make check-targets-final``
+
+Review of ECO 2
+---------------
+
+The ignored-beats flag was given, with the requirements and the interface
+specification, to a reviewer who had no part in it, before the patch was
+written. The reviewer worked through the cycle-level cases of the planned
+register change: ignored beats just before and after ``PROBE_END`` (one taken
+at the port while ``PROBE_END`` waits, one executed while the trailer waits
+to be written), each reset alone and both after an ignored beat, an ignored
+beat in the first cycle after each reset, ``PROBE_END`` with no probe, and
+opcodes 0 and 5 to 15. A trailer is written in the cycle after it is issued,
+and an ignored beat is never executed in the cycle of a trailer issue, so
+the order of clear and set in ``ignored_seen`` cannot be seen. No other case
+gave a result that the specification forbids.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - With every earlier slot released, ``PROBE_END`` is executed in core
+       cycle T and the NoC reset's clear reaches the core in T+1. The clear
+       drops the trailer before it is written, ``rob_unreleased`` is still
+       low and no phase is open, so no abort trailer follows. The
+       specification asks for one. The fault is in release 1.4 already.
+     - medium
+     - None in ECO 2, which changes nothing but the flag. Setting the abort
+       trailer pending also when ``trailer_valid`` is high would mend it
+       with one more gate. Listed open in the README.
+     - none yet
+   * - F2
+     - An ignored beat is taken at the port just before or after a NoC reset
+       is asserted, while a trailer waits unsent. The reset reaches the core a
+       few cycles later, so the beat is counted in the abort trailer, where
+       a checker timing the reset at the port expects it in the next trailer.
+     - medium
+     - The specification (Resets) lets either the abort trailer or the next
+       trailer carry a beat taken from one core cycle before the assertion
+       until ``s_axis_tready`` falls, and exactly one of them.
+     - ``test=reset_noc`` on the ECO 2 copy
+   * - F3
+     - A trailer with ``[54]`` = 1 is lost unsent in a NoC reset, and the
+       abort trailer that follows shows 0. A checker that reads "previous
+       trailer" as the last one sent expects 1.
+     - medium
+     - The specification (Egress beats) defines the previous trailer as the
+       last one issued, sent or lost, and says that a lost trailer loses
+       its ``[54]`` with its probe count.
+     - ``test=reset_noc`` on the ECO 2 copy
+   * - F4
+     - An abort trailer has no ``PROBE_END``, so a rule counted from "the
+       previous trailer's ``PROBE_END``" has no anchor after it.
+     - low
+     - The rule counts from the previous trailer issued, normal or abort,
+       as the probe count does.
+     - directed case, abort trailer followed by a phase without ignored beats
+   * - F5
+     - The Revisions row said "1 when the phase carried an ignored beat", but
+       an ignored beat before a phase's first ``PROBE_ROW``, or between two
+       ``PROBE_END`` beats, also sets the bit.
+     - low
+     - The row reads "1 when an ignored beat was executed since the previous
+       trailer was issued".
+     - directed cases, ignored beat first after ``PROBE_END`` and alone
+       between two ``PROBE_END`` beats
+
+The plan's section for the metal-only change (gate level, spares taken,
+changed nets, timing estimate) was given, with the spare-cell section, the
+patches and the estimate's output, to a second reviewer who had no part in
+it. The reviewer checked the gate-level patch against the register change
+cycle by cycle, with every polarity of the scan flops' ``QN``, followed the
+scan links, recomputed the slack table and measured the distances from the
+release's DEF. The logic, the scan links and the clock leaf gave no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The 141 um net from the ``BUFx4`` at the ingress to the flag's OAI21
+       cannot run straight on M2 to M4, since the banks block those layers
+       between them. The way south of the banks is about 202 um, beyond a
+       ``BUFx4``'s reach of 166 um, and its slew at the OAI21 would be about
+       430 ps against 320 ps.
+     - high
+     - A second ``BUFx4`` in group 12, south of the banks, splits the net
+       into legs of 110 and 108 um. The first layout, without it, routed
+       the net in 205.6 um and read 0.40 ns at the OAI21 at SS.
+     - sign-off ``electrical`` on the ECO layout
+   * - L2
+     - The data side of bit 54 grows from 9 um of wire to about 37 um and
+       two stages. Group 21 is within 15 um of ``_53476_`` but 20 to 24 um
+       from the macro pin. The reviewer expected 10 to 16 ps extracted,
+       which would make it the worst setup path of the block.
+     - medium
+     - The rule of use is measured from the gate that the spare follows, as
+       the plan says. The extracted figure decides (runs record, ECO 2).
+     - sign-off ``slack`` on the ECO layout
+   * - L3
+     - The plan gave 52.6 ps of hold at FF for ``wdata_in[54]`` by adding
+       the estimate's change to the old path's sign-off figure, but the
+       worst hold path now starts at the ``trailer_ignored`` flop.
+     - low
+     - The plan gives the estimate of the new path, 31.8 ps.
+     - sign-off ``slack`` (hold at FF) on the ECO layout
+   * - L4
+     - The timing table had no row for ``net7935``, whose worst path moves
+       to ``wdata_in[54]``.
+     - low
+     - The row is added (+553.2 ps).
+     - sign-off ``slack``
+   * - L5
+     - The ECO takes the only ``BUFx4``, ``OAI21``, ``AOI22``, ``NOR2x2``
+       and ``INVx3`` of its groups. With those groups counted as incomplete,
+       about 219 sample points of the rows lie beyond the 36 um reach, the
+       farthest about 48 um beside the row store.
+     - low
+     - None. The target check counts a taken cell as still in its group and
+       prints the reach without the taken groups, so a later change near
+       the row store knows to take its cells from groups farther away.
+     - ``make eco2-check-targets``

@@ -663,6 +663,151 @@ and every point of the rows, sampled every micron, within D of a complete
 group. Its planted faults include a copy with the group at the south-west
 corner removed, which the check must fail.
 
+ECO 2: ignored-beats flag
+-------------------------
+
+Release 1.5 adds trailer bit ``[54]`` (interface specification, Egress
+beats) to release 1.4 in metal alone. Every cell of release 1.4 stays where
+it is, with its size, and the change takes ten spare cells. Only the nets
+that the patch touches are routed again, on M2 to M4, so the masks from V4
+up stay as they are.
+
+Register level
+~~~~~~~~~~~~~~
+
+The dispatch unit gets two registers (``eco/eco2/rtl.patch``):
+
+======================  ==============================================  =====================
+Register                Next state                                      Spare flop
+======================  ==============================================  =====================
+``ignored_seen``        0 in core reset or when a trailer is issued,    ``spare_16_SDFHx1_0``
+                        1 when an ignored beat is executed, else held
+``trailer_ignored``     ``ignored_seen`` when a trailer is issued,      ``spare_16_SDFHx1_2``
+                        else 0 in core reset, else held
+======================  ==============================================  =====================
+
+Bit 54 of the row data is ``trailer_valid ? trailer_ignored :
+array_row_data[54]``, as the trailer's other fields are.
+
+Gate level
+~~~~~~~~~~
+
+The netlist patch (``eco/eco2/netlist.patch``) names each spare pin and the
+net it joins. It reads four nets of release 1.4 whose function we proved by
+enumerating their cones over the registers that feed them:
+
+- ``_44605_`` is ``probe_end_go | ignored_go`` at the ingress head (12
+  registers in its cone, all 4,096 states).
+- ``net5816`` is ``rst_n & ~trailer_issue``, the probe count's keep term.
+- ``_36115_`` is ``trailer_issue``.
+- ``net7935`` is ``~trailer_valid``, and drives the AND gates of the row
+  data.
+
+A scan flop has only ``QN``, so each new flop stores the inverse of its
+register and its ``QN`` is the register. Holding ``trailer_ignored`` with
+``net5816`` needs no inverter and clears the copy in a core reset that
+issues no trailer, which the register patch states too. The copy has no
+effect outside a trailer, since ``trailer_valid`` falls in reset. The clear of ``ignored_seen``
+covers ``probe_end_go``, so the cone output ``_44605_`` serves as
+``ignored_go``:
+
+- ``ignored_seen``: D = OAI21(``ignored_seen``, ``_44605_``, ``net5816``)
+- ``trailer_ignored``: D = AOI22(``_36115_``, ``ignored_seen``,
+  ``net5816``, ``trailer_ignored``)
+- bit 54: INV(NOR2(``row_data[54]``, NOR2(``net7935``,
+  ``~trailer_ignored``))), where ``row_data[54]`` is the output of AND gate
+  ``_53476_`` (``~trailer_valid & array_row_data[54]``).
+
+``_44605_`` lies at the ingress in the west, 141 um from the flag as the
+crow flies. Below M5 the way runs round the south of the banks, which block
+M1 to M4, and measures about 210 um, more than a ``BUFx4``'s reach of
+166 um. A ``BUFx4`` beside ``_44605_`` and a second one in group 12, south of
+the banks, split it into two legs of about 110 um. Both flops hang on the
+register tree's leaf 16 (``clknet_leaf_16_clk_core_regs``, the nearest, with
+its buffer 7 um away) and on ``scan_enable_leaf_231``. They join the chain
+between ``trailer_count[6]`` and ``probe_count[6]``, two flops of that leaf
+1 um away, so that chain grows by two.
+
+==========================  =====  =======  ==================================
+Spare                       Group  Kind     Use
+==========================  =====  =======  ==================================
+``spare_17_BUFx4_0``        17     BUFx4    ``_44605_`` carried east
+``spare_12_BUFx4_0``        12     BUFx4    repeater south of the banks
+``spare_16_OAI21x1_0``      16     OAI21    ``ignored_seen`` next state
+``spare_16_SDFHx1_0``       16     SDFHx1   ``ignored_seen``
+``spare_16_AOI22x1_0``      16     AOI22    ``trailer_ignored`` next state
+``spare_16_SDFHx1_2``       16     SDFHx1   ``trailer_ignored``
+``spare_21_INVx1_0``        21     INV      ``~trailer_ignored``
+``spare_21_NOR2x1_1``       21     NOR2     ``trailer_valid & trailer_ignored``
+``spare_21_NOR2x2_0``       21     NOR2     bit 54, inverted
+``spare_21_INVx3_0``        21     INV      bit 54 to the row store
+==========================  =====  =======  ==================================
+
+The patch changes 23 nets. The lengths below are half-perimeters of the
+pins after the patch. A net that only gains a pin keeps its wiring and gets
+a branch.
+
+====================================  ====  ========  ==========================
+Net                                   Pins  HPWL um   Change
+====================================  ====  ========  ==========================
+``eco2_end_or_ignored_west``          2     109.7     new, ``BUFx4`` to ``BUFx4``
+``eco2_end_or_ignored``               2     107.7     new, ``BUFx4`` to OAI21
+``eco2_trailer_ignored``              4     54.3      new, flag to group 21
+``eco2_row_data_54``                  2     20.4      new, to ``wdata_in[54]``
+``eco2_ignored_seen`` and 5 others    2-4   0.7-2.6   new, inside a group
+``net7935``                           35    64.6      gains a pin
+``_36115_``                           7     30.9      gains a pin
+``net5816``                           27    25.5      gains two pins
+``clknet_leaf_16_clk_core_regs``      34    17.7      gains two clock pins
+``row_data[54]``                      2     16.1      now ends on the NOR2
+``scan_enable_leaf_231``              31    11.6      gains two pins
+``_44605_``                           3     10.3      gains a pin
+``_00987_``                           4     4.3       scan link, now to the flop
+five tie nets of groups 12 to 21      5-42  4.5-7.8   lose the taken inputs
+====================================  ====  ========  ==========================
+
+The wiring needs M2, M3 and M4 with vias V1 to V3 (M1 only where the router
+patches a pin). V4 and every mask above stay as they are.
+
+Timing
+~~~~~~
+
+Bit 54 enters the row store's write data at its last gate. ``_53476_``
+stands 9 um from the macro pin, and the nearest group (21) is 15 um from it,
+inside the rule of use for a path under 100 ps of slack. The data passes a
+``NOR2x2`` and an ``INVx3``, and the trailer term waits at the NOR's other
+input, made from a register and ``~trailer_valid`` long before the data
+arrives. That path had 58.8 ps at SS in release 1.4's sign-off, 35 ps more
+than the limiting path into bit 58, which the change does not touch.
+
+We estimated each new or lengthened path on release 1.4's final database
+(``flow/eco2/estimate.tcl``): the patch is applied in memory and every net is
+estimated from the placement, before and after, with the flow's fitted RC.
+The change in slack is added to release 1.4's sign-off figure. Placement
+estimates give 0.63 to 0.76 of the extracted wire delay (runs record, Wire
+parasitics), so these figures are optimistic by about a third of the wire
+part, a few picoseconds here.
+
+================================================  ==========  =============  ===========
+Path, setup at SS                                 Sign-off    Estimate       Estimated
+                                                  1.4 (ps)    before/after   (ps)
+================================================  ==========  =============  ===========
+``_53476_`` to ``wdata_in[54]``                   58.8        122.4 / 83.0   +19.4
+``_44605_`` to the ingress (worst)                593.2       524.9 / 514.4  +582.7
+``_36115_`` to the trailer fields (worst)         511.1       409.9 / 379.0  +480.2
+``net5816`` to the probe count (worst)            487.1       399.7 / 395.4  +482.8
+``net7935`` to the row data (worst)               603.0       599.5 / 549.7  +553.2
+``_44605_`` to ``ignored_seen``                   new         428.8          +428.8
+``ignored_seen`` to ``trailer_ignored``           new         444.1          +444.1
+================================================  ==========  =============  ===========
+
+Hold at FF on the placement estimate: ``wdata_in[54]`` 31.8 ps, now from the
+``trailer_ignored`` flop (81.1 ps in release 1.4's sign-off, from another
+start); the two flops' D inputs 27.9 and 29.0 ps, their scan inputs 18.7
+and 20.0 ps, and ``probe_count[6]``'s scan input 43.6 ps. No
+path needs a hold buffer. Spare ``BUFx2`` cells of groups 16 and 21 stay
+free for one.
+
 Context count
 -------------
 
