@@ -56,10 +56,12 @@ eco2-synth: $(ECO2_STAMPS)/synth.done
 # The patch is applied to release 1.4's final database, and the nets that it changes are routed on M2 to M4 with
 # every other wire held (flow/eco2/route.tcl). A net that gains a pin keeps its wiring and gets a branch.
 ECO2_LAYOUT := $(ECO2)/layout
+# The router's result follows its thread count, so the ECO's route runs on a pinned count whatever NUM_CORES is.
+ECO2_ROUTE_CORES := 4
 
 $(ECO2_STAMPS)/layout.sha: $(STAMPS)/final.sha FORCE
-	@flow/stamp.sh $@ $(ECO2_NETLIST_PATCH) flow/eco2/patch.tcl flow/eco2/layout.tcl flow/eco2/route.tcl \
-	  flow/eco2/route_compare.py $(STAMPS)/final.sha
+	@flow/stamp.sh $@ $(ECO2_NETLIST_PATCH) eco/eco2/route_keepouts.txt flow/eco2/patch.tcl flow/eco2/layout.tcl \
+	  flow/eco2/route.tcl flow/eco2/route_compare.py $(STAMPS)/final.sha -- "$(ECO2_ROUTE_CORES)"
 
 $(ECO2_STAMPS)/layout.done: $(ECO2_STAMPS)/layout.sha $(STAMPS)/final.done
 	rm -rf $(ECO2_LAYOUT)
@@ -67,8 +69,8 @@ $(ECO2_STAMPS)/layout.done: $(ECO2_STAMPS)/layout.sha $(STAMPS)/final.done
 	ECO2_DB_IN=$(WORK)/final.odb ECO2_DB_OUT=$(ECO2_LAYOUT)/patched.odb ECO2_PATCH=$(ECO2_NETLIST_PATCH) \
 	  ECO2_NETS=$(ECO2_LAYOUT)/changed_nets.txt $(OPENROAD) flow/eco2/layout.tcl 2>&1 | tee $(ECO2_LAYOUT)/patch.log
 	ECO2_DB_IN=$(ECO2_LAYOUT)/patched.odb ECO2_DB_OUT=$(ECO2_LAYOUT)/eco.odb ECO2_NETS=$(ECO2_LAYOUT)/changed_nets.txt \
-	  ECO2_PLATFORM=$(PLATFORM_DIR) ECO2_WORK=$(ECO2_LAYOUT)/route \
-	  $(OPENROAD) flow/eco2/route.tcl 2>&1 | tee $(ECO2_LAYOUT)/route.log
+	  ECO2_PLATFORM=$(PLATFORM_DIR) ECO2_WORK=$(ECO2_LAYOUT)/route ECO2_KEEPOUTS=eco/eco2/route_keepouts.txt \
+	  openroad -no_init -no_splash -exit -threads $(ECO2_ROUTE_CORES) flow/eco2/route.tcl 2>&1 | tee $(ECO2_LAYOUT)/route.log
 	touch $@
 
 eco2-layout: $(ECO2_STAMPS)/layout.done

@@ -400,6 +400,28 @@ dict for {name net} $listed {
     }
 }
 
+# KEEP-OUTS
+# Boxes that the new wires must avoid, one per line as LAYER X1 Y1 X2 Y2 in microns. Held wires are special for the
+# router, which then does not see their end-of-line keep-outs, so sign-off's own check can find a new wire too close
+# to a held line end. Such a place gets a box here, and the boxes are removed again before the database is written.
+set keepouts {}
+if {[info exists ::env(ECO2_KEEPOUTS)] && $::env(ECO2_KEEPOUTS) ne ""} {
+    set dbu [$block getDbUnitsPerMicron]
+    set channel [open $::env(ECO2_KEEPOUTS)]
+    foreach line [split [read $channel] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        if {[llength $line] != 5} { error "eco2: cannot read keep-out line '$line'" }
+        lassign $line layer_name x1 y1 x2 y2
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} { error "eco2: no layer $layer_name" }
+        lappend keepouts [odb::dbObstruction_create $block $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+            [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+    }
+    close $channel
+    utl::info FLW 978 "ECO 2 route: [llength $keepouts] keep-out boxes for the new wires."
+}
+
 # GLOBAL ROUTE
 # Layer adjustments as in the flow's global routing. Clock nets share the signal layers here, since the flow's
 # clock range starts at M4.
@@ -420,6 +442,7 @@ set channel [open $route_log]
 set counts [regexp -all -inline {Number of violations = (\d+)} [read $channel]]
 close $channel
 set violations [lindex $counts end]
+foreach keepout $keepouts { odb::dbObstruction_destroy $keepout }
 
 # BRANCHES BACK ON THEIR NETS
 set branch_wires [dict create]
