@@ -559,7 +559,10 @@ be asserted and released in any order and at any time.
      - If a probe phase was open, its trailer will carry the abort flag. If
        no phase was open but a trailer had not yet been sent, an abort
        trailer is sent once the reset ends. This can repeat a trailer that
-       left in the last few cycles before the reset.
+       left in the last few cycles before the reset. A phase counts as open
+       here once its first probe has been executed. A phase whose probes
+       were all still in the ingress buffer when the reset reached the core
+       side loses no row, so its trailer carries no abort flag.
 
 An abort trailer sent by the egress side after a core reset has zero probe
 count and zero flags except abort, its mode bits ``[51]`` and ``[53]`` and
