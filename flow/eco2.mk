@@ -206,3 +206,9 @@ eco2-estimate: $(STAMPS)/final.done
 	done; \
 	wait
 	grep -h "^SLACK\|^THROUGH" $(ECO2)/estimate/SS.log $(ECO2)/estimate/FF.log
+
+# PICTURE
+# The ECO's changed nets and taken spares over release 1.5's macros.
+runs/eco2.png: $(ECO2_STAMPS)/final.done scripts/eco_picture.tcl scripts/picture_png.tcl
+	ECO_PICTURE_DB=$(ECO2)/final.odb ECO_PICTURE_NETS=$(ECO2_LAYOUT)/changed_nets.txt ECO_PICTURE_PNG=runs/eco2.png \
+	  ECO_PICTURE_SPARES="$(ECO2_SPARES)" QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/eco_picture.tcl
