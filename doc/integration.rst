@@ -320,3 +320,44 @@ order stay as they are. What differs for the top:
   group and their outputs are open, the spare flops' clock pins are tied
   low, and none is on a scan chain. They draw leakage only.
 - The timing, power and parasitic views are new, since the netlist is new.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with its second functional ECO, the ignored-beats
+flag in trailer bit ``[54]`` (interface specification, Egress beats), made
+in metal alone on release 1.4's spare cells. Outline, pins, pin order,
+macros, power grid and every cell's place and size stay as they are, so the
+top's abstract and pin order stay valid. What differs for the top:
+
+- Trailer bit ``[54]`` is 1 when the phase's stream carried a beat with an
+  opcode other than 1 to 4. It was always zero before.
+- Two spare flops of group 16 are now registers of the core clock and sit
+  on scan chain 5 between ``trailer_count[6]`` and ``probe_count[6]``, which
+  makes chain 5 two flops longer. The README gives the chain lengths.
+- The timing, power and parasitic views are new, since nets changed.
+
+Masks
+~~~~~
+
+The change needs new masks for M1 to M4 and V1 to V3 only. We compared
+release 1.4's and release 1.5's GDS layer by layer (``make eco2-masks``,
+which fails on a missing or unreadable GDS and on any change from V4 up).
+Counts are shapes of the flattened top cell, and a shape that moved counts
+on both sides:
+
+=========  ======  =============  =============  ================
+Mask       GDS     Release 1.4    Release 1.5    Shapes differing
+=========  ======  =============  =============  ================
+M1         19/0    892,847        892,861        210
+V1         21/0    1,886,113      1,886,127      210
+M2         20/0    884,363        884,795        1,234
+V2         25/0    382,993        383,269        522
+M3         30/0    786,182        786,881        1,143
+V3         35/0    133,266        133,456        194
+M4         40/0    289,532        289,817        293
+=========  ======  =============  =============  ================
+
+Every other layer, the base layers and V4 to M7 included, has no differing
+shape. The top cell's placements that differ (926) are all via cells of the
+changed wiring. M1 changes only where a new wire lands on a spare's pin.

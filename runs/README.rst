@@ -558,6 +558,30 @@ margin in its repair.
        draw passes
      - 7,103.5
      - Release run (Release 1.4: third release run)
+   * - ECO 2 first layout, one ``BUFx4`` on the long net, on a copy of the
+       third release 1.4 run's build folder
+     - before 51cf76e (patch not committed)
+     - sign-off (development)
+     - +24.3 at SS (sign-off, func); ``wdata_in[54]`` +27.1
+     - 0
+     - +8.2 at FF (sign-off)
+     - 0
+     - 0 router violations (22 nets); electrical fails (0.40 ns on the long
+       net), equiv fails (``trailer_ignored`` unpaired)
+     - 7,103.5
+     - ECO 2 (First layout)
+   * - ECO 2 second layout, second ``BUFx4``, copy held through ``net5816``
+     - 7892843
+     - sign-off (development)
+     - +24.3 at SS (sign-off, func); shift +42.4
+     - 0
+     - +8.2 at FF (sign-off)
+     - 0
+     - 0 router violations (23 nets); routing and drc fail on one M4 line
+       end of a held net; gatesim fails reset_noc; equiv, rtl, frozen,
+       electrical pass
+     - 7,103.5
+     - ECO 2 (Second layout)
 
 The layout picture ``layout.png`` and the pin-density picture
 ``congestion.png`` are the final database of the third release 1.4 run
