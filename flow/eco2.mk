@@ -11,7 +11,7 @@ ECO2_NETLIST_PATCH := eco/eco2/netlist.patch
 ECO2_SPARES = $(shell awk '$$1 ~ /^spare_/ {print $$1}' $(ECO2_NETLIST_PATCH) | sort -u)
 
 .PHONY: eco2-sources eco2-ci-signoff eco2-synth eco2-layout eco2-final eco2-checks eco2-signoff eco2-handoff \
-	eco2-handoff-fault eco2-masks eco2-masks-fault eco2-check-targets eco2-check-targets-fault eco2-abstract-check eco2-estimate eco2
+	eco2-handoff-fault eco2-masks eco2-masks-fault eco2-check-targets eco2-check-targets-fault eco2-abstract-check eco2-estimate eco2-paths eco2
 
 eco2-sources: $(ECO2)/design.json
 
@@ -212,3 +212,16 @@ eco2-estimate: $(STAMPS)/final.done
 runs/eco2.png: $(ECO2_STAMPS)/final.done scripts/eco_picture.tcl scripts/picture_png.tcl
 	ECO_PICTURE_DB=$(ECO2)/final.odb ECO_PICTURE_NETS=$(ECO2_LAYOUT)/changed_nets.txt ECO_PICTURE_PNG=runs/eco2.png \
 	  ECO_PICTURE_SPARES="$(ECO2_SPARES)" QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/eco_picture.tcl
+
+# EXTRACTED SLACK OF THE NEW PATHS
+# The estimate's endpoints read on the ECO's own views with sign-off's parasitics and constraints, and no patch.
+eco2-paths: $(ECO2_STAMPS)/final.done
+	mkdir -p $(ECO2)/paths
+	for corner in SS FF; do \
+	  ESTIMATE_CORNER=$$corner ESTIMATE_DB=$(ECO2)/final.odb ESTIMATE_PATCH=/dev/null \
+	    ESTIMATE_LIBERTY=$(CURDIR)/$(ECO2_SIGNOFF)/liberty ESTIMATE_PARASITICS=$(CURDIR)/$(ECO2_SIGNOFF)/parasitics \
+	    ESTIMATE_PLATFORM=$(PLATFORM_DIR) FLOW_HOME=$(FLOW_HOME) \
+	    $(OPENROAD) flow/eco2/estimate.tcl > $(ECO2)/paths/$$corner.log 2>&1 & \
+	done; \
+	wait
+	grep -h "^SLACK signoff\|^THROUGH signoff" $(ECO2)/paths/SS.log $(ECO2)/paths/FF.log
