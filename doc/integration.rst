@@ -344,20 +344,20 @@ The change needs new masks for M1 to M4 and V1 to V3 only. We compared
 release 1.4's and release 1.5's GDS layer by layer (``make eco2-masks``,
 which fails on a missing or unreadable GDS and on any change from V4 up).
 Counts are shapes of the flattened top cell, and a shape that moved counts
-on both sides:
+on both sides (release 1.5 run, runs record Release run):
 
 =========  ======  =============  =============  ================
 Mask       GDS     Release 1.4    Release 1.5    Shapes differing
 =========  ======  =============  =============  ================
 M1         19/0    892,847        892,861        210
 V1         21/0    1,886,113      1,886,127      210
-M2         20/0    884,363        884,795        1,234
-V2         25/0    382,993        383,269        522
-M3         30/0    786,182        786,881        1,143
-V3         35/0    133,266        133,456        194
-M4         40/0    289,532        289,817        293
+M2         20/0    884,363        884,804        1,243
+V2         25/0    382,993        383,275        528
+M3         30/0    786,182        786,887        1,149
+V3         35/0    133,266        133,454        192
+M4         40/0    289,532        289,814        290
 =========  ======  =============  =============  ================
 
 Every other layer, the base layers and V4 to M7 included, has no differing
-shape. The top cell's placements that differ (926) are all via cells of the
+shape. The top cell's placements that differ (930) are all via cells of the
 changed wiring. M1 changes only where a new wire lands on a spare's pin.

@@ -1193,3 +1193,14 @@ hand-written netlist patch of three registers and fourteen gates, with the
 RTL, bench and case changes kept as patches outside the frozen tree. Its
 patches, ECO script and sign-off configuration stay at the commits that
 built it (README, section Earlier releases).
+
+Release 1.5 (ECO 2)
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is release 1.4's final database with the section ECO 2's patch:
+ten spares taken, 23 nets routed again on M2 to M4, every cell, the base
+layers and V4 to M7 unchanged (runs record, ECO 2 and Release run, section
+Release 1.5). Bit 54's path into the row store reads +28.5 ps at SS against
+the +19.4 ps estimated, and the worst paths of every mode and corner are
+release 1.4's, listed above. The long net's two legs routed in 135.6 and
+127.2 um and end at 184 ps of slew.

@@ -137,3 +137,32 @@ Three checks failed:
   specification now says when a phase counts as open for that flag
   (interface specification, Resets), and the bench accepts either value
   where the ports cannot tell.
+
+Third layout
+------------
+
+Commit b9a0af3 adds the keep-out box, and the patch is unchanged. The route
+(``make eco2-final``, another copy of the same build folder) went
+181 / 20 / 10 / 10 / 0 again, with 490 um of wire and 833 vias, and sign-off
+on it passed routing and drc (default draw) where the second layout had
+failed. Its gatesim ran the bench of that commit and failed as before. The
+run was stopped after drc and mutants, and rtl was not run on it (it passed
+on the second layout, whose netlist is the same).
+
+Extracted slack of the new paths on this layout, with sign-off's
+parasitics and constraints, against the plan's estimates:
+
+=========================================  ==========  ==========  ==========
+Pin                                        Release     Plan        Third
+                                           1.4 (ps)    estimate    layout
+=========================================  ==========  ==========  ==========
+``wdata_in[54]``, setup at SS              +58.8       +19.4       +28.5
+``wdata_in[54]``, hold at FF               +81.1       +31.8       +36.5
+``ignored_seen`` D, setup at SS            none        +428.8      +511.3
+``ignored_seen`` D, hold at FF             none        +27.9       +27.9
+``trailer_ignored`` D, setup at SS         none        +444.1      +513.7
+``trailer_ignored`` D, hold at FF          none        +29.0       +29.1
+slew at the OAI21 of the long net, SS      none        n/a         184 ps
+=========================================  ==========  ==========  ==========
+
+The block's worst setup path stays release 1.4's, +24.3 ps into bit 58.

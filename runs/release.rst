@@ -809,3 +809,67 @@ abstract-check`` against release 1.2's hand-off LEF: ABSTRACT PASS, the
 outline and all 286 pins equal in name, direction, layer and shape; its
 fault target fails with ``clk_core`` moved, as it must. ``make
 runs/layout.png`` wrote the pictures committed with this record.
+
+Release 1.5: ECO 2 release run (session 13)
+-------------------------------------------
+
+A clean checkout of commit ab3a594 in an empty build folder ran ``make
+final NUM_CORES=12`` from 16:16 to 19:16 (3 h 00 min) beside the ECO 2
+development runs, CI and the helpers' checks, so its stages took longer
+than in the third release 1.4 run. It rebuilt release 1.4's final database
+byte for byte: ``routed.odb``, ``final.odb``, ``final.def`` and ``final.v``
+equal the third release run's files (the GDS differs only in its header).
+
+The checkout then moved to commit a6a025b, which changes no input of those
+stages. ``make signoff SIGNOFF_ARGS=--record NUM_CORES=10`` found them
+current and signed off release 1.4 first::
+
+   SIGNOFF PASS mandola: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every project check passed and failed on its planted fault. Beside it,
+``make eco2-final eco2-synth NUM_CORES=4`` built ECO 2 (15.6 min), so that
+the second half of ``make signoff`` found those stages current. The ECO's
+route repeated the development run's third layout byte for byte::
+
+   [INFO FLW-0971] ECO 2 patch: 23 nets changed, no cell added, removed or moved.
+   ECO 2 compare: passed
+   [INFO FLW-0977] ECO 2 route: 23 nets, 0 violations, 454 s.
+
+Then ECO 2's sign-off, 43 min for the whole second half::
+
+   SIGNOFF PASS mandola_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every project check passed on the ECO views and failed on its planted
+fault, ``make`` ended with status 0, and the ``--record`` runs wrote the
+``mandola`` and ``mandola_eco2`` rows of ``runs/signoff.csv``.
+
+=====================================  ====================  ====================
+Figure                                 Release 1.4           Release 1.5
+=====================================  ====================  ====================
+setup at SS, func / shift              +24.3 / +42.4 ps      +24.3 / +42.4 ps
+bit 54 into the row store, SS          +58.8 ps              +28.5 ps
+hold at FF                             +8.2 ps               +8.2 ps
+worst slew                             0.308 ns              0.308 ns
+sign-off ir, VDD                       18.7 mV               18.7 mV
+power on the workload                  35.40 mW              35.40 mW
+clk_core skew / insertion              70.9 / 315.2 ps       70.9 / 315.2 ps
+clk_core sinks                         6,287                 6,289
+scan flops, chain 5                    6,656, 895            6,658, 897
+cells, cell area                       51,482, 7,103.5 um2   51,482, 7,103.5 um2
+frozen figures                         none                  0 added, removed,
+                                                             moved, resized;
+                                                             23 nets rerouted
+=====================================  ====================  ====================
+
+Then, each with its own output folder, on the same checkout:
+
+- ``signoff run signoff/mandola_eco2.toml --release``: SIGNOFF PASS, 30
+  passed, record 25 of 25 compared.
+- ``make eco2-handoff``: READBACK PASS, flat timing within 0.5 ps of
+  sign-off (hold at SS 32.18 ps against 31.70 ps); ``make
+  eco2-handoff-fault`` rejected its planted faults.
+- ``make eco2-abstract-check`` (release 1.4's ``make handoff`` first):
+  ABSTRACT PASS, outline and 286 pins equal to release 1.4's LEF.
+- ``make runs/eco2.png``.
+- DRC draws 1 to 4 (``--only drc --seed N``) were started last and had not
+  ended when this record was written.

@@ -14,7 +14,40 @@ seven SRAM macros.
 The picture is the final layout of release 1.4 (built at commit a2768e1): the seven
 macros outlined and named, the standard cells coloured by unit, the spare
 groups in orange, the grid and routing hidden (`make runs/layout.png`, which
-also writes the pin-density picture `runs/congestion.png`).
+also writes the pin-density picture `runs/congestion.png`). Release 1.5
+changes only wiring below M5, which `runs/eco2.png` shows (`make
+runs/eco2.png`).
+
+**Release 1.5 (release 1.4 with ECO 2, the ignored-beats flag in trailer bit
+54, made in metal alone).** Commit a6a025b: **SIGNOFF PASS** for `mandola_eco2`, 29 passed, with
+frozen (`cells_added`, `cells_removed`, `cells_moved` and `cells_resized` 0,
+`nets_rerouted` 23) and every project check passing on the ECO views and
+failing on its planted fault. The release
+1.5 run started from a clean checkout of commit ab3a594 in an empty build
+folder with `make final NUM_CORES=12` (3 h 00 min), which rebuilt release
+1.4's final database byte for byte. The same checkout then moved to a6a025b,
+which changes no input of those stages, and `make signoff
+SIGNOFF_ARGS=--record NUM_CORES=10` found them current, signed off release
+1.4 (**SIGNOFF PASS**, 28 passed, every project check passing and failing on
+its planted fault) and then release 1.5, whose ECO stages a `make eco2-final
+eco2-synth NUM_CORES=4` beside it had built (runs record Release run,
+section Release 1.5: ECO 2 release run). ECO 2 takes ten spare cells of four groups and rewires
+23 nets: no cell is added, removed, resized or moved, and a layer-by-layer
+comparison of the GDS finds M1 to M4 and V1 to V3 changed and V4 to M7
+unchanged (integration notes, Release 1.5). The bit-54 path into the row
+store reads +28.5 ps at SS (`make eco2-paths`), and the block's worst path stays release 1.4's.
+`signoff run signoff/mandola_eco2.toml --release` on that database, with
+its own output folder: **SIGNOFF PASS**, 30 passed (record compared with
+`runs/signoff.csv`, 25 of 25 items). `make eco2-handoff`: READBACK PASS,
+flat timing from the views within 0.5 ps of sign-off in every mode, corner
+and check; `make eco2-handoff-fault` saw its planted faults rejected; `make
+eco2-abstract-check` against release 1.4's hand-off LEF of the same run:
+ABSTRACT PASS, outline and 286 pins equal, and its fault target fails with
+`clk_core` moved. The pin table of the ECO database equals
+`doc/pin_order.rst`. Sign-off's drc passes in its default draw
+(63 of the die's 315 windows). Draws 1 to 4 (`--seed N`, each with its own
+output folder) were started after the hand-off and had not ended when these
+records were written, so they stand open.
 
 **Release 1.4 (base-layer revision), commit 13846d0, layout built at
 a2768e1: SIGNOFF PASS, 28 passed, and every project check passes.** ECO 1
@@ -108,54 +141,58 @@ scale of a picture.
 ## Targets and results
 
 Figures rest on typical-only SRAM views, so paths, power and drop that touch
-the macros are estimates. "Release 1.4" means the release run's final
-database (built at commit a2768e1) and sign-off's run on it at 13846d0, with
-the project's checks; "Release 1.3" the ECO run's final database (commit
-ccae823) and sign-off's run of `signoff/mandola_eco1.toml` on it, with the
-project's checks on the ECO views. Release 1.2's figures are in the runs
-record (Release run, section Release 1.2: fourth release run). The bench
-figures come from sign-off's `bench` check in each run.
+the macros are estimates. "Release 1.5" means the ECO 2 database of the
+release 1.5 run (section above) and sign-off's run of
+`signoff/mandola_eco2.toml` on it, with the project's checks on the ECO
+views; "Release 1.4" the release 1.4 run's final database (built at commit
+a2768e1) and sign-off's run on it at 13846d0, with the project's checks. The
+release 1.5 run rebuilt that database byte for byte. Releases 1.2 and 1.3
+have their figures in the runs record (Release run, section Release 1.2:
+fourth release run; ECO 1). The bench figures come from sign-off's `bench`
+check in each run.
 
-| Target (specification) | Limit | Release 1.4 (release run) | Release 1.3 (ECO run) | Source |
+| Target (specification) | Limit | Release 1.5 (ECO 2, release run) | Release 1.4 (release run) | Source |
 |---|---|---|---|---|
 | Sustained probe rate, NOT IN, mean chain 1.5 | at least 1.000 row per core cycle | 1.000 | 1.000 | bench `test=workload` |
 | Mean entries read per probe in that run | 1.45 to 1.55 | 1.500 | 1.500 | bench `test=workload` |
 | Latency, single-entry chain | at most 10 core cycles | 8 | 8 | bench `test=latency` |
-| Left outer join rate (no bound) | | 1.000 | 1.000 | bench `test=workload` |
+| Left outer join rate (no bound) |  | 1.000 | 1.000 | bench `test=workload` |
 | Sustained probe rate, NOT EXISTS, mean chain 1.5 (release 1.3) | at least 1.000 row per core cycle | 1.000 (mean chain 1.500) | 1.000 (mean chain 1.500) | bench `test=workload` |
 | Latency, NOT EXISTS, single-entry chain (release 1.3) | at most 10 core cycles | 8 | 8 | bench `test=latency` |
-| Setup at SS, `func`, 800 MHz and 1.0 GHz | slack at least 0 | +24.3 ps (completion `owner_head_q` to the row store's write data, against its early write clock) | +13.4 ps (into the row store's write data bit 53, through the patch) | sign-off `slack` |
-| Setup at SS, `shift`, 100 MHz | slack at least 0 | +42.4 ps | +32.1 ps | sign-off `slack` |
-| Hold at FF, both modes | slack at least 0 | +8.2 ps (into bank 0, typical-only SRAM hold time) | +11.0 ps | sign-off `slack` |
-| Port budgets (680 ps in, 400 ps out), crossings within 1.0 ns | as written in the SDC | sdc, exceptions, constrained and crossings pass | sdc, exceptions and constrained pass | sign-off |
-| Port skew at SS | clk_core 62.5 ps, clk_noc 50 ps | 15.4 ps, 7.1 ps | 24.1 ps, 9.2 ps | sign-off `clocks` |
-| Clock-pin slew at TT | at most 60 ps (sign-off) | 49.2 ps | 47.0 ps | sign-off `clocks` |
-| Clock skew per domain at SS | at most 80 ps | clk_core 70.9 ps, clk_noc 32.7 ps | clk_core 67.8 ps, clk_noc 30.5 ps | `make measure-clocks` |
-| Core insertion delay at SS | at most 350 ps | 315.2 ps | 319.6 ps | `make measure-clocks` |
-| Signal slew | at most 0.32 ns (sign-off) | 0 pins over; worst 0.308 ns at SS, 0.304 ns at TT | 0 pins over; worst 0.284 ns at SS, 0.271 ns at TT | sign-off `electrical` |
-| SLVT share | at most 32% of cells | 8.01% | 7.69% | `make measure-vt` |
-| Static IR drop per rail at SS, bump feed | at most 3% (18.9 mV) | VDD 18.7 mV, VSS 16.3 mV (sign-off); grid report VDD 17.3 mV, VSS 18.3 mV (straps at the kit's resistance) | VDD 16.7 mV, VSS 15.2 mV (sign-off); grid report VDD 17.5 mV, VSS 17.9 mV | sign-off `ir`, `make grid-report` |
-| Power at SS on the workload (no bound) | | 35.4 mW (macros 25.6 mW) | 35.1 mW (macros 25.6 mW) | sign-off `power` |
-| Drop fed at the north and south edges, for comparison | | VDD 34.4 mV, VSS 35.4 mV | VDD 35.7 mV, VSS 36.9 mV | `make grid-report` |
+| Setup at SS, `func`, 800 MHz and 1.0 GHz | slack at least 0 | +24.3 ps (release 1.4's path into bit 58); bit 54 through the ECO's gates +28.5 ps | +24.3 ps (completion `owner_head_q` to the row store's write data, against its early write clock) | sign-off `slack` |
+| Setup at SS, `shift`, 100 MHz | slack at least 0 | +42.4 ps | +42.4 ps | sign-off `slack` |
+| Hold at FF, both modes | slack at least 0 | +8.2 ps (release 1.4's path into bank 0) | +8.2 ps (into bank 0, typical-only SRAM hold time) | sign-off `slack` |
+| Port budgets (680 ps in, 400 ps out), crossings within 1.0 ns | as written in the SDC | sdc, exceptions, constrained and crossings pass | sdc, exceptions, constrained and crossings pass | sign-off |
+| Port skew at SS | clk_core 62.5 ps, clk_noc 50 ps | 15.4 ps, 7.1 ps | 15.4 ps, 7.1 ps | sign-off `clocks` |
+| Clock-pin slew at TT | at most 60 ps (sign-off) | 49.2 ps | 49.2 ps | sign-off `clocks` |
+| Clock skew per domain at SS | at most 80 ps | clk_core 70.9 ps with the two taken flops as sinks, clk_noc 32.8 ps | clk_core 70.9 ps, clk_noc 32.7 ps | `make measure-clocks` |
+| Core insertion delay at SS | at most 350 ps | 315.2 ps | 315.2 ps | `make measure-clocks` |
+| Signal slew | at most 0.32 ns (sign-off) | 0 pins over; worst 0.308 ns at SS, 0.304 ns at TT; 184 ps at the end of the ECO's long net | 0 pins over; worst 0.308 ns at SS, 0.304 ns at TT | sign-off `electrical` |
+| SLVT share | at most 32% of cells | 8.01% | 8.01% | `make measure-vt` |
+| Static IR drop per rail at SS, bump feed | at most 3% (18.9 mV) | VDD 18.7 mV (sign-off); grid report VDD 17.3 mV, VSS 18.3 mV | VDD 18.7 mV, VSS 16.3 mV (sign-off); grid report VDD 17.3 mV, VSS 18.3 mV (straps at the kit's resistance) | sign-off `ir`, `make grid-report` |
+| Power at SS on the workload (no bound) |  | 35.4 mW (macros 25.6 mW) | 35.4 mW (macros 25.6 mW) | sign-off `power` |
+| Drop fed at the north and south edges, for comparison |  | VDD 34.4 mV, VSS 35.4 mV | VDD 34.4 mV, VSS 35.4 mV | `make grid-report` |
 | Grid's share of M6 and M7 tracks | reported | unchanged: M6 49.7% of tracks, M7 30.1% | unchanged: M6 49.7% of tracks, M7 30.1% | `make grid-report` |
 | Layer count on the final GDS | no shape above M7 | 38 layers with shapes, none above M7 | 38 layers with shapes, none above M7 | `make gds-layers` |
-| Routing on M2 to M7, DRC and LVS | clean | 0 router violations, LVS clean; DRC: 0 markers in the judged rules of the default draw and of draws 1 to 4 (63 of 315 windows each) | 0 router violations, LVS clean; DRC: 0 markers in the judged rules of the default draw and of draws 1 to 4 | sign-off `routing`, `drc`, `lvs` |
-| Outline | 1.4:1, 46% at first synthesis, fixed die 30,140 um2 | unchanged; 7,104 um2 of cells (7,103.5) | unchanged; 6,869 um2 of cells (48,721) | sign-off `goals`, `size` |
-| Pin edges, macro places, keep-outs, scan chains | as planned | all 43 pass, the spare pattern included (22 groups, farthest point 33.2 um from a complete group) | all 37 pass | `make check-targets-final` |
-| Scan shift through every chain | all chains | 8 of 8 pass (6 x 895 and 896 core flops, 390 NoC) | 8 of 8 pass (891, 892, 892, 892, 895, 892, 892 core flops, 390 NoC; chain 4 holds the three new registers) | `make scan-sim` |
-| Control outputs known after reset, four-state | no X | pass in six reset orders (RTL) | pass in six reset orders (patched RTL) | `make reset-sim` |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 caught | 28 of 30 and 19 of 20 caught (patched RTL) | sign-off `mutants` |
-| Equivalence of the final netlist with synthesis and RTL | proved | pass, both | pass, both (against the resynthesized patched RTL) | sign-off `equiv`, `rtl` |
-| Gate-level bench | all runs pass | pass on the synthesized and the final netlist | pass on the resynthesized and the ECO netlist | sign-off `gatesim` |
-| Line and branch coverage | 90% | pass | pass | sign-off `coverage` |
-| ECO: start cells moved, cells added (release 1.3) | 0; at most 30 | (no ECO) | 0; 23 (17 of the patch, 1 slew and 5 hold buffers), 1 removed | sign-off `frozen`, `goals` |
-| ECO: ports, pins, pin order, outline, placement, clock tree kept (release 1.3) | no change but those listed | (no ECO) | 7 of 7 pass; 28,513 nets rerouted | sign-off `frozen` |
+| Routing on M2 to M7, DRC and LVS | clean | 0 router violations (23 changed nets), LVS clean; DRC: 0 markers in the judged rules of the default draw (63 of 315 windows); draws 1 to 4 not finished | 0 router violations, LVS clean; DRC: 0 markers in the judged rules of the default draw and of draws 1 to 4 (63 of 315 windows each) | sign-off `routing`, `drc`, `lvs` |
+| Outline | 1.4:1, 46% at first synthesis, fixed die 30,140 um2 | unchanged; 7,104 um2 of cells (7,103.5), every cell release 1.4's | unchanged; 7,104 um2 of cells (7,103.5) | sign-off `goals`, `size` |
+| Pin edges, macro places, keep-outs, scan chains | as planned | all pass, 10 spares taken and the rest of the pattern held (farthest point 33.2 um from a group) | all 43 pass, the spare pattern included (22 groups, farthest point 33.2 um from a complete group) | `make check-targets-final` |
+| Scan shift through every chain | all chains | 8 of 8 pass (chain 5 holds 897 core flops with the two taken flops, the others as in release 1.4) | 8 of 8 pass (6 x 895 and 896 core flops, 390 NoC) | `make scan-sim` |
+| Control outputs known after reset, four-state | no X | pass in six reset orders (patched RTL) | pass in six reset orders (RTL) | `make reset-sim` |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 caught (patched RTL) | 28 of 30 and 19 of 20 caught | sign-off `mutants` |
+| Equivalence of the final netlist with synthesis and RTL | proved | pass, both (against the resynthesized patched RTL, the taken flops paired with their registers) | pass, both | sign-off `equiv`, `rtl` |
+| Gate-level bench | all runs pass | pass on the resynthesized and the ECO netlist | pass on the synthesized and the final netlist | sign-off `gatesim` |
+| Line and branch coverage | 90% | pass (patched copy) | pass | sign-off `coverage` |
+| ECO: cells added, removed, resized and moved (release 1.5) | 0 each | 0, 0, 0, 0 | (no ECO) | sign-off `frozen`, `goals` |
+| ECO: nets rerouted (release 1.5) | at most the 23 of the plan, under 100 | 23 | (no ECO) | sign-off `frozen`, `goals` |
+| ECO: masks held, V4 to M7 and the base layers (release 1.5) | no shape differs | V4 to M7 and the base layers unchanged; M1 to M4 and V1 to V3 changed (integration notes, Release 1.5) | (no ECO) | `make eco2-masks`, sign-off `frozen` |
+| ECO: ports, pins, pin order, outline, placement, base layers, clock tree kept (release 1.5) | no change but the two taken flops | 14 of 14 items pass | (no ECO) | sign-off `frozen` |
 
 ## What is closed and what is open
 
 Closed:
 
-- The interface specification (releases 1.2, 1.3 and 1.4), the plan, the
+- The interface specification (releases 1.2, 1.3, 1.4 and 1.5), the plan, the
   design-review table, the integration notes with the pin order, in `doc/`.
   The outline has been fixed since the first RTL freeze (die 205.20 x 146.88
   um).
@@ -191,11 +228,23 @@ Closed:
   resistance).
 - Releases 1.2 and 1.3, signed off, as recorded above, and buildable from
   their commits (section Earlier releases).
-- CI runs its parts side by side on pinned thread counts. With an empty
-  home folder it passed on a clean checkout of 27e9049 in 15.9 minutes on
-  an otherwise idle machine, and of a2768e1 and 409bab4 in 22.3 minutes
-  each beside the release run's detailed routing; later commits change
-  documents only.
+- ECO 2 (release 1.5), made in metal alone: the specification of trailer
+  bit 54 and its abort-trailer rules, reviewed twice before any layout (design
+  review, rows F1 to F5 and L1 to L5); the RTL, model, bench and case
+  patches in `eco/eco2/`, applied by make to a copy, with `rtl/`, `tb/`,
+  `model/` and `tests/cases/` as release 1.4 has them; a netlist patch on ten
+  spare cells of four groups, 23 nets, with the plan's gate-level section and
+  timing estimate; a route of the changed nets alone on M2 to M4 with every
+  other wire held (runs record, ECO 2, with why ECO 1's route stalled); the
+  masks from V4 up, the base layers and every cell unchanged; the project's
+  checks told which spares were taken; a layer-by-layer GDS comparison in
+  the hand-off notes; `make signoff` judges release 1.4 and then release 1.5.
+- CI runs its parts side by side on pinned thread counts, the ECO 2 copy's
+  lock, design and bench included. With an empty home folder it passed on a
+  clean checkout of 71c47c8 in 22.9 minutes beside the release run's
+  detailed routing, and of 3041717, the last commit that changes what CI
+  runs, in 16.9 minutes beside the release run's DRC draws; the ECO copy's
+  part took 56 seconds. Later commits change documents and records only.
 
 Open:
 
@@ -224,6 +273,34 @@ Open:
   derates). Bank 0's read into the contexts (stage 6) and its cause,
   contexts not placed as units, stand (design review, row R5).
 - Releases 1.2 and 1.3 had no spare cells, and ECO 1 rerouted every net.
+- Release 1.5's DRC draws 1 to 4 had not ended when these records were
+  written (the default draw passes in both of its sign-off runs).
+- The release 1.5 run is `make final` at ab3a594 and then `make signoff` at
+  a6a025b in the same checkout, not one command from one commit; a6a025b
+  changes no input of release 1.4's stages, which `make signoff` found
+  current.
+- Design review row F1, a fault of release 1.4 kept by release 1.5: a
+  trailer issued in the cycle before a NoC reset's clear reaches the core,
+  with every earlier slot released, is dropped, and no abort trailer
+  follows. ECO 2 changes nothing but the flag, so it stays open.
+- ECO 2's route holds every other wire as a special net, and the router then
+  does not see those wires' line-end keep-outs. Sign-off's routing and drc
+  checks found one such place on the second layout. The route now avoids it
+  by a keep-out box, but a later change may meet another.
+- ECO 2 took the only `BUFx4`, `OAI21`, `AOI22`, `NOR2x2` and `INVx3` of its
+  groups. Counting groups 12, 16, 17 and 21 as incomplete, 551 of 15,577
+  row points lie beyond the 36 um reach, the farthest 53.8 um (the target
+  check's note), so a later change there takes cells from farther groups.
+- Sign-off's mutant draw put no mutant in ECO 2's new RTL lines. Three
+  hand-made wrong versions of the flag (abort does not clear it, the NoC
+  reset clears it, the abort does not carry it) failed `test=reset_noc`;
+  they are not part of the project.
+- The bench's NoC-reset check demands the abort flag only for a phase that
+  presented a row before the reset, since the specification gives neither
+  the ingress buffer's depth nor how long a probe may wait there. With
+  other seeds than sign-off's, `test=reset_both` fails on 2 of 20 ("abort
+  trailer due after the core reset"), on release 1.4's bench as well; not
+  traced.
 - The fitted wire RC leaves out the vias that detailed routing adds beyond
   the guides' (2.7 to 4 times as many on V2 to V4), the largest remaining
   error at global route, and the clock tree's own `-clock -layer M5` setting
@@ -263,7 +340,9 @@ command (version 1.6d), which the project needs and does not include. Only
 | `make ci` | Sign-off's lock, design, bench, coverage and mutant checks beside the flow through global placement; that database's constraint, macro, supply and unclocked-register checks; `signoff run --early` on it; the floorplan, scan and spare target check and the four-state reset simulation, each with its planted-fault test. The parts after placement run side by side, each into `build/ci/PART.log`, and every log is printed at the end with the part's start and end time |
 | `make platform` | Derives the seven-layer platform under `build/platform/` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | Flow stages, each saving a database under `build/mandola/`; `route` runs the router to convergence, `eco` repairs the routed database, `final` writes the database, DEF, netlist and GDS |
-| `make signoff` | Rebuilds what changed up to GDS, runs `signoff run signoff/mandola.toml` and the project's checks and their planted-fault targets; `SIGNOFF_ARGS=--record` makes the run write `runs/signoff.csv` |
+| `make signoff` | Rebuilds what changed up to GDS, runs `signoff run signoff/mandola.toml` and the project's checks and their planted-fault targets (`make release-signoff`, release 1.4), then builds ECO 2 and runs `signoff run signoff/mandola_eco2.toml` and the project's checks on its views (`make eco2-signoff`, release 1.5); `SIGNOFF_ARGS=--record` makes both runs write their rows of `runs/signoff.csv` |
+| `make eco2-layout`, `eco2-final`, `eco2-synth` | ECO 2: the netlist patch on release 1.4's final database and the route of the changed nets with every other wire held, the views under `build/eco2/`, and the patched RTL's synthesis that equiv compares with |
+| `make eco2-masks`, `eco2-estimate`, `eco2-handoff`, `eco2-abstract-check`, `runs/eco2.png` | The GDS of release 1.5 against release 1.4's, layer by layer (V4 to M7 held); the plan's slack estimate of the patch; the hand-off views of release 1.5 and their readback; its LEF against release 1.4's; the picture of the changed nets |
 | `make handoff` | Builds the hand-off views under `build/handoff/` from the final database and sign-off's outputs (parasitics, timing, power and drop reports), and reads each back; `make handoff-fault` must see planted faults rejected |
 | `make pin-order-check`, `make abstract-check REFERENCE_LEF=...` | The pin table of the final database against `doc/pin_order.rst` (part of `make signoff`), and the hand-off LEF's outline and pins against another release's, such as release 1.2's; each has a `-fault` target that must fail on a moved pin |
 | `make spare-reach` | The wire length that each spare cell drives inside the repair slew target at SS, from which the plan derives the spacing of the spare groups |
@@ -273,7 +352,14 @@ command (version 1.6d), which the project needs and does not include. Only
 
 Each release is rebuilt from its own commit, in an empty build folder:
 
-- Release 1.4: check out a2768e1 and run `make signoff SIGNOFF_ARGS=--record
+- Releases 1.4 and 1.5: check out a6a025b or a later commit of this
+  release and run `make signoff SIGNOFF_ARGS=--record NUM_CORES=12`. It
+  builds release 1.4 (about 3 hours; placement repeats byte for byte at
+  twelve threads), signs it off with the project's checks, then builds ECO 2
+  on that database (its route on a pinned four threads) and signs it off.
+  `make handoff` and `make eco2-handoff eco2-abstract-check` build and read
+  back the hand-off views of each.
+- Release 1.4 as first released: check out a2768e1 and run `make signoff SIGNOFF_ARGS=--record
   NUM_CORES=12`, then check out 13846d0 in the same folder and run the same
   command, which finds every flow stage current and signs off with the
   project checks of that commit; then `make handoff`. The two commits differ
