@@ -815,7 +815,7 @@ Release 1.5: ECO 2 release run (session 13)
 
 A clean checkout of commit ab3a594 in an empty build folder ran ``make
 final NUM_CORES=12`` from 16:16 to 19:16 (3 h 00 min) beside the ECO 2
-development runs, CI and the helpers' checks, so its stages took longer
+development runs and CI, so its stages took longer
 than in the third release 1.4 run. It rebuilt release 1.4's final database
 byte for byte: ``routed.odb``, ``final.odb``, ``final.def`` and ``final.v``
 equal the third release run's files (the GDS differs only in its header).
