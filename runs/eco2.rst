@@ -166,3 +166,7 @@ slew at the OAI21 of the long net, SS      none        n/a         184 ps
 =========================================  ==========  ==========  ==========
 
 The block's worst setup path stays release 1.4's, +24.3 ps into bit 58.
+
+The release 1.5 run built this layout again from a clean checkout, byte for
+byte the same routed database, and signed it off (runs record Release run,
+section Release 1.5: ECO 2 release run).
