@@ -169,7 +169,7 @@ check in each run.
 | Core insertion delay at SS | at most 350 ps | 315.2 ps | 315.2 ps | `make measure-clocks` |
 | Signal slew | at most 0.32 ns (sign-off) | 0 pins over; worst 0.308 ns at SS, 0.304 ns at TT; 184 ps at the end of the ECO's long net | 0 pins over; worst 0.308 ns at SS, 0.304 ns at TT | sign-off `electrical` |
 | SLVT share | at most 32% of cells | 8.01% | 8.01% | `make measure-vt` |
-| Static IR drop per rail at SS, bump feed | at most 3% (18.9 mV) | VDD 18.7 mV (sign-off); grid report VDD 17.3 mV, VSS 18.3 mV | VDD 18.7 mV, VSS 16.3 mV (sign-off); grid report VDD 17.3 mV, VSS 18.3 mV (straps at the kit's resistance) | sign-off `ir`, `make grid-report` |
+| Static IR drop per rail at SS, bump feed | at most 3% (18.9 mV) | VDD 18.7 mV, VSS 16.3 mV (sign-off); grid report VDD 17.3 mV, VSS 18.3 mV | VDD 18.7 mV, VSS 16.3 mV (sign-off); grid report VDD 17.3 mV, VSS 18.3 mV (straps at the kit's resistance) | sign-off `ir`, `make grid-report` |
 | Power at SS on the workload (no bound) |  | 35.4 mW (macros 25.6 mW) | 35.4 mW (macros 25.6 mW) | sign-off `power` |
 | Drop fed at the north and south edges, for comparison |  | VDD 34.4 mV, VSS 35.4 mV | VDD 34.4 mV, VSS 35.4 mV | `make grid-report` |
 | Grid's share of M6 and M7 tracks | reported | unchanged: M6 49.7% of tracks, M7 30.1% | unchanged: M6 49.7% of tracks, M7 30.1% | `make grid-report` |
