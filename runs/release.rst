@@ -871,5 +871,5 @@ Then, each with its own output folder, on the same checkout:
 - ``make eco2-abstract-check`` (release 1.4's ``make handoff`` first):
   ABSTRACT PASS, outline and 286 pins equal to release 1.4's LEF.
 - ``make runs/eco2.png``.
-- DRC draws 1 to 4 (``--only drc --seed N``) were started last and had not
-  ended when this record was written.
+- DRC draws 1 to 4 (``--only drc --seed N -j 3``): pass, 63 windows each,
+  in 24 to 26 min.

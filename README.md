@@ -45,9 +45,8 @@ eco2-abstract-check` against release 1.4's hand-off LEF of the same run:
 ABSTRACT PASS, outline and 286 pins equal, and its fault target fails with
 `clk_core` moved. The pin table of the ECO database equals
 `doc/pin_order.rst`. Sign-off's drc passes in its default draw
-(63 of the die's 315 windows). Draws 1 to 4 (`--seed N`, each with its own
-output folder) were started after the hand-off and had not ended when these
-records were written, so they stand open.
+(63 of the die's 315 windows) and in draws 1 to 4 (`--seed N`, each with its
+own output folder), 63 windows each.
 
 **Release 1.4 (base-layer revision), commit 13846d0, layout built at
 a2768e1: SIGNOFF PASS, 28 passed, and every project check passes.** ECO 1
@@ -174,7 +173,7 @@ check in each run.
 | Drop fed at the north and south edges, for comparison |  | VDD 34.4 mV, VSS 35.4 mV | VDD 34.4 mV, VSS 35.4 mV | `make grid-report` |
 | Grid's share of M6 and M7 tracks | reported | unchanged: M6 49.7% of tracks, M7 30.1% | unchanged: M6 49.7% of tracks, M7 30.1% | `make grid-report` |
 | Layer count on the final GDS | no shape above M7 | 38 layers with shapes, none above M7 | 38 layers with shapes, none above M7 | `make gds-layers` |
-| Routing on M2 to M7, DRC and LVS | clean | 0 router violations (23 changed nets), LVS clean; DRC: 0 markers in the judged rules of the default draw (63 of 315 windows); draws 1 to 4 not finished | 0 router violations, LVS clean; DRC: 0 markers in the judged rules of the default draw and of draws 1 to 4 (63 of 315 windows each) | sign-off `routing`, `drc`, `lvs` |
+| Routing on M2 to M7, DRC and LVS | clean | 0 router violations (23 changed nets), LVS clean; DRC: 0 markers in the judged rules of the default draw and of draws 1 to 4 (63 of 315 windows each) | 0 router violations, LVS clean; DRC: 0 markers in the judged rules of the default draw and of draws 1 to 4 (63 of 315 windows each) | sign-off `routing`, `drc`, `lvs` |
 | Outline | 1.4:1, 46% at first synthesis, fixed die 30,140 um2 | unchanged; 7,104 um2 of cells (7,103.5), every cell release 1.4's | unchanged; 7,104 um2 of cells (7,103.5) | sign-off `goals`, `size` |
 | Pin edges, macro places, keep-outs, scan chains | as planned | all pass, 10 spares taken and the rest of the pattern held (farthest point 33.2 um from a group) | all 43 pass, the spare pattern included (22 groups, farthest point 33.2 um from a complete group) | `make check-targets-final` |
 | Scan shift through every chain | all chains | 8 of 8 pass (chain 5 holds 897 core flops with the two taken flops, the others as in release 1.4) | 8 of 8 pass (6 x 895 and 896 core flops, 390 NoC) | `make scan-sim` |
@@ -273,8 +272,6 @@ Open:
   derates). Bank 0's read into the contexts (stage 6) and its cause,
   contexts not placed as units, stand (design review, row R5).
 - Releases 1.2 and 1.3 had no spare cells, and ECO 1 rerouted every net.
-- Release 1.5's DRC draws 1 to 4 had not ended when these records were
-  written (the default draw passes in both of its sign-off runs).
 - The release 1.5 run is `make final` at ab3a594 and then `make signoff` at
   a6a025b in the same checkout, not one command from one commit; a6a025b
   changes no input of release 1.4's stages, which `make signoff` found
