@@ -78,12 +78,10 @@ that it passes.
 In shift both clocks run at 100 MHz, ``scan_en`` and ``test_mode`` are high and
 the tester holds both resets high. ``scan_in`` and ``scan_out`` are timed as
 from a tester, against half the period of their chain's clock. ``test_mode`` is
-timed the same way against both clocks. ``scan_en`` reaches the registers of
+held constant by case analysis in each mode and is not timed. ``scan_en`` reaches the registers of
 both clocks through one buffer tree. It is therefore bounded to 1.0 ns from its
 port, with clock latency ignored and no hold check. The tester changes it
 between edges, at least 1.0 ns before the edge that is to see it.
-The routed layout still misses this bound (the README's targets table, setup
-in ``shift``).
 
 Power
 -----

@@ -217,11 +217,13 @@ Bits not listed are zero. The key of a survivor is the probe's key bits as
 they arrived, also when its null flag is set. ``m_axis_tlast`` is high on
 trailers only.
 
-The trailer's probe count is the number of ``PROBE_ROW`` beats taken since
+The trailer's probe count is the number of ``PROBE_ROW`` beats executed since
 the previous trailer was issued (or since the last core reset), modulo
 2\ :sup:`24`. Its result count is the number of result rows sent on
 ``m_axis`` since the previous trailer was sent (or since the last reset of
-either domain), modulo 2\ :sup:`24`. The three flags and the two mode bits
+either domain), modulo 2\ :sup:`24`. After a core reset the count starts when
+the NoC side sees the reset end, up to 10 ns after ``rst_core_n`` rises, and a
+row taken before that is not counted. The three flags and the two mode bits
 are the state of the build table when ``PROBE_END`` is executed. Bit ``[53]``
 follows the same rules as bit ``[51]`` in every trailer, normal or abort. A
 ``BUILD_START`` inside an open phase changes the mode for the probes after
@@ -252,7 +254,7 @@ Ignored beats have no other effect. Up to release 1.4 bit ``[54]`` is zero.
    * - probe count (24 bits)
      - 0
      - kept
-     - Each ``PROBE_ROW`` taken adds one. A trailer issued clears it.
+     - Each ``PROBE_ROW`` executed adds one. A trailer issued clears it.
    * - result count (24 bits)
      - 0
      - 0
@@ -459,8 +461,9 @@ the mode under a probe. A probe taken after a ``BUILD_START`` or a
 and of the flags are complete, so it sees the table with that row inserted.
 
 ``BUILD_START`` clears all 1,024 chains in a sweep of 256 core cycles, during
-which ``s_axis_tready`` is low. A core reset starts the same sweep when it
-ends. A build row takes two core cycles. The sustained rate of probe rows is
+which ``s_axis_tready`` is low. It is high again in the next cycle. A core
+reset starts the same sweep when it ends, and after a core reset
+``s_axis_tready`` rises within 260 core cycles of the reset's end. A build row takes two core cycles. The sustained rate of probe rows is
 given under Throughput and latency.
 
 Where requests meet
@@ -538,8 +541,8 @@ be asserted and released in any order and at any time.
      - ``s_axis_tready`` falls at once, without waiting for a clock edge.
        Beats held in the ingress buffer are lost.
      - ``s_axis_tready`` falls at a core clock edge within eight core
-       cycles of the reset, and rises again a few cycles after the reset
-       ends. Every beat taken is kept.
+       cycles of the reset, and rises again within ten core cycles after the
+       reset ends, if the ingress buffer has room. Every beat taken is kept.
    * - Build table, mode, flags
      - Cleared as in the build table's state. After the reset ends the
        256-cycle sweep runs with ``s_axis_tready`` low.
@@ -551,23 +554,33 @@ be asserted and released in any order and at any time.
    * - Egress
      - A beat already presented on ``m_axis`` stays until it is taken. If a
        probe phase was open on the egress side, an abort trailer follows.
+       Beats committed before the reset may still be presented in the first
+       four NoC cycles after ``rst_core_n`` falls.
      - ``m_axis_tvalid`` falls at once. No beat is sent during the reset.
    * - Trailers
-     - The egress side counts a phase as open from the first result slot
-       that it reads after a trailer (or after a reset) until it reads the
-       next trailer. A core reset before that gives no abort trailer.
+     - The egress side counts a phase as open from the first result slot that
+       it reads after a trailer (or after a reset) until that phase's trailer
+       is presented on ``m_axis``. A core reset while no phase is open there
+       gives no abort trailer. After probes without rows an abort trailer may
+       or may not follow. An abort trailer that the egress side owes is not
+       cancelled by a later core reset.
      - If a probe phase was open, its trailer will carry the abort flag. If
        no phase was open but a trailer had not yet been sent, an abort
        trailer is sent once the reset ends. This can repeat a trailer that
-       left in the last few cycles before the reset. A phase counts as open
-       here once its first probe has been executed. A phase whose probes
+       left less than 10 ns before the reset was asserted. A phase counts as
+       open here once its first probe has been executed. A phase whose probes
        were all still in the ingress buffer when the reset reached the core
-       side loses no row, so its trailer carries no abort flag.
+       side loses no row, so its trailer carries no abort flag. An abort
+       trailer that the egress side owed after a core reset, or a trailer
+       presented through a core reset, that was not taken before this reset
+       is replaced by an abort trailer of the egress side once the reset
+       ends, ahead of every other beat.
 
 An abort trailer sent by the egress side after a core reset has zero probe
 count and zero flags except abort, its mode bits ``[51]`` and ``[53]`` and
-the ignored-beats bit ``[54]`` included. An abort trailer sent after a NoC
-reset has zero probe count and the build table's flags and mode bits. Its
+the ignored-beats bit ``[54]`` included, and so has the egress side's abort
+trailer after a NoC reset (table above). The abort trailer that a NoC reset
+itself owes has zero probe count and the build table's flags and mode bits. Its
 bit ``[54]`` is 1 when an ignored beat was executed after the previous
 trailer was issued and before the reset reached the core side, which is at
 most eight core cycles after the reset is asserted. Issuing it clears the
@@ -582,8 +595,10 @@ The abort flag tells the receiver that rows of that phase were lost.
 
 When both resets are asserted together, the block behaves as after power-up:
 everything is cleared, no trailer is sent, and the sweep runs when the core
-reset ends. ``s_axis_tready`` stays low until both domains have left reset
-and the sweep has finished. No beat is taken or sent while the logic behind
+reset ends. Resets that overlap count as asserted together. A reset that
+begins less than 20 ns after the other domain's reset ends may discard the
+abort trailer that the earlier reset owes. ``s_axis_tready`` stays low until
+both domains have left reset and the sweep has finished. No beat is taken or sent while the logic behind
 its port is in reset.
 
 Throughput and latency
@@ -592,7 +607,9 @@ Throughput and latency
 The engine sustains one probe row per core cycle on an anti-join (NOT IN,
 and from release 1.3 also NOT EXISTS) whose probes read 1.5 entries each on
 average, with ``s_axis_tvalid`` and
-``m_axis_tready`` held high.
+``m_axis_tready`` held high. This rate holds at the delivered 24 contexts.
+With fewer contexts it can be lower and has no bound; with 8 it is below one
+probe per cycle.
 
 Latency is measured on a probe whose chain holds one entry, with no other
 traffic. It is at most 10 core cycles from the edge at which the probe beat
@@ -600,12 +617,14 @@ is taken to the core edge at which its result is in the row store and
 covered by the commit pointer. At the ports this is seen as the number of
 core edges from that beat's handshake to the first core edge at which its
 row is presented on ``m_axis``, with ``clk_noc`` run fast enough that the
-egress side adds less than one core cycle.
+egress side adds less than one core cycle. A probe that walks no chain (an
+empty bucket or a null key) meets the same limit.
 
 Under load the latency grows only by bounded waits. The engine evaluates up to
 24 probes at once in its contexts (``NUM_CONTEXTS``), and every resource that
-they share is granted round-robin over the 24 contexts. For an anti-join probe
-the waits are:
+they share is granted round-robin over the 24 contexts. With another
+``NUM_CONTEXTS``, 24 reads ``NUM_CONTEXTS`` and 23 reads ``NUM_CONTEXTS`` − 1.
+For an anti-join probe the waits are:
 
 * A probe taken while fewer than 24 probes are being evaluated, with a result
   slot free and no command waiting ahead of it, is given a context without
@@ -621,7 +640,8 @@ contexts on their banks, therefore has its row committed within
 10 + 2(*n* − 1) + *m*\ ·\ *n* + 23 core cycles of its handshake. Rows leave in
 probe order, so at the ports, measured as above, the row is presented by that
 bound or within 2 core cycles of the last presentation of the beat ahead of
-it, whichever is later.
+it, plus one core cycle for each probe between them that gives no row,
+whichever is later.
 
 Scan and test
 -------------
@@ -645,31 +665,52 @@ Revisions
      - Release 1.2
      - Release 1.3
      - Release 1.5
+     - Release 1.6
    * - ``BUILD_START`` join mode
      - ``[0]``, bit 1 ignored
      - ``[1:0]``, ``10`` selects NOT EXISTS
+     - as release 1.3
      - as release 1.3
    * - Null-aware evaluation
      - NOT IN and left outer join
      - NOT EXISTS added
      - as release 1.3
+     - as release 1.3
    * - Trailer ``[53]``
      - zero
      - 1 in NOT EXISTS mode
+     - as release 1.3
      - as release 1.3
    * - Trailer ``[54]``
      - zero
      - zero
      - 1 when an ignored beat was executed since the previous trailer was
        issued
+     - as release 1.5
+   * - Trailers across resets
+     - as section Resets, but three cases lose a trailer with no abort
+       trailer after it (below)
+     - as release 1.2
+     - as release 1.2
+     - as section Resets
    * - Sustained rate at a mean chain length of 1.5
      - one probe row per core cycle in NOT IN
      - the same in NOT IN and in NOT EXISTS
+     - as release 1.3
      - as release 1.3
    * - Scan chain lengths
      - README, targets table, release 1.2
      - README, targets table, release 1.3 (the ECO adds registers) and
        release 1.4
      - README, targets table, release 1.5 (two spare flops join chains)
+     - README, targets table, release 1.6 (one more spare flop joins a
+       chain)
 
-Every other rule, rate and bound is the same in all three.
+Up to release 1.5 a trailer is lost with no abort trailer after it in three
+cases. The first is a trailer issued in the core cycle before a NoC reset
+reaches the core side, with every earlier slot released. The second is a
+trailer, or an abort trailer of the egress side, that waits behind the
+presented beat when a core reset reaches the egress side. The third is an
+abort trailer that the egress side owes after a core reset, when a NoC reset
+comes before it is taken. Every other rule, rate and bound is the same in all
+four.
