@@ -8,6 +8,7 @@ set channel [open $::env(ECO_PICTURE_NETS)]
 set nets [lsearch -all -inline -not [split [read $channel] \n] {}]
 close $channel
 set spares [regexp -all -inline {\S+} $::env(ECO_PICTURE_SPARES)]
+set ::eco_picture_title [expr {[info exists ::env(ECO_PICTURE_TITLE)] ? $::env(ECO_PICTURE_TITLE) : "ECO 2"}]
 foreach name [concat $nets $spares] {
     if {[$block findNet $name] eq "NULL" && [$block findInst $name] eq "NULL"} { error "eco_picture: $name is in the block neither as a net nor as a cell" }
 }
@@ -33,7 +34,7 @@ proc draw_picture {} {
         gui::add_label [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
             [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}] "\u2588" center #ff8000 9
     }
-    gui::add_label $margin 64 "ECO 2" "left center" white 11
+    gui::add_label $margin 64 $::eco_picture_title "left center" white 11
     gui::add_label $margin 57.5 "\u2588\u2588" "left center" #00c000 11
     gui::add_label [expr {$margin + 7}] 57.5 "changed nets" "left center" white 11
     gui::add_label $margin 51 "\u2588\u2588" "left center" #ff8000 11

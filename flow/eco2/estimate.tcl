@@ -37,10 +37,15 @@ cd $here
 read_spef $::env(ESTIMATE_PARASITICS)/$corner.spef
 
 # PATHS
-# Endpoints of the new paths, and the worst path through each gate whose output net gains a load
+# Endpoints of the new paths, and the worst path through each gate whose output net gains a load. ECO 2's unless the
+# make target names those of another ECO.
 set endpoints {u_row_store.u_ram_lo/wdata_in[54] spare_16_SDFHx1_0/D spare_16_SDFHx1_2/D spare_16_SDFHx1_0/SI
   spare_16_SDFHx1_2/SI u_probe_engine.u_dispatch.probe_count[6]$_SDFFE_PP0P_/SI}
 set throughs {_85424_/Y _75822_/Y place5817/Y place7936/Y _53476_/Y}
+if {[info exists ::env(ESTIMATE_ENDPOINTS)] && $::env(ESTIMATE_ENDPOINTS) ne ""} {
+  set endpoints $::env(ESTIMATE_ENDPOINTS)
+  set throughs $::env(ESTIMATE_THROUGHS)
+}
 
 proc report_slacks {tag} {
   foreach endpoint $::endpoints {
