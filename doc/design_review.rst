@@ -566,3 +566,82 @@ release's DEF. The logic, the scan links and the clock leaf gave no fault.
        prints the reach without the taken groups, so a later change near
        the row store knows to take its cells from groups farther away.
      - ``make eco2-check-targets``
+
+Review of ECO 3
+---------------
+
+The register patch of ECO 3 was given, with the requirements, the interface
+specification and the three causes, to a reviewer who had no part in it. The
+reviewer worked the causes and their neighbours cycle by cycle and in a
+directed bench of its own, at 1.25 ns and 1.0 ns with every reset held 10 ns:
+a NoC reset 0.3 to 2.0 ns before the edge that takes ``PROBE_END``, a second
+NoC reset 2 to 8 ns after the first, a core reset with the last row held and
+its trailer in the skid entry, a second core reset 10 to 520 core cycles
+after the first, a NoC reset on the core reset's abort trailer with
+``m_axis_tready`` high and low through the core reset, overlapping resets in
+either order, and a core reset 10 to 40 ns after a NoC reset. The first
+patch mended the first two causes in every case. The faults below were found
+in it, and the patch was changed before the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A row is held on ``m_axis`` through a core reset, so the abort
+       trailer waits in the skid entry behind it. The clear takes the row's
+       tag, and when the row is taken the debt of the abort trailer was
+       cleared as if the abort trailer had left. A NoC reset before the
+       abort trailer is taken then gives nothing.
+     - high
+     - The debt holds while an abort trailer is pending or waits in the
+       skid entry, and otherwise follows the presented trailer.
+     - ``test=reset_noc`` on the ECO 3 copy (core reset's abort trailer held,
+       a row ahead of it)
+   * - F2
+     - A trailer is presented alone and held through a core reset, which
+       clears every record of it on the core side and takes its tag. A NoC
+       reset 10 to 150 NoC cycles later drops it, and no abort trailer
+       follows. Release 1.5 does the same.
+     - high
+     - A trailer that is presented without a tag counts as owed by the
+       egress side, so the NoC reset is followed by the egress side's abort
+       trailer. The specification's NoC reset row says so.
+     - ``test=reset_noc`` on the ECO 3 copy (trailer held through a core
+       reset)
+   * - F3
+     - An abort trailer is owed, a NoC reset is asserted, and a core reset
+       is asserted 0.4 ns before the NoC reset ends. The carried core reset
+       comes two NoC edges late, so no edge saw both, and an abort trailer
+       was sent after resets that overlap.
+     - low
+     - The carried core reset drops the debt whenever nothing of it is left
+       on the egress side, and it blocks the second issue after a NoC reset.
+       Overlaps shorter than the synchronizers' resolution (about a NoC
+       cycle) can still be seen either way.
+     - the reviewer's bench on release 1.6: no trailer in 24 overlaps and
+       10 clock phases
+   * - N1
+     - The rows of an open phase have all been sent when a NoC reset comes,
+       and a core reset follows long after, before ``PROBE_END``. The NoC
+       reset restarts the egress side's count of open phases, so the core
+       reset gives no abort trailer and the packet is never closed.
+     - medium
+     - None in ECO 3, whose three causes lose a trailer that was issued or
+       an abort trailer that was owed. Here the trailer was never issued.
+       Listed open in the README.
+     - none yet
+   * - N2
+     - A lone ``PROBE_END``'s trailer is committed but not yet read when a
+       core reset reaches the egress side, so it is lost with no abort
+       trailer.
+     - low
+     - None. No beat of that phase was sent, so no packet is open on
+       ``m_axis``, and the specification's core reset row gives no abort
+       trailer for it.
+     - the reviewer's directed bench

@@ -359,3 +359,48 @@ M4         40/0    289,532        289,814        290
 Every other layer, the base layers and V4 to M7 included, has no differing
 shape. The top cell's placements that differ (930) are all via cells of the
 changed wiring. M1 changes only where a new wire lands on a spare's pin.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with its third functional ECO, which mends three
+ways in which a reset lost the trailer or abort trailer that closes a phase
+(interface specification, Resets and Revisions), made in metal alone on
+release 1.5's spare cells. Outline, pins, pin order, macros, power grid and
+every cell's place and size stay as they are, so the top's abstract and pin
+order stay valid. What differs for the top:
+
+- An abort trailer now also comes in three cases that lost a trailer
+  before. After a NoC reset, it follows a trailer issued in the core cycle
+  before the reset reached the core side, and it replaces an abort trailer
+  of the egress side, or a trailer presented through a core reset, that the
+  NoC reset removed before it was taken. After a core reset, it follows a
+  trailer or abort trailer that waited behind the presented beat.
+- One spare flop of group 9 is now a register of the NoC clock and sits on
+  scan chain 7 between ``out_tagged`` and ``skid_valid``, which makes chain 7
+  one flop longer. The README gives the chain lengths.
+- The timing, power and parasitic views are new, since nets changed.
+
+Masks
+~~~~~
+
+The change needs new masks for M1 to M4 and V1 to V3 only. We compared
+release 1.5's and release 1.6's GDS layer by layer (``make eco3-masks``).
+Counts are shapes of the flattened top cell, and a shape that moved counts
+on both sides:
+
+=========  ======  =============  =============  ================
+Mask       GDS     Release 1.5    Release 1.6    Shapes differing
+=========  ======  =============  =============  ================
+M1         19/0    892,861        892,888        147
+V1         21/0    1,886,127      1,886,154      147
+M2         20/0    884,804        885,182        960
+V2         25/0    383,275        383,505        424
+M3         30/0    786,887        787,438        927
+V3         35/0    133,454        133,594        152
+M4         40/0    289,814        290,023        231
+=========  ======  =============  =============  ================
+
+Every other layer, the base layers and V4 to M7 included, has no differing
+shape. The top cell's placements that differ (723) are all via cells of the
+changed wiring.

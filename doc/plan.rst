@@ -808,6 +808,153 @@ and 20.0 ps, and ``probe_count[6]``'s scan input 43.6 ps. No
 path needs a hold buffer. Spare ``BUFx2`` cells of groups 16 and 21 stay
 free for one.
 
+ECO 3: trailers across resets
+-----------------------------
+
+Release 1.6 mends three ways in which a reset lost the trailer or abort
+trailer that closes a phase (interface specification, Resets), in metal
+alone on release 1.5's database. Every cell stays where it is, with its size,
+the change takes 14 spare cells, and only the nets that the patch touches are
+routed again, on M2 to M4.
+
+Causes
+~~~~~~
+
+- A trailer issued in core cycle T holds a reserved slot from T+1, but
+  ``rob_unreleased`` is registered from the pointers and shows it only from
+  T+2. A NoC reset's clear that reached the core in T+1 dropped the trailer,
+  and with no phase open and every earlier slot released no abort trailer
+  was set pending. The same held for an abort trailer issued in T.
+- The egress side closed its phase when the trailer was accepted, also into
+  the skid entry. A core reset's clear empties the skid entry, so a trailer
+  waiting there behind the presented beat was lost, and so was an abort
+  trailer of the egress side in that place.
+- The egress side's own abort trailer takes no reorder slot, and neither does
+  a trailer whose tag a core reset's clear has taken, so the core side cannot
+  see either in a NoC reset, which cleared them.
+
+Register level
+~~~~~~~~~~~~~~
+
+The changes (``eco/eco3/rtl.patch``):
+
+- Dispatch: the rise of the carried clear sets ``abort_trailer_pending`` when
+  no phase is open and ``rob_unreleased | trailer_valid``.
+- Egress: in a clear, ``abort_pending`` also takes ``abort_lost``, that is a
+  trailer in the skid entry (``skid_valid & skid_last``), or a debt with the
+  output register empty and no core reset carried (``abort_owed & ~out_valid
+  & ~core_clear``).
+- Egress: a new register, ``abort_owed``, holds the debt.
+
+=================  ==================================================  ====================
+Register           Next state                                          Spare flop
+=================  ==================================================  ====================
+``abort_owed``     0 when ``core_clear`` is high with the output        ``spare_9_SDFHx1_0``
+                   register empty and no abort trailer pending, else
+                   ``abort_pending``, or an untagged beat in the skid
+                   entry, or an untagged trailer presented, or the
+                   debt held in a NoC reset
+=================  ==================================================  ====================
+
+A beat without a tag in the skid entry is always the egress side's abort
+trailer. In the output register it can also be a beat whose tag a clear has
+taken, so there only a trailer counts. The debt is read from the register's
+state before the edge, so it ends one cycle after the take, and a NoC reset
+in that cycle repeats the trailer, as the specification allows for a
+trailer sent just before the reset. The debt lives through a NoC reset
+alone, and the clear that follows the reset sets ``abort_pending`` from it
+unless the carried core reset has arrived.
+
+Gate level
+~~~~~~~~~~
+
+The netlist patch (``eco/eco3/netlist.patch``) names each spare pin and the
+net it joins. It reads these nets of release 1.5 (release 1.4's, which ECO 2
+does not touch), whose function equiv proves with the rest of the netlist
+against the resynthesized patched RTL:
+
+- ``_44389_`` is ``rob_unreleased`` at the B input of AND4 ``_85162_``, whose
+  output sets ``abort_trailer_pending``, and ``_09767_`` is
+  ``trailer_valid``.
+- ``_85726_`` is OA21(``~phase_open``, ``~noc_side_clear_q``, keep term), and
+  NOR2 ``_85727_`` of its output and ``~rst_n`` (``net7627``) is the D input
+  of ``abort_pending``.
+- Egress register outputs: ``egress_ready`` (``~skid_valid``), ``_10481_``
+  (``skid_valid``), ``_06455_`` (``~skid_last``), ``_00196_``
+  (``~skid_tagged``), ``_06460_`` and ``_10461_`` (``~out_valid`` and
+  ``out_valid``), ``_00321_`` (``~out_last``), ``_45209_`` (``out_tagged``),
+  ``_10485_`` (``abort_pending``) and ``_00223_`` (``~phase_open``), with
+  ``core_clear_noc`` from its synchronizer.
+
+A scan flop has only ``QN``, so ``abort_owed``'s flop takes the next state
+and gives ``~abort_owed``:
+
+- ``rob_unreleased | trailer_valid``: INV(NOR2(``_44389_``, ``_09767_``)) to
+  ``_85162_``/B.
+- ``abort_lost``: OAI22(``~skid_valid``, ``~skid_last``, ``~abort_owed``,
+  NAND2(``~out_valid``, INV(``core_clear_noc``))), and
+  NOR2(INV(``~phase_open``), ``abort_lost``) to ``_85726_``/A1, which folds
+  ``phase_open | abort_lost`` into the clear branch.
+- ``abort_owed``: D = AOI22(``core_clear_noc``, NOR2(``out_valid``,
+  ``abort_pending``), AOI21(``skid_valid``, ``~skid_tagged``,
+  ``abort_pending``), AOI21(``~rst_n``, ``abort_owed``, NOR2(``~out_last``,
+  ``out_tagged``))).
+
+The flop hangs on ``clknet_4_4_0_clk_noc_regs``, the leaf of ``out_tagged``
+and ``skid_valid`` (its nearest sink 4 um away), takes
+``scan_enable_leaf_181``, whose nearest pin is 0.7 um away, and joins chain 7
+between ``out_tagged`` and ``skid_valid``, so that chain grows by one.
+
+==========================  =====  =======  ========================================
+Spare                       Group  Kind     Use
+==========================  =====  =======  ========================================
+``spare_14_NOR2x1_0``       14     NOR2     ``~(rob_unreleased | trailer_valid)``
+``spare_14_INVx1_0``        14     INV      ``rob_unreleased | trailer_valid``
+``spare_8_INVx1_0``         8      INV      ``~core_clear_noc``
+``spare_9_NAND2x1_0``       9      NAND2    ``out_valid | core_clear_noc``
+``spare_9_OAI22x1_0``       9      OAI22    ``abort_lost``
+``spare_9_INVx1_0``         9      INV      ``phase_open``
+``spare_9_NOR2x1_0``        9      NOR2     ``~(phase_open | abort_lost)``
+``spare_9_AOI21x1_0``       9      AOI21    no abort trailer pending or in the skid
+``spare_8_NOR2x1_1``        8      NOR2     untagged trailer presented
+``spare_9_INVx1_1``         9      INV      ``abort_owed``
+``spare_8_AOI21x1_0``       8      AOI21    nothing keeps the debt
+``spare_8_NOR2x1_0``        8      NOR2     output register empty, nothing pending
+``spare_9_AOI22x1_0``       9      AOI22    ``abort_owed`` next state
+``spare_9_SDFHx1_0``        9      SDFHx1   ``abort_owed``
+==========================  =====  =======  ========================================
+
+The patch changes 35 nets: 14 new ones inside and between groups 8, 9 and
+14, 14 nets that gain a pin and keep their wiring with a branch, three that
+are routed again because a pin left them (``_00162_``, ``_00223_`` and
+``_44389_``), and four tie nets of the three groups. The longest half-perimeters are
+``egress_ready`` (71.8 um, 31 pins) and ``_09767_`` (63.4 um, 39 pins); the
+longest new net is ``eco3_abort_keep_n``, 19.2 um from group 9 to
+``_85726_``.
+
+Timing
+~~~~~~
+
+Every changed path is short against its period. On release 1.5's database
+with its sign-off parasitics (``make eco3-estimate``), the patch applied in
+memory moved no endpoint below 490 ps of setup at SS or 24 ps of hold at FF.
+Measured on the release 1.6 layout (``make eco3-paths``):
+
+============================================  ===========  ===========
+Path                                          Setup at SS  Hold at FF
+============================================  ===========  ===========
+``abort_pending`` next state                  +646.8 ps    +55.3 ps
+``abort_owed`` next state                     +572.4 ps    +31.6 ps
+``abort_owed`` scan input                     +861.1 ps    +22.8 ps
+``skid_valid`` scan input (after the flop)    +857.7 ps    +28.3 ps
+``abort_trailer_pending`` next state          +597.4 ps    +49.5 ps
+``out_valid`` to ``m_axis_tdata`` (port)      +180.7 ps    unchanged
+============================================  ===========  ===========
+
+The port path slows by 41.5 ps (222.2 ps in release 1.5's sign-off), since
+``out_valid`` and its inverse each gain an input. The block's worst paths
+stay release 1.4's.
+
 Context count
 -------------
 
@@ -1193,6 +1340,15 @@ hand-written netlist patch of three registers and fourteen gates, with the
 RTL, bench and case changes kept as patches outside the frozen tree. Its
 patches, ECO script and sign-off configuration stay at the commits that
 built it (README, section Earlier releases).
+
+Release 1.6 (ECO 3)
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 is release 1.5's final database with the section ECO 3's patch:
+14 spares taken, 35 nets routed again on M2 to M4, every cell, the base
+layers and V4 to M7 unchanged (runs record, ECO 3 and Release run, section
+Release 1.6). The worst paths of every mode and corner are release 1.4's,
+and the ECO's own paths keep more than 570 ps of setup at SS.
 
 Release 1.5 (ECO 2)
 ~~~~~~~~~~~~~~~~~~~
