@@ -14,9 +14,32 @@ seven SRAM macros.
 The picture is the final layout of release 1.4 (built at commit a2768e1): the seven
 macros outlined and named, the standard cells coloured by unit, the spare
 groups in orange, the grid and routing hidden (`make runs/layout.png`, which
-also writes the pin-density picture `runs/congestion.png`). Release 1.5
-changes only wiring below M5, which `runs/eco2.png` shows (`make
-runs/eco2.png`).
+also writes the pin-density picture `runs/congestion.png`). Releases 1.5 and
+1.6 change only wiring below M5, which `runs/eco2.png` and `runs/eco3.png`
+show (`make runs/eco2.png runs/eco3.png`).
+
+**Release 1.6 (release 1.5 with ECO 3, which mends three ways in which a
+reset lost the trailer or abort trailer that closes a phase, made in metal
+alone).** ECO inputs of commit 668c070: **SIGNOFF PASS** for
+`mandola_eco3`, 29 passed, with frozen (`cells_added`, `cells_removed`,
+`cells_moved` and `cells_resized` 0, `nets_rerouted` 35) and every project
+check passing on the ECO views and failing on its planted fault. The release
+1.6 run (runs record Release run, section Release 1.6) started in a fresh
+checkout of 4d5661e with an empty build folder: `make final NUM_CORES=12`
+(1 h 41 min) rebuilt release 1.4, `make release-signoff` signed it off
+(**SIGNOFF PASS**, 28 passed) and `make eco2-signoff` signed off release 1.5
+(**SIGNOFF PASS**, 29 passed), every project check passing at both levels,
+and with `--record` both wrote rows equal to those in `runs/signoff.csv`.
+ECO 3 was then built on that release 1.5 database (`make eco3-final`) and
+signed off (`make eco3-signoff`). It takes 14 spare cells of groups 8, 9 and
+14 and rewires 35 nets; a layer-by-layer comparison of the GDS with release
+1.5's finds M1 to M4 and V1 to V3 changed and V4 to M7 unchanged
+(integration notes, Release 1.6). The block's worst paths stay release
+1.4's, and the ECO's own paths keep more than 570 ps of setup at SS (`make
+eco3-paths`). The three levels were signed off by the three targets that
+`make signoff` runs in turn, run side by side in one checkout, not by one
+`make signoff`. The bench's directed cases for the three causes fail on
+release 1.5's RTL and pass on release 1.6's (runs record, ECO 3).
 
 **Release 1.5 (release 1.4 with ECO 2, the ignored-beats flag in trailer bit
 54, made in metal alone).** Commit a6a025b: **SIGNOFF PASS** for `mandola_eco2`, 29 passed, with
@@ -140,17 +163,19 @@ scale of a picture.
 ## Targets and results
 
 Figures rest on typical-only SRAM views, so paths, power and drop that touch
-the macros are estimates. "Release 1.5" means the ECO 2 database of the
-release 1.5 run (section above) and sign-off's run of
-`signoff/mandola_eco2.toml` on it, with the project's checks on the ECO
-views; "Release 1.4" the release 1.4 run's final database (built at commit
-a2768e1) and sign-off's run on it at 13846d0, with the project's checks. The
-release 1.5 run rebuilt that database byte for byte. Releases 1.2 and 1.3
-have their figures in the runs record (Release run, section Release 1.2:
-fourth release run; ECO 1). The bench figures come from sign-off's `bench`
-check in each run.
+the macros are estimates. "Release 1.6" means the ECO 3 database of the
+release 1.6 run (section above) and sign-off's run of
+`signoff/mandola_eco3.toml` on it, with the project's checks on the ECO
+views; "Release 1.5" the ECO 2 database of the release 1.5 run and sign-off's
+run of `signoff/mandola_eco2.toml` on it. The release 1.6 run rebuilt release
+1.5 and signed it off again with the same figures (its recorded rows of
+`runs/signoff.csv` unchanged). Release 1.4's figures equal release 1.5's
+outside the ECO rows and chain 5's length; they and those of releases 1.2
+and 1.3 are in the runs
+record (Release run). The bench figures come from sign-off's `bench` check in
+each run.
 
-| Target (specification) | Limit | Release 1.5 (ECO 2, release run) | Release 1.4 (release run) | Source |
+| Target (specification) | Limit | Release 1.6 (ECO 3, release run) | Release 1.5 (ECO 2, release run) | Source |
 |---|---|---|---|---|
 | Sustained probe rate, NOT IN, mean chain 1.5 | at least 1.000 row per core cycle | 1.000 | 1.000 | bench `test=workload` |
 | Mean entries read per probe in that run | 1.45 to 1.55 | 1.500 | 1.500 | bench `test=workload` |
@@ -158,40 +183,40 @@ check in each run.
 | Left outer join rate (no bound) |  | 1.000 | 1.000 | bench `test=workload` |
 | Sustained probe rate, NOT EXISTS, mean chain 1.5 (release 1.3) | at least 1.000 row per core cycle | 1.000 (mean chain 1.500) | 1.000 (mean chain 1.500) | bench `test=workload` |
 | Latency, NOT EXISTS, single-entry chain (release 1.3) | at most 10 core cycles | 8 | 8 | bench `test=latency` |
-| Setup at SS, `func`, 800 MHz and 1.0 GHz | slack at least 0 | +24.3 ps (release 1.4's path into bit 58); bit 54 through the ECO's gates +28.5 ps | +24.3 ps (completion `owner_head_q` to the row store's write data, against its early write clock) | sign-off `slack` |
+| Setup at SS, `func`, 800 MHz and 1.0 GHz | slack at least 0 | +24.3 ps (release 1.4's path into bit 58); the ECO's paths +572 ps or more; `out_valid` to `m_axis_tdata` +180.7 ps (222.2 in release 1.5) | +24.3 ps (release 1.4's path into bit 58); bit 54 through the ECO's gates +28.5 ps | sign-off `slack` |
 | Setup at SS, `shift`, 100 MHz | slack at least 0 | +42.4 ps | +42.4 ps | sign-off `slack` |
-| Hold at FF, both modes | slack at least 0 | +8.2 ps (release 1.4's path into bank 0) | +8.2 ps (into bank 0, typical-only SRAM hold time) | sign-off `slack` |
+| Hold at FF, both modes | slack at least 0 | +8.2 ps (release 1.4's path into bank 0); the ECO's paths +22.8 ps or more | +8.2 ps (release 1.4's path into bank 0) | sign-off `slack` |
 | Port budgets (680 ps in, 400 ps out), crossings within 1.0 ns | as written in the SDC | sdc, exceptions, constrained and crossings pass | sdc, exceptions, constrained and crossings pass | sign-off |
 | Port skew at SS | clk_core 62.5 ps, clk_noc 50 ps | 15.4 ps, 7.1 ps | 15.4 ps, 7.1 ps | sign-off `clocks` |
 | Clock-pin slew at TT | at most 60 ps (sign-off) | 49.2 ps | 49.2 ps | sign-off `clocks` |
-| Clock skew per domain at SS | at most 80 ps | clk_core 70.9 ps with the two taken flops as sinks, clk_noc 32.8 ps | clk_core 70.9 ps, clk_noc 32.7 ps | `make measure-clocks` |
+| Clock skew per domain at SS | at most 80 ps | clk_core 70.9 ps, clk_noc 32.8 ps with the taken flop as a sink (407 sinks) | clk_core 70.9 ps with the two taken flops as sinks, clk_noc 32.8 ps | `make measure-clocks` |
 | Core insertion delay at SS | at most 350 ps | 315.2 ps | 315.2 ps | `make measure-clocks` |
-| Signal slew | at most 0.32 ns (sign-off) | 0 pins over; worst 0.308 ns at SS, 0.304 ns at TT; 184 ps at the end of the ECO's long net | 0 pins over; worst 0.308 ns at SS, 0.304 ns at TT | sign-off `electrical` |
+| Signal slew | at most 0.32 ns (sign-off) | 0 pins over; worst 0.308 ns at SS, 0.304 ns at TT | 0 pins over; worst 0.308 ns at SS, 0.304 ns at TT; 184 ps at the end of the ECO's long net | sign-off `electrical` |
 | SLVT share | at most 32% of cells | 8.01% | 8.01% | `make measure-vt` |
-| Static IR drop per rail at SS, bump feed | at most 3% (18.9 mV) | VDD 18.7 mV, VSS 16.3 mV (sign-off); grid report VDD 17.3 mV, VSS 18.3 mV | VDD 18.7 mV, VSS 16.3 mV (sign-off); grid report VDD 17.3 mV, VSS 18.3 mV (straps at the kit's resistance) | sign-off `ir`, `make grid-report` |
-| Power at SS on the workload (no bound) |  | 35.4 mW (macros 25.6 mW) | 35.4 mW (macros 25.6 mW) | sign-off `power` |
-| Drop fed at the north and south edges, for comparison |  | VDD 34.4 mV, VSS 35.4 mV | VDD 34.4 mV, VSS 35.4 mV | `make grid-report` |
+| Static IR drop per rail at SS, bump feed | at most 3% (18.9 mV) | VDD 18.7 mV, VSS 16.3 mV (sign-off); grid report VDD 17.3 mV, VSS 18.5 mV | VDD 18.7 mV, VSS 16.3 mV (sign-off); grid report VDD 17.3 mV, VSS 18.3 mV | sign-off `ir`, `make grid-report` |
+| Power at SS on the workload (no bound) |  | 35.4 mW | 35.4 mW (macros 25.6 mW) | sign-off `power` |
+| Drop fed at the north and south edges, for comparison |  | VDD 34.7 mV, VSS 35.7 mV | VDD 34.4 mV, VSS 35.4 mV | `make grid-report` |
 | Grid's share of M6 and M7 tracks | reported | unchanged: M6 49.7% of tracks, M7 30.1% | unchanged: M6 49.7% of tracks, M7 30.1% | `make grid-report` |
 | Layer count on the final GDS | no shape above M7 | 38 layers with shapes, none above M7 | 38 layers with shapes, none above M7 | `make gds-layers` |
-| Routing on M2 to M7, DRC and LVS | clean | 0 router violations (23 changed nets), LVS clean; DRC: 0 markers in the judged rules of the default draw and of draws 1 to 4 (63 of 315 windows each) | 0 router violations, LVS clean; DRC: 0 markers in the judged rules of the default draw and of draws 1 to 4 (63 of 315 windows each) | sign-off `routing`, `drc`, `lvs` |
-| Outline | 1.4:1, 46% at first synthesis, fixed die 30,140 um2 | unchanged; 7,104 um2 of cells (7,103.5), every cell release 1.4's | unchanged; 7,104 um2 of cells (7,103.5) | sign-off `goals`, `size` |
-| Pin edges, macro places, keep-outs, scan chains | as planned | all pass, 10 spares taken and the rest of the pattern held (farthest point 33.2 um from a group) | all 43 pass, the spare pattern included (22 groups, farthest point 33.2 um from a complete group) | `make check-targets-final` |
-| Scan shift through every chain | all chains | 8 of 8 pass (chain 5 holds 897 core flops with the two taken flops, the others as in release 1.4) | 8 of 8 pass (6 x 895 and 896 core flops, 390 NoC) | `make scan-sim` |
-| Control outputs known after reset, four-state | no X | pass in six reset orders (patched RTL) | pass in six reset orders (RTL) | `make reset-sim` |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 caught (patched RTL) | 28 of 30 and 19 of 20 caught | sign-off `mutants` |
-| Equivalence of the final netlist with synthesis and RTL | proved | pass, both (against the resynthesized patched RTL, the taken flops paired with their registers) | pass, both | sign-off `equiv`, `rtl` |
-| Gate-level bench | all runs pass | pass on the resynthesized and the ECO netlist | pass on the synthesized and the final netlist | sign-off `gatesim` |
-| Line and branch coverage | 90% | pass (patched copy) | pass | sign-off `coverage` |
-| ECO: cells added, removed, resized and moved (release 1.5) | 0 each | 0, 0, 0, 0 | (no ECO) | sign-off `frozen`, `goals` |
-| ECO: nets rerouted (release 1.5) | at most the 23 of the plan, under 100 | 23 | (no ECO) | sign-off `frozen`, `goals` |
-| ECO: masks held, V4 to M7 and the base layers (release 1.5) | no shape differs | V4 to M7 and the base layers unchanged; M1 to M4 and V1 to V3 changed (integration notes, Release 1.5) | (no ECO) | `make eco2-masks`, sign-off `frozen` |
-| ECO: ports, pins, pin order, outline, placement, base layers, clock tree kept (release 1.5) | no change but the two taken flops | 14 of 14 items pass | (no ECO) | sign-off `frozen` |
+| Routing on M2 to M7, DRC and LVS | clean | 0 router violations (35 changed nets), LVS clean; DRC: 0 markers in the judged rules of the default draw (63 of 315 windows) | 0 router violations (23 changed nets), LVS clean; DRC: 0 markers in the judged rules of the default draw and of draws 1 to 4 (63 of 315 windows each) | sign-off `routing`, `drc`, `lvs` |
+| Outline | 1.4:1, 46% at first synthesis, fixed die 30,140 um2 | unchanged; 7,104 um2 of cells (7,103.5), every cell release 1.4's | unchanged; 7,104 um2 of cells (7,103.5), every cell release 1.4's | sign-off `goals`, `size` |
+| Pin edges, macro places, keep-outs, scan chains | as planned | all 44 pass, 24 spares of ECO 2 and ECO 3 taken and the rest of the pattern held (farthest point 33.2 um from a group) | all pass, 10 spares taken and the rest of the pattern held (farthest point 33.2 um from a group) | `make check-targets-final` |
+| Scan shift through every chain | all chains | 8 of 8 pass (chain 7 holds 391 NoC flops with the taken flop, the others as in release 1.5) | 8 of 8 pass (chain 5 holds 897 core flops with the two taken flops, the others as in release 1.4) | `make scan-sim` |
+| Control outputs known after reset, four-state | no X | pass in six reset orders (patched RTL) | pass in six reset orders (patched RTL) | `make reset-sim` |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 caught (patched RTL; the one mutant drawn in the new lines is caught) | 28 of 30 and 19 of 20 caught (patched RTL) | sign-off `mutants` |
+| Equivalence of the final netlist with synthesis and RTL | proved | pass, both (against the resynthesized patched RTL, the taken flop paired with `abort_owed`) | pass, both (against the resynthesized patched RTL, the taken flops paired with their registers) | sign-off `equiv`, `rtl` |
+| Gate-level bench | all runs pass | pass on the resynthesized and the ECO netlist | pass on the resynthesized and the ECO netlist | sign-off `gatesim` |
+| Line and branch coverage | 90% | pass (patched copy) | pass (patched copy) | sign-off `coverage` |
+| ECO: cells added, removed, resized and moved | 0 each | 0, 0, 0, 0 | 0, 0, 0, 0 | sign-off `frozen`, `goals` |
+| ECO: nets rerouted | at most the plan's count (23 for release 1.5, 35 for release 1.6), under 100 | 35 | 23 | sign-off `frozen`, `goals` |
+| ECO: masks held, V4 to M7 and the base layers | no shape differs | V4 to M7 and the base layers unchanged; M1 to M4 and V1 to V3 changed (integration notes, Release 1.6) | V4 to M7 and the base layers unchanged; M1 to M4 and V1 to V3 changed (integration notes, Release 1.5) | `make eco2-masks`, `make eco3-masks`, sign-off `frozen` |
+| ECO: ports, pins, pin order, outline, placement, base layers, clock tree kept | no change but the taken flops | 14 of 14 items pass | 14 of 14 items pass | sign-off `frozen` |
 
 ## What is closed and what is open
 
 Closed:
 
-- The interface specification (releases 1.2, 1.3, 1.4 and 1.5), the plan, the
+- The interface specification (releases 1.2 to 1.6), the plan, the
   design-review table, the integration notes with the pin order, in `doc/`.
   The outline has been fixed since the first RTL freeze (die 205.20 x 146.88
   um).
@@ -238,8 +263,24 @@ Closed:
   masks from V4 up, the base layers and every cell unchanged; the project's
   checks told which spares were taken; a layer-by-layer GDS comparison in
   the hand-off notes; `make signoff` judges release 1.4 and then release 1.5.
-- CI runs its parts side by side on pinned thread counts, the ECO 2 copy's
-  lock, design and bench included. With an empty home folder it passed on a
+- ECO 3 (release 1.6), made in metal alone: the three causes mended in the
+  RTL copy after a review that found three more faults in the first patch
+  (design review, Review of ECO 3, rows F1 to F3); directed bench cases for
+  each cause and for F2, failing on release 1.5's RTL and passing on release
+  1.6's, with the reset model moved to the new rules; the specification's
+  Resets section and Revisions column; a netlist patch on 14 spares of groups
+  8, 9 and 14, 35 nets, proved by equiv, routed with ECO 2's scripts and one
+  keep-out box; V4 to M7, the base layers and every cell unchanged; `make
+  signoff` judges releases 1.4, 1.5 and 1.6 in turn. Design review row F1 of
+  ECO 2 and the `test=reset_both` failures of seeds 17 and 19 (cause 2) are
+  fixed by it.
+- The interface specification states the latency behind probes without
+  rows, the probe count by executed probes, the result count's start after a
+  core reset, the `s_axis_tready` bounds after a sweep and after each reset,
+  the beats presented after a core reset, the repeat window of a NoC reset,
+  and resets that overlap or come close together.
+- CI runs its parts side by side on pinned thread counts, the ECO 2 and ECO
+  3 copies' lock, design and bench included. With an empty home folder it passed on a
   clean checkout of 71c47c8 in 22.9 minutes beside the release run's
   detailed routing, and of 3041717, the last commit that changes what CI
   runs, in 16.9 minutes beside the release run's DRC draws; the ECO copy's
@@ -252,7 +293,7 @@ Open:
   hold at FF +8.2 ps into bank 0's write data against the SRAM's
   typical-only hold time, and the worst signal slew 0.308 ns against
   0.32 ns. Sign-off's ir reads VDD 18.7 mV, 0.2 mV inside its limit; the
-  grid report's VSS 18.3 mV is 0.6 mV inside.
+  grid report's VSS 18.5 mV on release 1.6 is 0.4 mV inside.
 - The grid report solves the strap layers at the kit's resistance and its
   power at the fitted wire capacitance; with the fitted resistance too it
   read 19.5 mV on release 1.2's layout (runs record Power grid, section
@@ -272,32 +313,46 @@ Open:
   derates). Bank 0's read into the contexts (stage 6) and its cause,
   contexts not placed as units, stand (design review, row R5).
 - Releases 1.2 and 1.3 had no spare cells, and ECO 1 rerouted every net.
-- The release 1.5 run is `make final` at ab3a594 and then `make signoff` at
-  a6a025b in the same checkout, not one command from one commit; a6a025b
-  changes no input of release 1.4's stages, which `make signoff` found
-  current.
-- Design review row F1, a fault of release 1.4 kept by release 1.5: a
-  trailer issued in the cycle before a NoC reset's clear reaches the core,
-  with every earlier slot released, is dropped, and no abort trailer
-  follows. ECO 2 changes nothing but the flag, so it stays open.
-- ECO 2's route holds every other wire as a special net, and the router then
-  does not see those wires' line-end keep-outs. Sign-off's routing and drc
-  checks found one such place on the second layout. The route now avoids it
-  by a keep-out box, but a later change may meet another.
-- ECO 2 took the only `BUFx4`, `OAI21`, `AOI22`, `NOR2x2` and `INVx3` of its
-  groups. Counting groups 12, 16, 17 and 21 as incomplete, 551 of 15,577
-  row points lie beyond the 36 um reach, the farthest 53.8 um (the target
-  check's note), so a later change there takes cells from farther groups.
-- Sign-off's mutant draw put no mutant in ECO 2's new RTL lines. Three
-  hand-made wrong versions of the flag (abort does not clear it, the NoC
-  reset clears it, the abort does not carry it) failed `test=reset_noc`;
-  they are not part of the project.
+- The release 1.6 run is not one `make signoff`: in one checkout, `make
+  final` ran at 4d5661e, and `make release-signoff`, `make eco2-signoff` and
+  `make eco3-signoff` (the three parts of `make signoff`) ran side by side
+  with the session's uncommitted work in the tree, which changes no input of
+  release 1.4's or release 1.5's stages; the ECO 3 inputs are those committed
+  at 668c070. The same holds for the release 1.5 run (`make final` at
+  ab3a594, `make signoff` at a6a025b).
+- Design review row N1 of ECO 3: when every row of an open phase has been
+  sent before a NoC reset, a core reset long after, before `PROBE_END`,
+  gives no abort trailer, since the NoC reset restarts the egress side's
+  count of open phases, and the packet is never closed. It is a fourth way
+  of losing a phase's end, outside ECO 3's three causes, and stays open.
+- Resets that overlap by less than the synchronizers' resolution, about one
+  NoC cycle, can still be taken as one after the other (design review, row
+  F3 of ECO 3); no test of the project covers that window, which the
+  reviewer's own bench swept.
+- The ECO route holds every other wire as a special net, and the router then
+  does not see those wires' line-end keep-outs or corner spacing. Sign-off's
+  routing check found one such place in each of ECO 2 and ECO 3; each route
+  avoids it by a keep-out box, but a later change may meet another.
+- ECO 2 and ECO 3 took 24 spares of seven groups, among them the only
+  `BUFx4`, `OAI21`, `AOI22`, `OAI22`, `NOR2x2` and `INVx3` of some. Counting
+  groups 8, 9, 12, 14, 16, 17 and 21 as incomplete, 2,310 of 15,577 row
+  points lie beyond the 36 um reach, the farthest 86.3 um at the east edge
+  (the target check's note), so a later change there takes cells from
+  farther groups.
+- Sign-off's mutant draw put no mutant in ECO 2's new RTL lines and one in
+  ECO 3's (`~skid_tagged` inverted in `abort_owed`, caught by
+  `test=reset_both`). Three hand-made wrong versions of ECO 2's flag failed
+  `test=reset_noc`; they are not part of the project.
 - The bench's NoC-reset check demands the abort flag only for a phase that
   presented a row before the reset, since the specification gives neither
-  the ingress buffer's depth nor how long a probe may wait there. With
-  other seeds than sign-off's, `test=reset_both` fails on 2 of 20 ("abort
-  trailer due after the core reset"), on release 1.4's bench as well; not
-  traced.
+  the ingress buffer's depth nor how long a probe may wait there.
+- The bench's reset model is loose in other places (runs record, ECO 3).
+  Every NoC reset allows one abort trailer of its own form until the next
+  trailer, so the 10 ns repeat window is not timed. After a trailer held
+  through a core reset is taken, an extra abort trailer of the egress side
+  after a later NoC reset is caught only by the directed case. The repeat
+  that a NoC reset in the cycle after a take may cause is allowed but never
+  reached by a test.
 - The fitted wire RC leaves out the vias that detailed routing adds beyond
   the guides' (2.7 to 4 times as many on V2 to V4), the largest remaining
   error at global route, and the clock tree's own `-clock -layer M5` setting
@@ -337,9 +392,10 @@ command (version 1.6d), which the project needs and does not include. Only
 | `make ci` | Sign-off's lock, design, bench, coverage and mutant checks beside the flow through global placement; that database's constraint, macro, supply and unclocked-register checks; `signoff run --early` on it; the floorplan, scan and spare target check and the four-state reset simulation, each with its planted-fault test. The parts after placement run side by side, each into `build/ci/PART.log`, and every log is printed at the end with the part's start and end time |
 | `make platform` | Derives the seven-layer platform under `build/platform/` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | Flow stages, each saving a database under `build/mandola/`; `route` runs the router to convergence, `eco` repairs the routed database, `final` writes the database, DEF, netlist and GDS |
-| `make signoff` | Rebuilds what changed up to GDS, runs `signoff run signoff/mandola.toml` and the project's checks and their planted-fault targets (`make release-signoff`, release 1.4), then builds ECO 2 and runs `signoff run signoff/mandola_eco2.toml` and the project's checks on its views (`make eco2-signoff`, release 1.5); `SIGNOFF_ARGS=--record` makes both runs write their rows of `runs/signoff.csv` |
+| `make signoff` | Rebuilds what changed up to GDS, runs `signoff run signoff/mandola.toml` and the project's checks and their planted-fault targets (`make release-signoff`, release 1.4), then builds ECO 2 and runs `signoff run signoff/mandola_eco2.toml` and the project's checks on its views (`make eco2-signoff`, release 1.5), then the same for ECO 3 (`make eco3-signoff`, release 1.6); `SIGNOFF_ARGS=--record` makes each run write its rows of `runs/signoff.csv` |
 | `make eco2-layout`, `eco2-final`, `eco2-synth` | ECO 2: the netlist patch on release 1.4's final database and the route of the changed nets with every other wire held, the views under `build/eco2/`, and the patched RTL's synthesis that equiv compares with |
 | `make eco2-masks`, `eco2-estimate`, `eco2-handoff`, `eco2-abstract-check`, `runs/eco2.png` | The GDS of release 1.5 against release 1.4's, layer by layer (V4 to M7 held); the plan's slack estimate of the patch; the hand-off views of release 1.5 and their readback; its LEF against release 1.4's; the picture of the changed nets |
+| `make eco3-layout`, `eco3-final`, `eco3-synth`, `eco3-masks`, `eco3-estimate`, `eco3-paths`, `eco3-handoff`, `eco3-abstract-check`, `runs/eco3.png` | The same for ECO 3 on release 1.5's database (release 1.6), with `eco3-paths` reading the ECO's paths on its own views |
 | `make handoff` | Builds the hand-off views under `build/handoff/` from the final database and sign-off's outputs (parasitics, timing, power and drop reports), and reads each back; `make handoff-fault` must see planted faults rejected |
 | `make pin-order-check`, `make abstract-check REFERENCE_LEF=...` | The pin table of the final database against `doc/pin_order.rst` (part of `make signoff`), and the hand-off LEF's outline and pins against another release's, such as release 1.2's; each has a `-fault` target that must fail on a moved pin |
 | `make spare-reach` | The wire length that each spare cell drives inside the repair slew target at SS, from which the plan derives the spacing of the spare groups |
@@ -349,13 +405,14 @@ command (version 1.6d), which the project needs and does not include. Only
 
 Each release is rebuilt from its own commit, in an empty build folder:
 
-- Releases 1.4 and 1.5: check out a6a025b or a later commit of this
-  release and run `make signoff SIGNOFF_ARGS=--record NUM_CORES=12`. It
-  builds release 1.4 (about 3 hours; placement repeats byte for byte at
-  twelve threads), signs it off with the project's checks, then builds ECO 2
-  on that database (its route on a pinned four threads) and signs it off.
-  `make handoff` and `make eco2-handoff eco2-abstract-check` build and read
-  back the hand-off views of each.
+- Releases 1.4, 1.5 and 1.6: check out 668c070 or a later commit and run
+  `make signoff SIGNOFF_ARGS=--record NUM_CORES=12`. It builds release 1.4
+  (about 2 to 3 hours; placement repeats byte for byte at twelve threads),
+  signs it off with the project's checks, then builds ECO 2 on that database
+  and ECO 3 on ECO 2's (each route on a pinned four threads) and signs off
+  each. `make handoff`, `make eco2-handoff eco2-abstract-check` and `make
+  eco3-handoff eco3-abstract-check` build and read back the hand-off views
+  of each. Release 1.5 alone is built the same way from a6a025b.
 - Release 1.4 as first released: check out a2768e1 and run `make signoff SIGNOFF_ARGS=--record
   NUM_CORES=12`, then check out 13846d0 in the same folder and run the same
   command, which finds every flow stage current and signs off with the
