@@ -40,6 +40,14 @@ eco3-paths`). The three levels were signed off by the three targets that
 `make signoff` runs in turn, run side by side in one checkout, not by one
 `make signoff`. The bench's directed cases for the three causes fail on
 release 1.5's RTL and pass on release 1.6's (runs record, ECO 3).
+`signoff run signoff/mandola_eco3.toml --release` on that database, with its
+own output folder: **SIGNOFF PASS**, 30 passed (record compared with
+`runs/signoff.csv`, 25 of 25 items). `make eco3-handoff`: READBACK PASS,
+flat timing from the views within 0.5 ps of sign-off; `make
+eco3-handoff-fault` saw its planted faults rejected; `make
+eco3-abstract-check` against release 1.4's hand-off LEF of the same run:
+ABSTRACT PASS, outline and 286 pins equal. Sign-off's drc passes in its
+default draw and in draws 1 to 4, 63 windows each.
 
 **Release 1.5 (release 1.4 with ECO 2, the ignored-beats flag in trailer bit
 54, made in metal alone).** Commit a6a025b: **SIGNOFF PASS** for `mandola_eco2`, 29 passed, with
@@ -280,11 +288,10 @@ Closed:
   the beats presented after a core reset, the repeat window of a NoC reset,
   and resets that overlap or come close together.
 - CI runs its parts side by side on pinned thread counts, the ECO 2 and ECO
-  3 copies' lock, design and bench included. With an empty home folder it passed on a
-  clean checkout of 71c47c8 in 22.9 minutes beside the release run's
-  detailed routing, and of 3041717, the last commit that changes what CI
-  runs, in 16.9 minutes beside the release run's DRC draws; the ECO copy's
-  part took 56 seconds. Later commits change documents and records only.
+  3 copies' lock, design and bench included. With an empty home folder it
+  passed on a clean checkout of 380d43e in 18.6 minutes beside the release
+  1.6 run's `--release` run, DRC draws and hand-off; the ECO 3 copy's part
+  took 69 seconds. Later commits change documents and records only.
 
 Open:
 
