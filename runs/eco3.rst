@@ -111,3 +111,20 @@ The log lines carry ECO 2's tags because ECO 3 runs ECO 2's scripts. The
 GDS comparison with release 1.5 finds M1 to M4 and V1 to V3 changed and V4
 to M7 and the base layers unchanged (integration notes, Release 1.6); the
 723 top-cell placements that differ are all vias.
+
+Mutants
+-------
+
+Sign-off's own draw on release 1.6 passed (28 of 30 and 19 of 20, the
+survivors release 1.4's three) and put one mutant in ECO 3's lines, caught
+by ``test=reset_both``. Two more draws, each with its own output folder::
+
+   --seed 1:  FAIL  mutants  2 of 3 items passed
+              fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   --seed 2:  PASS  mutants  3 of 3 items passed
+
+They put three mutants in ECO 3's lines (``rob_unreleased || trailer_valid``
+inverted, and in ``abort_owed`` ``out_last & ~out_tagged`` stuck at 1 and
+``rst_n`` stuck at 1), and the bench caught each. The survivors of seed 1 lie in release 1.4's completion, hash, loader
+and context units and in a context's clock gate; no test was added for them
+in this release.

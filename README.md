@@ -348,8 +348,14 @@ Open:
   farther groups.
 - Sign-off's mutant draw put no mutant in ECO 2's new RTL lines and one in
   ECO 3's (`~skid_tagged` inverted in `abort_owed`, caught by
-  `test=reset_both`). Three hand-made wrong versions of ECO 2's flag failed
-  `test=reset_noc`; they are not part of the project.
+  `test=reset_both`). Two more draws on release 1.6 (`--only mutants --seed
+  1` and `--seed 2`, each with its own output folder) put three more in
+  ECO 3's lines, all caught. The draw of seed 2 passes; that of seed 1 catches
+  25 of 30 in its "all" draw, under the bar of 85%, with its survivors in
+  release 1.4's completion, hash, loader and context units and a context's
+  clock gate, code that ECO 3 does not touch; no test was added for them.
+  Three hand-made wrong versions of ECO 2's flag failed `test=reset_noc`;
+  they are not part of the project.
 - The bench's NoC-reset check demands the abort flag only for a phase that
   presented a row before the reset, since the specification gives neither
   the ingress buffer's depth nor how long a probe may wait there.
