@@ -291,7 +291,8 @@ Closed:
   3 copies' lock, design and bench included. With an empty home folder it
   passed on a clean checkout of 380d43e in 18.6 minutes beside the release
   1.6 run's `--release` run, DRC draws and hand-off; the ECO 3 copy's part
-  took 69 seconds. Later commits change documents and records only.
+  took 69 seconds. It passed again on 54f2b73 in 13.3 minutes on an idle
+  machine. Later commits change documents and records only.
 
 Open:
 
