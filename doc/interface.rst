@@ -560,11 +560,13 @@ be asserted and released in any order and at any time.
    * - Trailers
      - The egress side counts a phase as open from the first result slot that
        it reads after a trailer (or after a reset) until that phase's trailer
-       is presented on ``m_axis``. A core reset while no phase is open there
-       gives no abort trailer. After probes without rows an abort trailer may
+       is presented on ``m_axis``. A NoC reset alone does not end it. A core
+       reset while no phase is open there gives no abort trailer. After probes without rows an abort trailer may
        or may not follow. An abort trailer that the egress side owes is not
        cancelled by a later core reset.
      - If a probe phase was open, its trailer will carry the abort flag. If
+       a later core reset discards that phase instead, the core reset's abort
+       trailer ends it, as the phase stays open on the egress side. If
        no phase was open but a trailer had not yet been sent, an abort
        trailer is sent once the reset ends. This can repeat a trailer that
        left less than 10 ns before the reset was asserted. A phase counts as
@@ -597,7 +599,9 @@ When both resets are asserted together, the block behaves as after power-up:
 everything is cleared, no trailer is sent, and the sweep runs when the core
 reset ends. Resets that overlap count as asserted together. A reset that
 begins less than 20 ns after the other domain's reset ends may discard the
-abort trailer that the earlier reset owes. ``s_axis_tready`` stays low until
+abort trailer that the earlier reset owes. A core reset that begins less than
+20 ns after a NoC reset ends may also discard the abort trailer of a phase
+that was open through the NoC reset. ``s_axis_tready`` stays low until
 both domains have left reset and the sweep has finished. No beat is taken or sent while the logic behind
 its port is in reset.
 
