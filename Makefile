@@ -221,11 +221,11 @@ early: $(GPLACED)
 # Each part runs in a make of its own on a pinned thread count, into its own log and status file, and every log is
 # printed once all parts have ended. The sign-off checks and the reset simulations need only the sources and start
 # beside the flow, the others as soon as the globally placed database is written. Thread counts add up to 15 at most:
-# 6 for the sign-off checks (the release's, then the ECO 2 and ECO 3 copies' lock, design and bench), 1 for the reset
+# 6 for the sign-off checks (the release's, then the ECO 2 to ECO 4 copies' lock, design and bench), 1 for the reset
 # simulations and 8 for the flow, and once the flow and the simulations have ended, 5 for the early run, 3 for the
 # placed checks (one a mode) and 1 for the target checks.
 CI_LOGS := build/ci
-CI_PARTS := ci-signoff eco2-ci-signoff eco3-ci-signoff reset-sim reset-sim-fault ci-flow early check-targets check-targets-fault
+CI_PARTS := ci-signoff eco2-ci-signoff eco3-ci-signoff eco4-ci-signoff reset-sim reset-sim-fault ci-flow early check-targets check-targets-fault
 
 ci:
 	rm -rf $(CI_LOGS)
@@ -235,7 +235,7 @@ ci:
 	  $(MAKE) --no-print-directory $$1 NUM_CORES=$$2 > $(CI_LOGS)/$$1.log 2>&1 || status=$$?; \
 	  echo "$$status $$start $$SECONDS" > $(CI_LOGS)/$$1.status; \
 	}; \
-	{ part ci-signoff 6; part eco2-ci-signoff 6; part eco3-ci-signoff 6; } & \
+	{ part ci-signoff 6; part eco2-ci-signoff 6; part eco3-ci-signoff 6; part eco4-ci-signoff 6; } & \
 	{ part reset-sim 1; part reset-sim-fault 1; } & reset=$$!; \
 	status=0; \
 	if $(MAKE) --no-print-directory $(GPLACED); then \
@@ -266,7 +266,7 @@ clean-flow:
 FORCE:
 
 # PROJECT CHECKS
-include flow/checks.mk flow/measure.mk flow/grid.mk flow/handoff.mk flow/eco2.mk flow/eco3.mk
+include flow/checks.mk flow/measure.mk flow/grid.mk flow/handoff.mk flow/eco2.mk flow/eco3.mk flow/eco4.mk
 
 # FULL SIGN-OFF
 # The command judges the final database, and the project's own checks measure what it leaves out. A failing check whose
@@ -282,19 +282,21 @@ check-targets-final: $(STAMPS)/final.done
 # The planted-fault run of make signoff works on the final database.
 $(WORK)/final.odb: $(STAMPS)/final.done
 
-# The project's checks run beside the command, on two threads each. SIGNOFF_ARGS passes options to the command, such
-# as --record, which writes runs/signoff.csv from the run. make signoff judges release 1.4, then release 1.5, whose
-# layout is ECO 2 on release 1.4's final database (flow/eco2.mk), then release 1.6, ECO 3 on release 1.5's
-# (flow/eco3.mk).
+# The project's checks run one after another beside the command. SIGNOFF_ARGS passes options to the command, such
+# as --record, which writes runs/signoff.csv from the run. make signoff judges release 1.4, release 1.5, whose layout
+# is ECO 2 on release 1.4's final database (flow/eco2.mk), release 1.6, ECO 3 on release 1.5's (flow/eco3.mk), and
+# release 1.7, ECO 4 on release 1.6's (flow/eco4.mk). Release 1.4's layout is built first on NUM_CORES threads. The
+# four levels are then judged side by side on SIGNOFF_CORES threads each, while each ECO's layout is built on the one
+# before it, and every level is judged even when another fails.
 SIGNOFF_ARGS ?=
+SIGNOFF_CORES := 4
 
-.PHONY: release-signoff
+.PHONY: release-signoff signoff-levels
 signoff:
-	status=0; \
-	$(MAKE) --no-print-directory release-signoff || status=1; \
-	$(MAKE) --no-print-directory eco2-signoff || status=1; \
-	$(MAKE) --no-print-directory eco3-signoff || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory -k -j 6 --output-sync=target signoff-levels NUM_CORES=$(SIGNOFF_CORES)
+
+signoff-levels: release-signoff eco2-signoff eco3-signoff eco4-signoff
 
 release-signoff: $(STAMPS)/final.done
 	mkdir -p $(PROJECT_LOGS)
