@@ -632,10 +632,9 @@ in it, and the patch was changed before the layout.
        reset restarts the egress side's count of open phases, so the core
        reset gives no abort trailer and the packet is never closed.
      - medium
-     - None in ECO 3, whose three causes lose a trailer that was issued or
-       an abort trailer that was owed. Here the trailer was never issued.
-       Listed open in the README.
-     - none yet
+     - Mended by ECO 4 (below): a NoC reset alone no longer ends the egress
+       side's phase.
+     - ``test=reset_noc`` on the ECO 4 copy (NoC reset, then core reset)
    * - N2
      - A lone ``PROBE_END``'s trailer is committed but not yet read when a
        core reset reaches the egress side, so it is lost with no abort
@@ -645,3 +644,54 @@ in it, and the patch was changed before the layout.
        ``m_axis``, and the specification's core reset row gives no abort
        trailer for it.
      - the reviewer's directed bench
+
+Review of ECO 4
+---------------
+
+The register patch of ECO 4 was given, with the interface specification, the
+RTL before and after it and the case of row N1 above, to a reviewer who had
+no part in it. The reviewer worked the cases below cycle by cycle, and ran a
+directed bench of its own at 1.25 ns and 1.0 ns on the first patch: N1 with
+rows taken and with the last row held, a phase with no row at the host, two
+NoC resets 1.0 to 4.5 ns apart, the phase's own trailer taken or held after
+the NoC reset, a NoC reset in the core reset's sweep, the egress side's abort
+trailer held through a NoC reset, a multi-row probe cut by the NoC reset, the
+core reset swept from 2.0 ns before to 4.0 ns after the NoC reset ends in
+0.25 ns steps, and power-up with four-state values. Each gave one abort
+trailer where one is due and none after overlapping resets. The faults below
+come from the timing of the reset inputs, which a zero-delay bench does not
+show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A phase is open and ``rst_noc_n`` falls just before a NoC edge. The
+       asserted reset reaches ``phase_open`` in time for that edge but not
+       the new register, which in the first patch copied the phase only
+       while the reset was seen. Both end at 0, and a later core reset gives
+       no abort trailer.
+     - medium
+     - The new register follows ``phase_open`` one cycle late in every
+       cycle, and holds it while the reset lasts, so the phase survives
+       whichever of the two flops takes the reset first.
+     - reasoning only, since the bench has no delays. The ECO 4 cases of
+       ``test=reset_noc`` pass on the changed register.
+   * - F2
+     - The core reset is asserted less than about 0.3 ns before the NoC
+       reset ends. Its path to the first stage of its synchronizer on the
+       NoC side is longer than the NoC reset's release path, so the carried
+       core reset can come one NoC edge after the release. The phase then
+       opens again, and an abort trailer is sent after resets that overlap.
+     - low
+     - None. It is the case of ECO 3's F3 for a kept phase: overlaps shorter
+       than the synchronizers' resolution can be seen either way. Listed open
+       in the README.
+     - the reviewer's bench: no trailer for a core reset up to 0.25 ns after
+       the NoC reset ends, one from 0.5 ns on

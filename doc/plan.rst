@@ -955,6 +955,101 @@ The port path slows by 41.5 ps (222.2 ps in release 1.5's sign-off), since
 ``out_valid`` and its inverse each gain an input. The block's worst paths
 stay release 1.4's.
 
+ECO 4: an open phase kept through a NoC reset
+---------------------------------------------
+
+Release 1.7 mends one more way of losing a phase's end (design review, row
+N1 of ECO 3), in metal alone on release 1.6's database. Every cell stays
+where it is, with its size, the change takes six spare cells, and only the
+nets that the patch touches are routed again, on M2 to M4.
+
+Cause
+~~~~~
+
+The egress side cleared ``phase_open`` in a NoC reset and in the clear that
+follows it, while the phase went on at the core side with its trailer due to
+carry the abort flag. A core reset later, before ``PROBE_END``, discarded the
+phase on the core side, and at its clear the egress side found no phase open
+and sent no abort trailer, although rows of the phase were at the host. No
+other egress register that a NoC reset clears records a phase.
+
+Register level
+~~~~~~~~~~~~~~
+
+The change (``eco/eco4/rtl.patch``) adds one register to the egress side.
+
+=================  ==================================================  ====================
+Register           Next state                                          Spare flop
+=================  ==================================================  ====================
+``phase_kept``     0 while ``core_clear`` is high, else                ``spare_9_SDFHx1_1``
+                   ``phase_open`` or, in a NoC reset, itself
+=================  ==================================================  ====================
+
+In the clear, ``phase_open`` takes ``phase_kept & ~core_clear`` in place of
+0. After a NoC reset alone the clear lasts one cycle with ``phase_kept``
+high, so the phase is open again when the clear ends. A clear that a core
+reset causes always follows a cycle with ``core_clear`` high, so
+``phase_kept`` is 0 there, and the phase becomes a pending abort trailer as
+before. The register follows ``phase_open`` in every cycle rather than only
+in the reset, so that a reset that reaches one of the two flops an edge
+before the other loses nothing (design review, Review of ECO 4, F1).
+
+Resets that overlap count as asserted together. A carried core reset that
+reaches the egress side during the NoC reset or in its clear cycle drops the
+kept phase, which covers the overlaps down to the synchronizers' resolution
+of about one NoC cycle. A core reset that begins just after the NoC reset
+ends can fall in the same cycle, and the specification lets a core reset
+that begins less than 20 ns after a NoC reset ends discard this abort
+trailer.
+
+Gate level
+~~~~~~~~~~
+
+The netlist patch (``eco/eco4/netlist.patch``) reads these nets of release
+1.6, whose function equiv proves with the rest of the netlist against the
+resynthesized patched RTL:
+
+- ``_08736_``, NOR2 ``_85911_`` of the clear (``net7111``) and the inverse
+  of the phase update, is the D input of ``phase_open`` before the ECO.
+- ``net7627`` is ``~rst_n``, ``net8863`` is ``~noc_side_clear_q``,
+  ``_00000_`` is ``~rst_n | core_clear_noc`` (the D input of
+  ``noc_side_clear_q``), ``_00223_`` is ``~phase_open`` and
+  ``core_clear_noc`` comes from its synchronizer.
+
+Since ``clear & rst_n`` equals ``noc_side_clear_q & rst_n``, the new term of
+``phase_open`` is ``phase_kept & noc_side_clear_q & rst_n & ~core_clear``:
+
+- ``phase_kept``: D = AOI22(``~phase_open``, NAND2(``~rst_n``,
+  ``phase_kept``), ``core_clear_noc``, ``core_clear_noc``), the flop giving
+  ``~phase_kept`` and an inverter ``phase_kept``.
+- ``phase_open``: D = AO21(``phase_kept``, NOR2(``~noc_side_clear_q``,
+  ``~rst_n | core_clear_noc``), ``_08736_``).
+
+The flop hangs on ``clknet_4_4_0_clk_noc_regs``, the leaf of ECO 3's flop
+1.3 um away, takes ``scan_enable_leaf_181`` as that flop does, and joins
+chain 7 between it and ``skid_valid``, so that chain grows by one.
+
+==========================  =====  =======  ========================================
+Spare                       Group  Kind     Use
+==========================  =====  =======  ========================================
+``spare_9_NAND2x1_1``       9      NAND2    ``rst_n | ~phase_kept``
+``spare_8_AOI22x1_0``       8      AOI22    ``phase_kept`` next state
+``spare_9_SDFHx1_1``        9      SDFHx1   ``phase_kept``
+``spare_8_INVx1_1``         8      INV      ``phase_kept``
+``spare_9_NOR2x2_0``        9      NOR2     NoC clear with the reset over and no
+                                            core reset carried
+``spare_9_AO21x1_0``        9      AO21     ``phase_open`` next state
+==========================  =====  =======  ========================================
+
+A trial route with the NOR2x1 spare of group 9 left a short on M2 between
+its output and a held scan net (``_04840_``) that runs over its pin, so the
+patch takes the group's NOR2x2.
+
+The patch changes 18 nets: six new ones in groups 8 and 9, seven nets that
+gain a pin and keep their wiring with a branch, ``_08736_`` and
+``eco3_abort_owed_n``, which are routed again because a pin left them, and
+three tie nets of the two groups.
+
 Context count
 -------------
 
