@@ -404,3 +404,47 @@ M4         40/0    289,814        290,023        231
 Every other layer, the base layers and V4 to M7 included, has no differing
 shape. The top cell's placements that differ (723) are all via cells of the
 changed wiring.
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 with its fourth functional ECO, made in metal
+alone on release 1.6's spare cells. A NoC reset alone no longer ends the
+egress side's open phase, so a core reset that comes later and discards the
+phase is followed by an abort trailer (interface specification, Resets and
+Revisions). Outline, pins, pin order, macros, power grid and every cell's
+place and size stay as they are, so the top's abstract and pin order stay
+valid. What differs for the top:
+
+- After a NoC reset in a phase whose rows were already sent, a later core
+  reset before ``PROBE_END`` now gives the egress side's abort trailer, which
+  closes the packet on ``m_axis``. Before, that packet stayed open and the
+  next epoch's rows joined it.
+- One more spare flop of group 9 is now a register of the NoC clock and sits
+  on scan chain 7 between ECO 3's flop and ``skid_valid``, which makes chain
+  7 one flop longer. The README gives the chain lengths.
+- The timing, power and parasitic views are new, since nets changed.
+
+Masks
+~~~~~
+
+The change needs new masks for M1 to M4 and V1 to V3 only. We compared
+release 1.6's and release 1.7's GDS layer by layer (``make eco4-masks``).
+Counts are shapes of the flattened top cell, and a shape that moved counts
+on both sides:
+
+=========  ======  =============  =============  ================
+Mask       GDS     Release 1.6    Release 1.7    Shapes differing
+=========  ======  =============  =============  ================
+M1         19/0    892,888        892,900        72
+V1         21/0    1,886,154      1,886,166      72
+M2         20/0    885,182        885,327        429
+V2         25/0    383,505        383,593        184
+M3         30/0    787,438        787,665        429
+V3         35/0    133,594        133,660        82
+M4         40/0    290,023        290,122        125
+=========  ======  =============  =============  ================
+
+Every other layer, the base layers and V4 to M7 included, has no differing
+shape. The top cell's placements that differ (338) are all via cells of the
+changed wiring.

@@ -670,9 +670,11 @@ Revisions
      - Release 1.3
      - Release 1.5
      - Release 1.6
+     - Release 1.7
    * - ``BUILD_START`` join mode
      - ``[0]``, bit 1 ignored
      - ``[1:0]``, ``10`` selects NOT EXISTS
+     - as release 1.3
      - as release 1.3
      - as release 1.3
    * - Null-aware evaluation
@@ -680,9 +682,11 @@ Revisions
      - NOT EXISTS added
      - as release 1.3
      - as release 1.3
+     - as release 1.3
    * - Trailer ``[53]``
      - zero
      - 1 in NOT EXISTS mode
+     - as release 1.3
      - as release 1.3
      - as release 1.3
    * - Trailer ``[54]``
@@ -691,15 +695,19 @@ Revisions
      - 1 when an ignored beat was executed since the previous trailer was
        issued
      - as release 1.5
+     - as release 1.5
    * - Trailers across resets
-     - as section Resets, but three cases lose a trailer with no abort
-       trailer after it (below)
+     - as section Resets, but four cases lose the end of a phase
+       (below)
      - as release 1.2
      - as release 1.2
+     - as section Resets, but a phase that a NoC reset leaves open loses its
+       end in a later core reset (below)
      - as section Resets
    * - Sustained rate at a mean chain length of 1.5
      - one probe row per core cycle in NOT IN
      - the same in NOT IN and in NOT EXISTS
+     - as release 1.3
      - as release 1.3
      - as release 1.3
    * - Scan chain lengths
@@ -709,6 +717,8 @@ Revisions
      - README, targets table, release 1.5 (two spare flops join chains)
      - README, targets table, release 1.6 (one more spare flop joins a
        chain)
+     - README, targets table, release 1.7 (one more spare flop joins a
+       chain)
 
 Up to release 1.5 a trailer is lost with no abort trailer after it in three
 cases. The first is a trailer issued in the core cycle before a NoC reset
@@ -716,5 +726,8 @@ reaches the core side, with every earlier slot released. The second is a
 trailer, or an abort trailer of the egress side, that waits behind the
 presented beat when a core reset reaches the egress side. The third is an
 abort trailer that the egress side owes after a core reset, when a NoC reset
-comes before it is taken. Every other rule, rate and bound is the same in all
-four.
+comes before it is taken. The fourth, up to release 1.6, is a phase whose
+rows were sent before a NoC reset alone, which ended the egress side's
+phase, so a core reset that came later and discarded the phase gave no abort
+trailer. Every other rule, rate and bound is the same in all
+five.
