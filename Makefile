@@ -58,7 +58,7 @@ $(STAMPS)/synth.sha: $(STAMPS)/platform.sha FORCE
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sha $(STAMPS)/platform.done
 	$(ORFS) clean_synth
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS) -j1 do-yosys-canonicalize do-yosys do-1_synth
 	cp $(RESULTS)/1_2_yosys.v $(WORK)/synth.v
 	sed -n '/Chip area/p;/cells$$/p' $(REPORTS)/synth_stat.txt | head -4
 	touch $@
@@ -287,7 +287,8 @@ $(WORK)/final.odb: $(STAMPS)/final.done
 # is ECO 2 on release 1.4's final database (flow/eco2.mk), release 1.6, ECO 3 on release 1.5's (flow/eco3.mk), and
 # release 1.7, ECO 4 on release 1.6's (flow/eco4.mk). Release 1.4's layout is built first on NUM_CORES threads. The
 # four levels are then judged side by side on SIGNOFF_CORES threads each, while each ECO's layout is built on the one
-# before it, and every level is judged even when another fails.
+# before it, and every level is judged even when another fails. The flow's own make gets -j1 where one call names
+# several of its steps, since they do not depend on each other there.
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES := 4
 

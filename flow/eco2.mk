@@ -44,7 +44,7 @@ $(ECO2_STAMPS)/synth.sha: $(ECO2)/design.json $(STAMPS)/platform.sha $(STAMPS)/s
 
 $(ECO2_STAMPS)/synth.done: $(ECO2_STAMPS)/synth.sha $(STAMPS)/platform.done $(STAMPS)/synth.done
 	$(ECO2_ORFS) clean_synth
-	$(ECO2_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ECO2_ORFS) -j1 do-yosys-canonicalize do-yosys do-1_synth
 	$(PYTHON) flow/eco/rename_registers.py --netlist $(ECO2_RESULTS)/1_2_yosys.v --reference $(WORK)/synth.v \
 	  --out $(ECO2)/synth.v
 	sed -n '/Chip area/p;/cells$$/p' $(ECO2_REPORTS)/synth_stat.txt | head -4

@@ -45,7 +45,7 @@ $(ECO3_STAMPS)/synth.sha: $(ECO3)/design.json $(STAMPS)/platform.sha $(STAMPS)/s
 
 $(ECO3_STAMPS)/synth.done: $(ECO3_STAMPS)/synth.sha $(STAMPS)/platform.done $(STAMPS)/synth.done
 	$(ECO3_ORFS) clean_synth
-	$(ECO3_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ECO3_ORFS) -j1 do-yosys-canonicalize do-yosys do-1_synth
 	$(PYTHON) flow/eco/rename_registers.py --netlist $(ECO3_RESULTS)/1_2_yosys.v --reference $(WORK)/synth.v \
 	  --out $(ECO3)/synth.v
 	sed -n '/Chip area/p;/cells$$/p' $(ECO3_REPORTS)/synth_stat.txt | head -4

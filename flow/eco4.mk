@@ -45,7 +45,7 @@ $(ECO4_STAMPS)/synth.sha: $(ECO4)/design.json $(STAMPS)/platform.sha $(STAMPS)/s
 
 $(ECO4_STAMPS)/synth.done: $(ECO4_STAMPS)/synth.sha $(STAMPS)/platform.done $(STAMPS)/synth.done
 	$(ECO4_ORFS) clean_synth
-	$(ECO4_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ECO4_ORFS) -j1 do-yosys-canonicalize do-yosys do-1_synth
 	$(PYTHON) flow/eco/rename_registers.py --netlist $(ECO4_RESULTS)/1_2_yosys.v --reference $(WORK)/synth.v \
 	  --out $(ECO4)/synth.v
 	sed -n '/Chip area/p;/cells$$/p' $(ECO4_REPORTS)/synth_stat.txt | head -4
