@@ -1,5 +1,5 @@
---- a/tb/mandola_tb.sv	2026-12-28 09:03:08.079750939 +0000
-+++ b/tb/mandola_tb.sv	2026-12-28 09:03:08.083598026 +0000
+--- a/tb/mandola_tb.sv
++++ b/tb/mandola_tb.sv
 @@ -123,6 +123,7 @@
  
    // BENCH STATE
@@ -8,7 +8,7 @@
    longint core_edges = 0;
    longint noc_edges = 0;
    bit checks_armed = 0;
-@@ -149,7 +150,7 @@
+@@ -149,13 +150,14 @@
    int firm_count = 0;
    longint row_times[$];
    longint prev_trailer_ps = 0;
@@ -17,7 +17,14 @@
    longint lost_beats = 0;
    longint rows_seen = 0;
    longint trailers_seen = 0;
-@@ -235,7 +236,7 @@
+   longint aborts_seen = 0;
+   longint ignored_seen = 0;
+   longint ignored_open = 0;     // trailers whose bit 54 a reset left open
++  longint beats_seen = 0;       // every beat taken on m_axis, matched or not
+ 
+   bit held = 0;
+   logic [127:0] held_data = '0;
+@@ -235,7 +237,7 @@
    function automatic void fail(string text);
      errors++;
      $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
@@ -26,7 +33,7 @@
        $display("BENCH FAIL: stopped after %0d errors", errors);
        $finish;
      end
-@@ -512,7 +513,7 @@
+@@ -512,7 +514,7 @@
  
        // A probe without result rows may still hold a result slot, so any probe since the last
        // trailer seen can leave the egress phase open. A phase that presented rows stays open until its trailer
@@ -35,7 +42,7 @@
        foreach (expected[i])
          if (!expected[i].trailer || expected[i].data[23:0] != 0) slots_pending = 1;
  
-@@ -572,7 +573,7 @@
+@@ -572,7 +574,7 @@
        end
        core_abort_allow = 0;
        held = 0;
@@ -44,7 +51,16 @@
        if (!together) begin
          bit unsure = 0;
  
-@@ -1103,6 +1104,9 @@
+@@ -840,6 +842,8 @@
+   endfunction
+ 
+   function automatic void observe(logic [127:0] data);
++    beats_seen++;
++
+     // The egress learns of a core reset through a synchronizer, so a beat it presents within
+     // CARRY_PS of the reset is taken as read before it. A trailer among them closes the phase and a
+     // row after it opens the next. An empty slot read behind the trailer opens one unseen, so after
+@@ -1103,6 +1107,9 @@
        end else ahead_edge = core_edges + 1;
      end
  
@@ -54,7 +70,7 @@
      if (m_axis_tvalid && !was_valid) begin
        present_ps = now_ps();
        if (m_axis_tdata[127:124] != TRAILER) note_shown(m_axis_tdata);
-@@ -2189,6 +2193,93 @@
+@@ -2189,6 +2196,168 @@
      sweep_end("second core reset on the row held through the first", steps);
    endtask
  
@@ -145,18 +161,94 @@
 +    end
 +  endtask
 +
++  // core reset asserted shortly before the NoC reset ends, in an open phase with every row taken
++  task automatic reset_core_before_noc_release();
++    int steps = 60;
++    int missed;
++
++    for (int step = 0; step < steps; step++) begin
++      real lead = 0.05 * (step + 1);
++      real phase = 0.005 * ((37 * step) % 60);
++      bit core_again = step % 2 == 1;
++      int probes = 1 + (5 * step) % 8;
++      int fresh = 1 + (3 * step) % 4;
++      int waited = 0;
++      longint rows_before;
++      longint beats_before;
++      int first;
++      bit good;
++      string alone = "";
++
++      offer(start_beat(2'b00), 0, DRAIN);
++      wait_idle();
++
++      // rows of the open phase, no PROBE_END
++      rows_before = rows_seen;
++      for (int i = 0; i < probes; i++) offer_probe(40'hd_0000 + 40'(256 * step) + 40'(i));
++      wait_taken();
++      while (rows_seen < rows_before + probes && waited < 2000) begin
++        @(posedge clk_noc);
++        waited++;
++      end
++      if (rows_seen < rows_before + probes) fail("rows of the open phase not taken");
++
++      // Delays are whole multiples of 5 ps, so every edge stays off the clock edges that off_edge avoids.
++      first = trailer_log.size();
++      rows_before = rows_seen;
++      beats_before = beats_seen;
++      align_clocks();
++      #(phase);
++      off_edge();
++      rst_noc_n = 0;
++      #(min_reset - lead);
++      rst_core_n = 0;
++      #(lead);
++      rst_noc_n = 1;
++      #(min_reset - lead);
++      rst_core_n = 1;
++      check_ready(260, "core reset");
++      repeat (300) @(posedge clk_core);
++
++      // core reset alone, no phase open
++      if (core_again) begin
++        pulse_reset(1, 0, min_reset);
++        check_ready(260, "core reset alone");
++        repeat (100) @(posedge clk_core);
++        alone = ", then a core reset alone";
++      end
++      good = beats_seen == beats_before;
++
++      // next epoch
++      offer(start_beat(2'b00));
++      for (int i = 0; i < fresh; i++) offer_probe(40'he_0000 + 40'(256 * step) + 40'(i));
++      offer(command_beat(PROBE_END));
++      wait_idle();
++
++      good &= trailer_log.size() == first + 1 && trailer_log[first] === trailer_word(0, 0, 6'b000100, fresh, fresh);
++      good &= rows_seen == rows_before + fresh && beats_seen == beats_before + fresh + 1;
++      sweep_step(good, $sformatf("core reset %0.2f ns before the NoC reset ends, %0d probes%s", lead, probes, alone),
++                 first);
++    end
++
++    missed = sweep_missed;
++    sweep_end("core reset asserted just before the NoC reset ends", steps);
++    $display("reset case core reset before the NoC reset ends: %s, wrong trailers at %0d of %0d points",
++             missed > 0 ? "FAIL" : "PASS", missed, steps);
++  endtask
++
    function automatic void start_not_exists();
      $display("NOT EXISTS cases from %0.3f ns, %0d errors before them", $realtime, errors);
    endfunction
-@@ -2317,6 +2408,7 @@
+@@ -2317,6 +2486,8 @@
      reset_noc_twice();
      reset_noc_on_core_abort();
      reset_noc_on_core_held_trailer();
 +    reset_noc_then_core();
++    reset_core_before_noc_release();
  
      // table kept over a NoC reset, a beat waiting as it ends
      offer(start_beat(1));
-@@ -2446,6 +2538,7 @@
+@@ -2446,6 +2617,7 @@
      core_period = 1.25;
      void'($value$plusargs("test=%s", test));
      void'($value$plusargs("seed=%d", seed));
