@@ -1436,6 +1436,16 @@ RTL, bench and case changes kept as patches outside the frozen tree. Its
 patches, ECO script and sign-off configuration stay at the commits that
 built it (README, section Earlier releases).
 
+Release 1.7 (ECO 4)
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 is release 1.6's final database with the section ECO 4's patch:
+six spares taken, 18 nets routed again on M2 to M4, every cell, the base
+layers and V4 to M7 unchanged (runs record, ECO 4 and Release run, section
+Release 1.7). The worst paths of every mode and corner are release 1.4's,
+and the ECO's own paths keep at least 326 ps of setup at SS and 20 ps of
+hold at FF.
+
 Release 1.6 (ECO 3)
 ~~~~~~~~~~~~~~~~~~~
 

@@ -87,3 +87,22 @@ has no row for mandola_eco4"), with every project check passing on the ECO
 views and failing on its planted fault. The GDS comparison with release 1.6
 finds M1 to M4 and V1 to V3 changed and V4 to M7 and the base layers
 unchanged (integration notes, Release 1.7).
+
+Mutants
+-------
+
+A draw of sign-off's mutants on the trial (``--only mutants --seed 1``, its
+own output folder) gave the result of ECO 3's seed 1 draw, 25 of 30 caught
+in its "all" draw, under the bar of 85%, with the same survivors in release
+1.4's completion, hash, loader and context units. It put no mutant in ECO
+4's lines. Two variants of the new lines were then written by hand and run
+on the bench's reset tests:
+
+- ``phase_kept`` not dropped by the carried core reset: caught by
+  ``test=reset_both`` seed 4 ("unexpected trailer").
+- The kept phase reopened in the clear without ``~core_clear``: passed
+  ``reset_core``, ``reset_noc`` and ``reset_both`` at seeds 1 to 20. A
+  directed case of a core reset asserted 0.05 to 3.0 ns before the NoC
+  reset ends, with no beat allowed before the next epoch, was then added to
+  ``test=reset_noc``. It passes at 60 of 60 points on the design and fails
+  at 14 of 60 on that variant. The variants are not part of the project.

@@ -91,3 +91,26 @@ mandola_eco3,setup_slack_ns,0.024307
 mandola_eco3,synth_cells,48305
 mandola_eco3,timed_endpoints,37432
 mandola_eco3,wire_length_um,588397
+mandola_eco4,bench_cycles,6649
+mandola_eco4,bench_egress_valid_fraction,0.634
+mandola_eco4,bench_ingress_ready_fraction,1
+mandola_eco4,bench_latency_cycles,8
+mandola_eco4,bench_left_outer_probe_rows_per_cycle,1
+mandola_eco4,bench_mean_chain_length,1.5
+mandola_eco4,bench_not_exists_latency_cycles,8
+mandola_eco4,bench_not_exists_mean_chain_length,1.5
+mandola_eco4,bench_not_exists_probe_rows_per_cycle,1
+mandola_eco4,bench_probe_rows_per_cycle,1
+mandola_eco4,cell_area_um2,7103.52
+mandola_eco4,core_area_um2,28637.5
+mandola_eco4,die_area_um2,30139.8
+mandola_eco4,excepted_endpoints,19106
+mandola_eco4,exceptions,12
+mandola_eco4,hold_slack_ns,0.008247
+mandola_eco4,max_delays_ns,1
+mandola_eco4,period_ns,1.25
+mandola_eco4,power_mw,35.4033
+mandola_eco4,setup_slack_ns,0.024307
+mandola_eco4,synth_cells,47775
+mandola_eco4,timed_endpoints,37437
+mandola_eco4,wire_length_um,588532

@@ -14,40 +14,48 @@ seven SRAM macros.
 The picture is the final layout of release 1.4 (built at commit a2768e1): the seven
 macros outlined and named, the standard cells coloured by unit, the spare
 groups in orange, the grid and routing hidden (`make runs/layout.png`, which
-also writes the pin-density picture `runs/congestion.png`). Releases 1.5 and
-1.6 change only wiring below M5, which `runs/eco2.png` and `runs/eco3.png`
-show (`make runs/eco2.png runs/eco3.png`).
+also writes the pin-density picture `runs/congestion.png`). Releases 1.5 to
+1.7 change only wiring below M5, which `runs/eco2.png`, `runs/eco3.png` and
+`runs/eco4.png` show (`make runs/eco2.png runs/eco3.png runs/eco4.png`).
+
+**Release 1.7 (release 1.6 with ECO 4, which keeps the egress side's open
+phase through a NoC reset alone, so that a later core reset closes it with
+an abort trailer, made in metal alone).** The release run is one `make
+signoff SIGNOFF_ARGS=--record NUM_CORES=12` of commit 5f98a90 in a checkout
+whose build folder began empty: **SIGNOFF PASS** at all four levels,
+`mandola` (release 1.4, 28 passed), `mandola_eco2` (release 1.5, 29),
+`mandola_eco3` (release 1.6, 29) and `mandola_eco4` (release 1.7, 29), every
+project check passing at each level and failing on its planted fault, `make`
+status 0, 44 min (runs record Release run, section Release 1.7). The same
+checkout had run `make signoff` at 51a87fa first: it built release 1.4 from
+nothing (final stage after about 1 h 50 min) and signed it off (SIGNOFF
+PASS, 28 passed), but the three ECO levels stopped in their synthesis, whose
+steps the flow's make ran at once under `-j`. Commit 5f98a90 runs them in
+turn and changes no stage's input, so the second run found every layout
+current. `--record` wrote the `mandola_eco4` rows of `runs/signoff.csv`, and
+the other levels' rows are unchanged. ECO 4 takes six spare cells of groups
+8 and 9 and rewires 18 nets (`cells_added`, `cells_removed`, `cells_moved`
+and `cells_resized` 0); a layer-by-layer comparison of the GDS with release
+1.6's finds M1 to M4 and V1 to V3 changed and V4 to M7 unchanged
+(integration notes, Release 1.7). The block's worst paths stay release
+1.4's, and the ECO's own paths keep +326 ps of setup at SS and +20.2 ps of
+hold at FF (`make eco4-paths`). The bench's directed case for the fault
+fails at 24 of 24 points on release 1.6's RTL and passes on release 1.7's
+(runs record, ECO 4). Commit 7fd6a77, after the run, adds a second directed
+case (a core reset just before the NoC reset ends); the release run's bench
+did not hold it, and `make eco4-ci-signoff` (lock, design and bench) passes
+with it. `--release`, the hand-off readback, the abstract check and the
+extra drc draws were not run on release 1.7.
 
 **Release 1.6 (release 1.5 with ECO 3, which mends three ways in which a
 reset lost the trailer or abort trailer that closes a phase, made in metal
-alone).** ECO inputs of commit 668c070: **SIGNOFF PASS** for
-`mandola_eco3`, 29 passed, with frozen (`cells_added`, `cells_removed`,
-`cells_moved` and `cells_resized` 0, `nets_rerouted` 35) and every project
-check passing on the ECO views and failing on its planted fault. The release
-1.6 run (runs record Release run, section Release 1.6) started in a fresh
-checkout of 4d5661e with an empty build folder: `make final NUM_CORES=12`
-(1 h 41 min) rebuilt release 1.4, `make release-signoff` signed it off
-(**SIGNOFF PASS**, 28 passed) and `make eco2-signoff` signed off release 1.5
-(**SIGNOFF PASS**, 29 passed), every project check passing at both levels,
-and with `--record` both wrote rows equal to those in `runs/signoff.csv`.
-ECO 3 was then built on that release 1.5 database (`make eco3-final`) and
-signed off (`make eco3-signoff`). It takes 14 spare cells of groups 8, 9 and
-14 and rewires 35 nets; a layer-by-layer comparison of the GDS with release
-1.5's finds M1 to M4 and V1 to V3 changed and V4 to M7 unchanged
-(integration notes, Release 1.6). The block's worst paths stay release
-1.4's, and the ECO's own paths keep more than 570 ps of setup at SS (`make
-eco3-paths`). The three levels were signed off by the three targets that
-`make signoff` runs in turn, run side by side in one checkout, not by one
-`make signoff`. The bench's directed cases for the three causes fail on
-release 1.5's RTL and pass on release 1.6's (runs record, ECO 3).
-`signoff run signoff/mandola_eco3.toml --release` on that database, with its
-own output folder: **SIGNOFF PASS**, 30 passed (record compared with
-`runs/signoff.csv`, 25 of 25 items). `make eco3-handoff`: READBACK PASS,
-flat timing from the views within 0.5 ps of sign-off; `make
-eco3-handoff-fault` saw its planted faults rejected; `make
-eco3-abstract-check` against release 1.4's hand-off LEF of the same run:
-ABSTRACT PASS, outline and 286 pins equal. Sign-off's drc passes in its
-default draw and in draws 1 to 4, 63 windows each.
+alone).** ECO inputs of commit 668c070: **SIGNOFF PASS** for `mandola_eco3`,
+29 passed, in the release 1.6 run, and again in the release 1.7 run (section
+above). ECO 3 takes 14 spare cells of groups 8, 9 and 14 and rewires 35
+nets (integration notes, Release 1.6; runs record, ECO 3 and Release run,
+section Release 1.6). `signoff run signoff/mandola_eco3.toml --release`:
+**SIGNOFF PASS**, 30 passed; `make eco3-handoff`: READBACK PASS; `make
+eco3-abstract-check`: ABSTRACT PASS; drc draws 1 to 4 pass.
 
 **Release 1.5 (release 1.4 with ECO 2, the ignored-beats flag in trailer bit
 54, made in metal alone).** Commit a6a025b: **SIGNOFF PASS** for `mandola_eco2`, 29 passed, with
@@ -171,19 +179,18 @@ scale of a picture.
 ## Targets and results
 
 Figures rest on typical-only SRAM views, so paths, power and drop that touch
-the macros are estimates. "Release 1.6" means the ECO 3 database of the
-release 1.6 run (section above) and sign-off's run of
-`signoff/mandola_eco3.toml` on it, with the project's checks on the ECO
-views; "Release 1.5" the ECO 2 database of the release 1.5 run and sign-off's
-run of `signoff/mandola_eco2.toml` on it. The release 1.6 run rebuilt release
-1.5 and signed it off again with the same figures (its recorded rows of
-`runs/signoff.csv` unchanged). Release 1.4's figures equal release 1.5's
-outside the ECO rows and chain 5's length; they and those of releases 1.2
+the macros are estimates. "Release 1.7" means the ECO 4 database of the
+release 1.7 run (section above) and sign-off's run of
+`signoff/mandola_eco4.toml` on it, with the project's checks on the ECO
+views; "Release 1.6" the ECO 3 database and `signoff/mandola_eco3.toml` in
+the same run, whose figures equal the release 1.6 run's. Release 1.5's
+figures equal release 1.6's outside the ECO rows and chain 7's length, and
+release 1.4's equal release 1.5's outside the ECO rows and chain 5's length; they and those of releases 1.2
 and 1.3 are in the runs
 record (Release run). The bench figures come from sign-off's `bench` check in
 each run.
 
-| Target (specification) | Limit | Release 1.6 (ECO 3, release run) | Release 1.5 (ECO 2, release run) | Source |
+| Target (specification) | Limit | Release 1.7 (ECO 4, release run) | Release 1.6 (ECO 3, release run) | Source |
 |---|---|---|---|---|
 | Sustained probe rate, NOT IN, mean chain 1.5 | at least 1.000 row per core cycle | 1.000 | 1.000 | bench `test=workload` |
 | Mean entries read per probe in that run | 1.45 to 1.55 | 1.500 | 1.500 | bench `test=workload` |
@@ -191,40 +198,40 @@ each run.
 | Left outer join rate (no bound) |  | 1.000 | 1.000 | bench `test=workload` |
 | Sustained probe rate, NOT EXISTS, mean chain 1.5 (release 1.3) | at least 1.000 row per core cycle | 1.000 (mean chain 1.500) | 1.000 (mean chain 1.500) | bench `test=workload` |
 | Latency, NOT EXISTS, single-entry chain (release 1.3) | at most 10 core cycles | 8 | 8 | bench `test=latency` |
-| Setup at SS, `func`, 800 MHz and 1.0 GHz | slack at least 0 | +24.3 ps (release 1.4's path into bit 58); the ECO's paths +572 ps or more; `out_valid` to `m_axis_tdata` +180.7 ps (222.2 in release 1.5) | +24.3 ps (release 1.4's path into bit 58); bit 54 through the ECO's gates +28.5 ps | sign-off `slack` |
+| Setup at SS, `func`, 800 MHz and 1.0 GHz | slack at least 0 | +24.3 ps (release 1.4's path into bit 58); the ECO's paths +326 ps or more | +24.3 ps (release 1.4's path into bit 58); the ECO's paths +572 ps or more; `out_valid` to `m_axis_tdata` +180.7 ps (222.2 in release 1.5) | sign-off `slack` |
 | Setup at SS, `shift`, 100 MHz | slack at least 0 | +42.4 ps | +42.4 ps | sign-off `slack` |
-| Hold at FF, both modes | slack at least 0 | +8.2 ps (release 1.4's path into bank 0); the ECO's paths +22.8 ps or more | +8.2 ps (release 1.4's path into bank 0) | sign-off `slack` |
+| Hold at FF, both modes | slack at least 0 | +8.2 ps (release 1.4's path into bank 0); the ECO's paths +20.2 ps or more | +8.2 ps (release 1.4's path into bank 0); the ECO's paths +22.8 ps or more | sign-off `slack` |
 | Port budgets (680 ps in, 400 ps out), crossings within 1.0 ns | as written in the SDC | sdc, exceptions, constrained and crossings pass | sdc, exceptions, constrained and crossings pass | sign-off |
-| Port skew at SS | clk_core 62.5 ps, clk_noc 50 ps | 15.4 ps, 7.1 ps | 15.4 ps, 7.1 ps | sign-off `clocks` |
+| Port skew at SS | clk_core 62.5 ps, clk_noc 50 ps | 15.4 ps (clk_core; clk_noc not read on release 1.7) | 15.4 ps, 7.1 ps | sign-off `clocks` |
 | Clock-pin slew at TT | at most 60 ps (sign-off) | 49.2 ps | 49.2 ps | sign-off `clocks` |
-| Clock skew per domain at SS | at most 80 ps | clk_core 70.9 ps, clk_noc 32.8 ps with the taken flop as a sink (407 sinks) | clk_core 70.9 ps with the two taken flops as sinks, clk_noc 32.8 ps | `make measure-clocks` |
+| Clock skew per domain at SS | at most 80 ps | clk_core 70.9 ps, clk_noc 32.8 ps with the two taken flops as sinks (408 sinks) | clk_core 70.9 ps, clk_noc 32.8 ps with the taken flop as a sink (407 sinks) | `make measure-clocks` |
 | Core insertion delay at SS | at most 350 ps | 315.2 ps | 315.2 ps | `make measure-clocks` |
-| Signal slew | at most 0.32 ns (sign-off) | 0 pins over; worst 0.308 ns at SS, 0.304 ns at TT | 0 pins over; worst 0.308 ns at SS, 0.304 ns at TT; 184 ps at the end of the ECO's long net | sign-off `electrical` |
+| Signal slew | at most 0.32 ns (sign-off) | 0 pins over (sign-off `electrical` passes; the worst slew was not read on release 1.7) | 0 pins over; worst 0.308 ns at SS, 0.304 ns at TT | sign-off `electrical` |
 | SLVT share | at most 32% of cells | 8.01% | 8.01% | `make measure-vt` |
-| Static IR drop per rail at SS, bump feed | at most 3% (18.9 mV) | VDD 18.7 mV, VSS 16.3 mV (sign-off); grid report VDD 17.3 mV, VSS 18.5 mV | VDD 18.7 mV, VSS 16.3 mV (sign-off); grid report VDD 17.3 mV, VSS 18.3 mV | sign-off `ir`, `make grid-report` |
-| Power at SS on the workload (no bound) |  | 35.4 mW | 35.4 mW (macros 25.6 mW) | sign-off `power` |
-| Drop fed at the north and south edges, for comparison |  | VDD 34.7 mV, VSS 35.7 mV | VDD 34.4 mV, VSS 35.4 mV | `make grid-report` |
+| Static IR drop per rail at SS, bump feed | at most 3% (18.9 mV) | VDD 18.7 mV (sign-off); grid report VDD 17.3 mV, VSS 18.5 mV | VDD 18.7 mV, VSS 16.3 mV (sign-off); grid report VDD 17.3 mV, VSS 18.5 mV | sign-off `ir`, `make grid-report` |
+| Power at SS on the workload (no bound) |  | 35.4 mW | 35.4 mW | sign-off `power` |
+| Drop fed at the north and south edges, for comparison |  | VDD 34.6 mV, VSS 35.7 mV | VDD 34.7 mV, VSS 35.7 mV | `make grid-report` |
 | Grid's share of M6 and M7 tracks | reported | unchanged: M6 49.7% of tracks, M7 30.1% | unchanged: M6 49.7% of tracks, M7 30.1% | `make grid-report` |
 | Layer count on the final GDS | no shape above M7 | 38 layers with shapes, none above M7 | 38 layers with shapes, none above M7 | `make gds-layers` |
-| Routing on M2 to M7, DRC and LVS | clean | 0 router violations (35 changed nets), LVS clean; DRC: 0 markers in the judged rules of the default draw (63 of 315 windows) | 0 router violations (23 changed nets), LVS clean; DRC: 0 markers in the judged rules of the default draw and of draws 1 to 4 (63 of 315 windows each) | sign-off `routing`, `drc`, `lvs` |
+| Routing on M2 to M7, DRC and LVS | clean | 0 router violations (18 changed nets), LVS clean; DRC: 0 markers in the judged rules of the default draw (63 of 315 windows) | 0 router violations (35 changed nets), LVS clean; DRC: 0 markers in the judged rules of the default draw (63 of 315 windows) | sign-off `routing`, `drc`, `lvs` |
 | Outline | 1.4:1, 46% at first synthesis, fixed die 30,140 um2 | unchanged; 7,104 um2 of cells (7,103.5), every cell release 1.4's | unchanged; 7,104 um2 of cells (7,103.5), every cell release 1.4's | sign-off `goals`, `size` |
-| Pin edges, macro places, keep-outs, scan chains | as planned | all 44 pass, 24 spares of ECO 2 and ECO 3 taken and the rest of the pattern held (farthest point 33.2 um from a group) | all pass, 10 spares taken and the rest of the pattern held (farthest point 33.2 um from a group) | `make check-targets-final` |
-| Scan shift through every chain | all chains | 8 of 8 pass (chain 7 holds 391 NoC flops with the taken flop, the others as in release 1.5) | 8 of 8 pass (chain 5 holds 897 core flops with the two taken flops, the others as in release 1.4) | `make scan-sim` |
+| Pin edges, macro places, keep-outs, scan chains | as planned | all 44 pass, 30 spares of ECO 2 to ECO 4 taken and the rest of the pattern held (farthest point 33.2 um from a group) | all 44 pass, 24 spares of ECO 2 and ECO 3 taken and the rest of the pattern held (farthest point 33.2 um from a group) | `make check-targets-final` |
+| Scan shift through every chain | all chains | 8 of 8 pass (chain 7 holds 392 NoC flops with the two taken flops, the others as in release 1.5) | 8 of 8 pass (chain 7 holds 391 NoC flops with the taken flop, the others as in release 1.5) | `make scan-sim` |
 | Control outputs known after reset, four-state | no X | pass in six reset orders (patched RTL) | pass in six reset orders (patched RTL) | `make reset-sim` |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30 and 19 of 20 caught (patched RTL; the one mutant drawn in the new lines is caught) | 28 of 30 and 19 of 20 caught (patched RTL) | sign-off `mutants` |
-| Equivalence of the final netlist with synthesis and RTL | proved | pass, both (against the resynthesized patched RTL, the taken flop paired with `abort_owed`) | pass, both (against the resynthesized patched RTL, the taken flops paired with their registers) | sign-off `equiv`, `rtl` |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30 and 19 of 20 caught (patched RTL; no mutant drawn in the new lines) | 28 of 30 and 19 of 20 caught (patched RTL; the one mutant drawn in the new lines is caught) | sign-off `mutants` |
+| Equivalence of the final netlist with synthesis and RTL | proved | pass, both (against the resynthesized patched RTL, the taken flop paired with `phase_kept`) | pass, both (against the resynthesized patched RTL, the taken flop paired with `abort_owed`) | sign-off `equiv`, `rtl` |
 | Gate-level bench | all runs pass | pass on the resynthesized and the ECO netlist | pass on the resynthesized and the ECO netlist | sign-off `gatesim` |
 | Line and branch coverage | 90% | pass (patched copy) | pass (patched copy) | sign-off `coverage` |
 | ECO: cells added, removed, resized and moved | 0 each | 0, 0, 0, 0 | 0, 0, 0, 0 | sign-off `frozen`, `goals` |
-| ECO: nets rerouted | at most the plan's count (23 for release 1.5, 35 for release 1.6), under 100 | 35 | 23 | sign-off `frozen`, `goals` |
-| ECO: masks held, V4 to M7 and the base layers | no shape differs | V4 to M7 and the base layers unchanged; M1 to M4 and V1 to V3 changed (integration notes, Release 1.6) | V4 to M7 and the base layers unchanged; M1 to M4 and V1 to V3 changed (integration notes, Release 1.5) | `make eco2-masks`, `make eco3-masks`, sign-off `frozen` |
+| ECO: nets rerouted | at most the plan's count (23 for release 1.5, 35 for release 1.6, 18 for release 1.7), under 100 | 18 | 35 | sign-off `frozen`, `goals` |
+| ECO: masks held, V4 to M7 and the base layers | no shape differs | V4 to M7 and the base layers unchanged; M1 to M4 and V1 to V3 changed (integration notes, Release 1.7) | V4 to M7 and the base layers unchanged; M1 to M4 and V1 to V3 changed (integration notes, Release 1.6) | `make eco3-masks`, `make eco4-masks`, sign-off `frozen` |
 | ECO: ports, pins, pin order, outline, placement, base layers, clock tree kept | no change but the taken flops | 14 of 14 items pass | 14 of 14 items pass | sign-off `frozen` |
 
 ## What is closed and what is open
 
 Closed:
 
-- The interface specification (releases 1.2 to 1.6), the plan, the
+- The interface specification (releases 1.2 to 1.7), the plan, the
   design-review table, the integration notes with the pin order, in `doc/`.
   The outline has been fixed since the first RTL freeze (die 205.20 x 146.88
   um).
@@ -282,17 +289,27 @@ Closed:
   signoff` judges releases 1.4, 1.5 and 1.6 in turn. Design review row F1 of
   ECO 2 and the `test=reset_both` failures of seeds 17 and 19 (cause 2) are
   fixed by it.
+- ECO 4 (release 1.7), made in metal alone: design review row N1 of ECO 3
+  mended, the egress side keeping an open phase through a NoC reset alone
+  (plan, section ECO 4), after a review that found one more fault in the
+  first patch (design review, Review of ECO 4, F1); directed bench cases of
+  a NoC reset then a core reset, failing at 24 of 24 points on release
+  1.6's RTL and passing on release 1.7's, and of a core reset asserted just
+  before the NoC reset ends, which catches a hand-made variant that every
+  earlier test let through; the specification's Resets section and
+  Revisions column; a netlist patch on six spares of groups 8 and 9, 18
+  nets, proved by equiv and routed with ECO 2's scripts and no keep-out box;
+  V4 to M7, the base layers and every cell unchanged.
 - The interface specification states the latency behind probes without
   rows, the probe count by executed probes, the result count's start after a
   core reset, the `s_axis_tready` bounds after a sweep and after each reset,
   the beats presented after a core reset, the repeat window of a NoC reset,
   and resets that overlap or come close together.
-- CI runs its parts side by side on pinned thread counts, the ECO 2 and ECO
-  3 copies' lock, design and bench included. With an empty home folder it
-  passed on a clean checkout of 380d43e in 18.6 minutes beside the release
-  1.6 run's `--release` run, DRC draws and hand-off; the ECO 3 copy's part
-  took 69 seconds. It passed again on 54f2b73 in 13.3 minutes on an idle
-  machine. Later commits change documents and records only.
+- CI runs its parts side by side on pinned thread counts, the ECO 2 to
+  ECO 4 copies' lock, design and bench included. With an empty home folder
+  it passed on a clean checkout of 51a87fa in 14.0 minutes beside the
+  release 1.7 run; the ECO 4 copy's part took 92 seconds. Later commits
+  change the synthesis steps' ordering, the ECO 4 bench and documents.
 
 Open:
 
@@ -301,7 +318,7 @@ Open:
   hold at FF +8.2 ps into bank 0's write data against the SRAM's
   typical-only hold time, and the worst signal slew 0.308 ns against
   0.32 ns. Sign-off's ir reads VDD 18.7 mV, 0.2 mV inside its limit; the
-  grid report's VSS 18.5 mV on release 1.6 is 0.4 mV inside.
+  grid report's VSS 18.5 mV on releases 1.6 and 1.7 is 0.4 mV inside.
 - The grid report solves the strap layers at the kit's resistance and its
   power at the fitted wire capacitance; with the fitted resistance too it
   read 19.5 mV on release 1.2's layout (runs record Power grid, section
@@ -321,27 +338,24 @@ Open:
   derates). Bank 0's read into the contexts (stage 6) and its cause,
   contexts not placed as units, stand (design review, row R5).
 - Releases 1.2 and 1.3 had no spare cells, and ECO 1 rerouted every net.
-- The release 1.6 run is not one `make signoff`: in one checkout, `make
-  final` ran at 4d5661e, and `make release-signoff`, `make eco2-signoff` and
-  `make eco3-signoff` (the three parts of `make signoff`) ran side by side
-  with the session's uncommitted work in the tree, which changes no input of
-  release 1.4's or release 1.5's stages; the ECO 3 inputs are those committed
-  at 668c070. The same holds for the release 1.5 run (`make final` at
-  ab3a594, `make signoff` at a6a025b).
-- Design review row N1 of ECO 3: when every row of an open phase has been
-  sent before a NoC reset, a core reset long after, before `PROBE_END`,
-  gives no abort trailer, since the NoC reset restarts the egress side's
-  count of open phases, and the packet is never closed. It is a fourth way
-  of losing a phase's end, outside ECO 3's three causes, and stays open.
+- The release 1.7 run is one `make signoff` at 5f98a90, but not the
+  first in its checkout: the first, at 51a87fa, built release 1.4 and
+  failed at the three ECO levels' synthesis (section above). The ECO 4
+  bench case of 7fd6a77 came after the run, and `--release`, hand-off,
+  abstract check and drc draws 1 to 4 were not run on release 1.7.
 - Resets that overlap by less than the synchronizers' resolution, about one
   NoC cycle, can still be taken as one after the other (design review, row
-  F3 of ECO 3); no test of the project covers that window, which the
-  reviewer's own bench swept.
+  F3 of ECO 3, and row F2 of ECO 4, where the core reset's longer path to
+  the NoC side can reopen a kept phase after an overlap of up to about
+  0.3 ns). The bench's new directed case sweeps that window with zero
+  delays only.
 - The ECO route holds every other wire as a special net, and the router then
   does not see those wires' line-end keep-outs or corner spacing. Sign-off's
   routing check found one such place in each of ECO 2 and ECO 3; each route
-  avoids it by a keep-out box, but a later change may meet another.
-- ECO 2 and ECO 3 took 24 spares of seven groups, among them the only
+  avoids it by a keep-out box, but a later change may meet another. ECO 4's
+  first trial met a short with a held scan net over a spare's pin and took
+  another spare.
+- ECO 2 to ECO 4 took 30 spares of seven groups, among them the only
   `BUFx4`, `OAI21`, `AOI22`, `OAI22`, `NOR2x2` and `INVx3` of some. Counting
   groups 8, 9, 12, 14, 16, 17 and 21 as incomplete, 2,310 of 15,577 row
   points lie beyond the 36 um reach, the farthest 86.3 um at the east edge
@@ -355,6 +369,9 @@ Open:
   25 of 30 in its "all" draw, under the bar of 85%, with its survivors in
   release 1.4's completion, hash, loader and context units and a context's
   clock gate, code that ECO 3 does not touch; no test was added for them.
+  The same draw on release 1.7 gives the same 25 of 30 with the same
+  survivors and puts no mutant in ECO 4's lines; two hand-made variants of
+  those lines are caught (runs record, ECO 4).
   Three hand-made wrong versions of ECO 2's flag failed `test=reset_noc`;
   they are not part of the project.
 - The bench's NoC-reset check demands the abort flag only for a phase that
@@ -366,7 +383,9 @@ Open:
   through a core reset is taken, an extra abort trailer of the egress side
   after a later NoC reset is caught only by the directed case. The repeat
   that a NoC reset in the cycle after a take may cause is allowed but never
-  reached by a test.
+  reached by a test. ECO 4's directed cases ask for the abort trailer only
+  once a row of the phase was taken, run on a fixed grid of reset times, and
+  cover the overlap with the NoC reset first only.
 - The fitted wire RC leaves out the vias that detailed routing adds beyond
   the guides' (2.7 to 4 times as many on V2 to V4), the largest remaining
   error at global route, and the clock tree's own `-clock -layer M5` setting
@@ -406,10 +425,11 @@ command (version 1.6d), which the project needs and does not include. Only
 | `make ci` | Sign-off's lock, design, bench, coverage and mutant checks beside the flow through global placement; that database's constraint, macro, supply and unclocked-register checks; `signoff run --early` on it; the floorplan, scan and spare target check and the four-state reset simulation, each with its planted-fault test. The parts after placement run side by side, each into `build/ci/PART.log`, and every log is printed at the end with the part's start and end time |
 | `make platform` | Derives the seven-layer platform under `build/platform/` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final` | Flow stages, each saving a database under `build/mandola/`; `route` runs the router to convergence, `eco` repairs the routed database, `final` writes the database, DEF, netlist and GDS |
-| `make signoff` | Rebuilds what changed up to GDS, runs `signoff run signoff/mandola.toml` and the project's checks and their planted-fault targets (`make release-signoff`, release 1.4), then builds ECO 2 and runs `signoff run signoff/mandola_eco2.toml` and the project's checks on its views (`make eco2-signoff`, release 1.5), then the same for ECO 3 (`make eco3-signoff`, release 1.6); `SIGNOFF_ARGS=--record` makes each run write its rows of `runs/signoff.csv` |
+| `make signoff` | Rebuilds what changed up to GDS with release 1.4's layout first, then judges the four levels side by side on `SIGNOFF_CORES` threads each while each ECO's layout is built on the one before it: `signoff run` of `signoff/mandola.toml` (release 1.4), `mandola_eco2.toml` (1.5), `mandola_eco3.toml` (1.6) and `mandola_eco4.toml` (1.7), each with the project's checks on its views and their planted-fault targets (`make release-signoff`, `eco2-signoff`, `eco3-signoff`, `eco4-signoff`); `SIGNOFF_ARGS=--record` makes each run write its rows of `runs/signoff.csv` |
 | `make eco2-layout`, `eco2-final`, `eco2-synth` | ECO 2: the netlist patch on release 1.4's final database and the route of the changed nets with every other wire held, the views under `build/eco2/`, and the patched RTL's synthesis that equiv compares with |
 | `make eco2-masks`, `eco2-estimate`, `eco2-handoff`, `eco2-abstract-check`, `runs/eco2.png` | The GDS of release 1.5 against release 1.4's, layer by layer (V4 to M7 held); the plan's slack estimate of the patch; the hand-off views of release 1.5 and their readback; its LEF against release 1.4's; the picture of the changed nets |
 | `make eco3-layout`, `eco3-final`, `eco3-synth`, `eco3-masks`, `eco3-estimate`, `eco3-paths`, `eco3-handoff`, `eco3-abstract-check`, `runs/eco3.png` | The same for ECO 3 on release 1.5's database (release 1.6), with `eco3-paths` reading the ECO's paths on its own views |
+| `make eco4-layout`, `eco4-final`, `eco4-synth`, `eco4-masks`, `eco4-estimate`, `eco4-paths`, `eco4-handoff`, `eco4-abstract-check`, `runs/eco4.png` | The same for ECO 4 on release 1.6's database (release 1.7) |
 | `make handoff` | Builds the hand-off views under `build/handoff/` from the final database and sign-off's outputs (parasitics, timing, power and drop reports), and reads each back; `make handoff-fault` must see planted faults rejected |
 | `make pin-order-check`, `make abstract-check REFERENCE_LEF=...` | The pin table of the final database against `doc/pin_order.rst` (part of `make signoff`), and the hand-off LEF's outline and pins against another release's, such as release 1.2's; each has a `-fault` target that must fail on a moved pin |
 | `make spare-reach` | The wire length that each spare cell drives inside the repair slew target at SS, from which the plan derives the spacing of the spare groups |
@@ -419,14 +439,15 @@ command (version 1.6d), which the project needs and does not include. Only
 
 Each release is rebuilt from its own commit, in an empty build folder:
 
-- Releases 1.4, 1.5 and 1.6: check out 668c070 or a later commit and run
-  `make signoff SIGNOFF_ARGS=--record NUM_CORES=12`. It builds release 1.4
-  (about 2 to 3 hours; placement repeats byte for byte at twelve threads),
-  signs it off with the project's checks, then builds ECO 2 on that database
-  and ECO 3 on ECO 2's (each route on a pinned four threads) and signs off
-  each. `make handoff`, `make eco2-handoff eco2-abstract-check` and `make
-  eco3-handoff eco3-abstract-check` build and read back the hand-off views
-  of each. Release 1.5 alone is built the same way from a6a025b.
+- Releases 1.4 to 1.7: check out 5f98a90 or a later commit and run `make
+  signoff SIGNOFF_ARGS=--record NUM_CORES=12`. It builds release 1.4 (about
+  2 hours; placement repeats byte for byte at twelve threads), then judges
+  it and builds ECO 2 on that database, ECO 3 on ECO 2's and ECO 4 on ECO
+  3's (each route on a pinned four threads), signing off each level with the
+  project's checks. `make handoff` and `make ecoN-handoff
+  ecoN-abstract-check` build and read back the hand-off views of each.
+  Releases 1.5 and 1.6 alone are built the same way from a6a025b and
+  668c070.
 - Release 1.4 as first released: check out a2768e1 and run `make signoff SIGNOFF_ARGS=--record
   NUM_CORES=12`, then check out 13846d0 in the same folder and run the same
   command, which finds every flow stage current and signs off with the
