@@ -308,8 +308,10 @@ Closed:
 - CI runs its parts side by side on pinned thread counts, the ECO 2 to
   ECO 4 copies' lock, design and bench included. With an empty home folder
   it passed on a clean checkout of 51a87fa in 14.0 minutes beside the
-  release 1.7 run; the ECO 4 copy's part took 92 seconds. Later commits
-  change the synthesis steps' ordering, the ECO 4 bench and documents.
+  release 1.7 run; the ECO 4 copy's part took 92 seconds. It passed again
+  on a3fb456, with the synthesis steps in turn and the ECO 4 bench's overlap
+  case, in 12.6 minutes on an idle machine. Later commits change records
+  only.
 
 Open:
 
